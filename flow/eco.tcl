@@ -122,12 +122,17 @@ if {$phase eq "route"} {
   extract $spef
   lassign [standing "before repair"] setup hold slews caps
   set moved [move_upper_sinks]
-  if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $moved == 0} {
+
+  # Clock balance on the extracted parasitics: one pass, since new nets have none
+  set before [snapshot]
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  clock_balance::report clk "routed"
+  lassign [clock_balance::pass clk 30] hoisted buffered
+  if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $moved == 0 &&
+      $hoisted == 0 && $buffered == 0} {
     puts "ECO: nothing to repair"
     exit
   }
-
-  set before [snapshot]
   remove_fillers
   global_route -start_incremental
   if {$slews > 0 || $caps > 0} {

@@ -9,6 +9,14 @@ source $::env(TENC_SDC)
 scan_reorder_chains
 log_cmd estimate_parasitics -placement
 
+# CLOCK BALANCE
+# Registers of clk far from the domain's median arrival are brought within 30 ps of it.
+source [file join [file dirname [info script]] clock_balance.tcl]
+clock_balance::run clk 30
+detailed_placement
+log_cmd estimate_parasitics -placement
+clock_balance::report clk "legalized"
+
 # REPAIR
 repair_timing_helper
 detailed_placement

@@ -10,6 +10,16 @@ if {[env_var_exists_and_non_empty SYNTH_KEEP_UNITS]} {
   }
 }
 
+# REGISTER ARRAYS
+# Register arrays become one flop word per index here, as the sign-off register comparison reads
+# the RTL (memory_collect, memory_map), so that each flop keeps its RTL name (store[2][47]).
+# Left to synth's own memory passes, words were merged and renumbered, and the comparison paired
+# 688 registers with the wrong RTL bits.
+yosys proc
+yosys flatten
+memory_collect
+memory_map
+
 # GENERIC SYNTHESIS
 synth -top $::env(DESIGN_NAME) -flatten {*}$::env(SYNTH_ARGS) \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

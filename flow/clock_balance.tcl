@@ -1,0 +1,199 @@
+# CLOCK BALANCE
+# Sourced after the tree builder, with the SDC read on the built tree and placement parasitics.
+#
+# The tree builder balances each tap's tree on its own, and counts a clock gate's clock pin as a
+# sink like a register's. In the first full pass (run 009 and the ECO run 010, slow corner) the
+# registers of clk arrived from 297 to 441 ps, against a median of 356: the south-east tap hangs
+# 89 ungated registers straight on its last level of buffers, a clock gate earlier than the gated
+# ones beside them (297 to 315 ps), while some north-west leaf buffers and clock-gate copies far
+# from their parents arrive late (400 to 441 ps).
+#
+# Each pass reads every register clock pin of the domain (SRAM clock pins aside: they are clocked
+# ahead on purpose) and compares its arrival with the domain's median:
+# - A leaf driver (buffer or clock gate) whose registers arrive more than the window after the
+#   median is hung one level higher, on the net that feeds its parent buffer, if its registers
+#   then still arrive no earlier than the window before the median. Trunk, centre and tap nets
+#   are never used.
+# - Registers that arrive more than the window before the median get a buffer of their own
+#   ahead of them, placed amid them; repeated passes chain further buffers where one is not enough.
+# Only the clock pins' connections change; detailed placement then legalizes the new buffers.
+# The flow runs passes on placement parasitics after the tree (post_cts.tcl), the ECO stage one
+# pass on extracted parasitics of the routed layout (eco.tcl).
+
+namespace eval clock_balance {
+  variable buffer_cell BUFx4_ASAP7_75t_SL
+  variable count 0
+}
+
+proc clock_balance::register_pins {domain} {
+  set found {}
+  foreach pin [all_registers -clock [get_clocks $domain] -edge_triggered -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend found [list $pin $arrival]
+    }
+  }
+  return $found
+}
+
+proc clock_balance::summary {domain} {
+  set arrivals [lsort -real [lmap entry [register_pins $domain] {lindex $entry 1}]]
+  set count [llength $arrivals]
+  return [list $count [lindex $arrivals 0] [lindex $arrivals [expr {$count / 2}]] [lindex $arrivals end]]
+}
+
+proc clock_balance::report {domain label} {
+  lassign [summary $domain] count earliest median latest
+  puts [format "CLOCK BALANCE %s %s: %d registers, earliest %.1f, median %.1f, latest %.1f, skew %.1f ps" \
+          $domain $label $count $earliest $median $latest [expr {$latest - $earliest}]]
+}
+
+# The odb instance that drives a pin's net, or "" for a port or an undriven net
+proc clock_balance::driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set output [$net getFirstOutput]
+  if {$output eq "NULL" || $output eq ""} {
+    return ""
+  }
+  return [$output getInst]
+}
+
+proc clock_balance::clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc clock_balance::pin_arrival {iterm} {
+  set pin [sta::find_pin [$iterm getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+# A buffer that the tree builder made, or an own balance buffer; never the trunk, centre or taps
+proc clock_balance::tree_buffer {inst} {
+  set name [$inst getName]
+  return [expr {[string match clkbuf_* $name] || [string match clock_balance_* $name]}]
+}
+
+proc clock_balance::hoist_late {domain window entries median} {
+  set block [ord::get_db_block]
+
+  # Registers by the instance that drives their clock pin
+  set by_driver {}
+  foreach entry $entries {
+    lassign $entry pin arrival
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [driver_of $iterm]
+    if {$driver ne ""} {
+      dict lappend by_driver [$driver getName] $arrival
+    }
+  }
+
+  set hoisted {}
+  dict for {name values} $by_driver {
+    set latest [tcl::mathfunc::max {*}$values]
+    set earliest [tcl::mathfunc::min {*}$values]
+    if {$latest <= $median + $window} {
+      continue
+    }
+    set driver [$block findInst $name]
+    set input [clock_input $driver]
+    set parent [driver_of $input]
+    if {$parent eq "" || ![tree_buffer $parent]} {
+      continue
+    }
+    set parent_input [clock_input $parent]
+    set grandparent_net [$parent_input getNet]
+    if {$grandparent_net eq "NULL"} {
+      continue
+    }
+    # The parent's delay from its input to the driver's input is what the move saves.
+    set gain [expr {[pin_arrival $input] - [pin_arrival $parent_input]}]
+    if {$earliest - $gain < $median - 2 * $window} {
+      continue
+    }
+    $input disconnect
+    $input connect $grandparent_net
+    puts [format "CLOCK BALANCE %s: %s moves from %s to %s (%d registers, latest %.1f ps, about %.1f ps earlier)" \
+            $domain $name [[[$parent findITerm Y] getNet] getName] [$grandparent_net getName] \
+            [llength $values] $latest $gain]
+    lappend hoisted $name
+  }
+  return $hoisted
+}
+
+proc clock_balance::buffer_early {domain window entries median skip} {
+  variable buffer_cell
+  variable count
+
+  # Early registers by their clock net, but for those below a driver that just moved
+  set by_net {}
+  foreach entry $entries {
+    lassign $entry pin arrival
+    set driver [driver_of [sta::sta_to_db_pin $pin]]
+    if {$arrival < $median - $window && ($driver eq "" || [$driver getName] ni $skip)} {
+      set net [get_nets -of_objects $pin]
+      dict lappend by_net [get_full_name $net] $pin
+    }
+  }
+
+  set block [ord::get_db_block]
+  set buffered 0
+  dict for {net pins} $by_net {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set name clock_balance_[incr count]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect [sta::sta_to_db_net [get_nets $net]]
+    [$inst findITerm Y] connect $output
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    puts [format "CLOCK BALANCE %s: %s ahead of %d registers on %s" $domain $name [llength $pins] $net]
+    incr buffered
+  }
+  return $buffered
+}
+
+# One pass on one reading of the arrivals: late drivers up a level, then buffers ahead of early
+# registers. Returns the number of drivers moved and of buffers added.
+proc clock_balance::pass {domain window} {
+  set entries [register_pins $domain]
+  set arrivals [lsort -real [lmap entry $entries {lindex $entry 1}]]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set hoisted [hoist_late $domain $window $entries $median]
+  set buffered [buffer_early $domain $window $entries $median $hoisted]
+  global_connect
+  return [list [llength $hoisted] $buffered]
+}
+
+# Passes on placement parasitics until nothing changes, at most four
+proc clock_balance::run {domain window} {
+  report $domain "from the tree builder"
+  for {set index 1} {$index <= 4} {incr index} {
+    lassign [pass $domain $window] hoisted buffered
+    estimate_parasitics -placement
+    report $domain "after pass $index ($hoisted drivers one level higher, $buffered buffers)"
+    if {$hoisted == 0 && $buffered == 0} {
+      break
+    }
+  }
+}
