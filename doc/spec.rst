@@ -179,6 +179,13 @@ synthesis that the flow uses gives 33,518 cells for the RTL at cd7d3df, of which
 cells take 4,619 um2 before scan (5b337e5). Placed on the outline below, the design has 33,521
 cells and 7,231 flops (run 004_candidates_c8).
 
+Register arrays (the FIFOs' store words, the vote's slot masks) are mapped to one flop word per
+index before generic synthesis, as the sign-off register comparison reads the RTL, so every
+flop keeps its RTL name. Left to the generic memory passes, the words were merged and
+renumbered and the comparison paired 688 registers with the wrong RTL bits (runs 009 and 010).
+With the words mapped first, the flat synthesis gives 34,105 cells and 7,227 flops, of the same
+area to three figures in the synthesis report, at 7500dc3.
+
 The one sizing parameter is ``SCROLL_CANDIDATES`` (4, 8, 12 or 16). Pixel throughput does not
 depend on it, only the number of distinct scroll offsets that a band can follow. Nothing else is
 padded or trimmed for size.
@@ -862,11 +869,12 @@ between the domains did not converge (run 002_clock_tree).
   energy (1.345 pJ on each edge) in cycles without an access.
 - Quadrants with fewer than 200 sinks give them to the nearest tap with a tree, because their
   own tree would be shallower than the others. Buffers left with no load are removed.
-- Clock gates: a gate whose registers are more than 32 or spread over more than 40 um (half
+- Clock gates: a gate whose registers are more than 24 or spread over more than 40 um (half
   perimeter) is copied, one copy amid each compact group, so no gated branch needs a tree of its
   own below the gate. Gates are sized by their load (``ICGx2`` up to 8 registers, ``ICGx3`` up to
-  16, ``ICGx5`` up to 32, and ``ICGx5`` for an SRAM access gate, whose one sink is a 25 fF clock
-  pin). The register clock gate is fixed, so the tree builder never clones it.
+  16, ``ICGx5`` up to 24, and ``ICGx5`` for an SRAM access gate, whose one sink is a 25 fF clock
+  pin). Groups of up to 32 left 15 register clock pins at 71.5 ps of slew at the typical corner
+  in the first routed run, against 60. The register clock gate is fixed, so the tree builder never clones it.
 - Wires: the trunk and H nets carry the ``CLOCK_TRUNK`` rule, 0.160 um wide with 0.072 um
   spacing on M6 and M7, because those layers allow only the widths of their width table and the
   deck rejects a double-width wire. They are kept as placed.
@@ -875,6 +883,24 @@ between the domains did not converge (run 002_clock_tree).
   within 20 um, which holds the clock pin slew near 60 ps at the slow corner.
 
 The lanes come from the power grid (Power grid), which leaves them free of straps.
+
+Clock balance. The tree builder balances each tap's tree on its own and counts a clock gate's
+clock pin as a sink like a register's. On the first routed layout (runs 009 and 010) the
+registers of ``clk`` arrived from 297 to 441 ps at SS around a median of 356 ps: the south-east
+tap hung 89 ungated registers straight on its last buffer level, a gate delay ahead of the gated
+registers beside them, and some north-west leaf buffers and gate copies far from their parents
+came late. ``flow/clock_balance.tcl`` therefore runs after the tree builder, in passes on
+placement parasitics, and once more in the ECO stage on extracted parasitics:
+
+- a leaf buffer or clock gate whose registers arrive more than 30 ps after the domain's median
+  is hung one level higher, on the net that feeds its parent buffer, unless its registers would
+  then arrive more than 60 ps before the median; trunk, centre and tap nets are never used;
+- registers that arrive more than 30 ps before the median get a ``BUFx4`` SLVT buffer of their
+  own, placed amid them (further passes chain another where one is not enough);
+- SRAM clock pins are left out, since they are clocked ahead on purpose.
+
+On run 009's tree at placement this took the ``clk`` skew from 91.1 to 54.1 ps (earliest 305.7
+to 325.7 ps, latest 396.9 to 379.8 ps), with two gate copies moved up and 12 buffers.
 
 After the tree the SDC is read again with propagated clocks, the scan chains are reordered by
 the net on each flop's clock pin, and the flow repairs setup and hold at both corners with a
