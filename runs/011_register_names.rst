@@ -48,7 +48,7 @@ Registers of ``clk`` on the routed layout of run 010, slow corner, extracted, gr
 
    tap           registers   earliest  mean   latest (ps)
    north-west    2,625       337       373    441
-   south-west    3,084       324       348    382
+   south-west    3,084       324       347    382
    south-east    1,333       297       351    367
    (SRAM access gates' own sinks are macros and are not counted)
 
