@@ -156,7 +156,7 @@ if {$phase eq "route"} {
       lappend changed $inst
     }
   }
-  detailed_placement
+  detailed_placement -max_displacement {100 100}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED

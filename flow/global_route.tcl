@@ -4,3 +4,20 @@
 # 100 um and setup at global route read -605 ps; at 0 it reads -133 ps with no overflow.
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
+
+# LEGALIZATION AFTER REPAIR
+# Hold repair at this stage puts buffers on the s_prev_* port paths and at the previous-hash
+# SRAMs' left-edge pins, in the 12 um channel between the two previous-hash macros at the
+# north-west corner. With the legalizer's default window (500 sites, 100 rows) 50 input and hold
+# buffers there found no free site (DPL-0036, first try of run 012). The stage's own calls of
+# detailed_placement get a window of 100 um each way.
+if {[info commands tenc_detailed_placement] eq ""} {
+  rename detailed_placement tenc_detailed_placement
+  proc detailed_placement {args} {
+    if {[lsearch -exact $args -max_displacement] < 0} {
+      set args [linsert $args 0 -max_displacement {100 100}]
+    }
+    puts "detailed_placement $args"
+    tenc_detailed_placement {*}$args
+  }
+}
