@@ -153,7 +153,9 @@ proc clock_balance::buffer_early {domain window entries median skip} {
     }
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    set name clock_balance_[incr count]
+    # The tree step's buffers keep their names in the ECO stage, so the count goes on past them.
+    while {[$block findInst clock_balance_[incr count]] ne "NULL"} {}
+    set name clock_balance_$count
     set master [[ord::get_db] findMaster $buffer_cell]
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
