@@ -36,3 +36,48 @@ from there.
 Fix (5d4aff6): the stage's own calls of ``detailed_placement`` get a 100 um window each way
 (``flow/global_route.tcl`` wraps the command for that stage), and so does the ECO stage's
 legalization.
+
+Second try (5d4aff6), stopped in the ECO stage
+----------------------------------------------
+
+``make signoff`` in a fresh clone on 14 threads. Global route legalized every cell (a window of
+1,851 sites and 370 rows) and closed at -26.2 ps of setup at its own reading (1,631 hold
+buffers, no overflow, 11.98% of the routing resources used). Detailed route ended with no
+marker after 30 minutes. The flow's final report on extracted parasitics:
+
+::
+
+   slow  setup worst   -52.0 ps, total   -1048.7 ps; hold worst    17.3 ps, total       0.0 ps
+   fast  setup worst    96.0 ps, total       0.0 ps; hold worst   -16.3 ps, total    -285.4 ps
+   cells 42183 (flops 7227, hold buffers 6896, SLVT 1.5%), taps and fill 129116, macros 16
+   utilization 53.3% (cells and taps 6682 um2, macros 27252 um2)
+
+The ECO stage's route session read:
+
+::
+
+   ECO before repair slow: setup worst -52.0 ps, hold worst 18.9 ps
+   ECO before repair fast: setup worst 100.2 ps, hold worst -16.3 ps
+   ECO before repair: 25 slew and 0 capacitance misses
+   CLOCK BALANCE clk routed: 7227 registers, earliest 310.4, median 360.1, latest 456.6, skew 146.2 ps
+
+It moved 38 late leaf buffers and clock-gate copies one level up, then stopped:
+
+::
+
+   Error: eco.tcl, 203 invalid command name "NULL"
+
+Diagnosis, on a copy of the same database and the ECO's own parasitics: ``odb::dbInst_create``
+returned NULL for ``clock_balance_1``, a name that the tree step's balance had already used.
+Fix (3d27a37): the ECO stage's balance buffers take the next free number. On the copy, the pass
+then moved the 38 drivers and put 27 buffers ahead of early registers (estimated skew 74.2 ps,
+new nets without parasitics).
+
+Completion (3d27a37)
+--------------------
+
+The rest of the target's recipe ran in the same clone, pulled to 3d27a37, with the target's own
+commands: ``make eco``, ``make handoff``, ``make feed-points``, ``signoff run
+signoff/tenc.toml -j 14`` and ``make -k`` of the own checks, all with the same thread pinning.
+The base layout above is therefore from the uninterrupted part of ``make signoff`` at 5d4aff6;
+the ECO stage onwards is a second command.
