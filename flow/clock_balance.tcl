@@ -31,6 +31,12 @@ proc clock_balance::register_pins {domain} {
     if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
     }
+    # Registers of a generated clock (clk_reg behind its gate) see the master clock too; they
+    # belong to their own domain and stay out.
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $domain} {
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
       lappend found [list $pin $arrival]
@@ -114,6 +120,17 @@ proc clock_balance::hoist_late {domain window entries median} {
     # The parent's delay from its input to the driver's input is what the move saves.
     set gain [expr {[pin_arrival $input] - [pin_arrival $parent_input]}]
     if {$earliest - $gain < $median - 2 * $window} {
+      continue
+    }
+    # A parent whose one remaining load is this driver would be left driving nothing, and the
+    # router stops on a net without a guide (DRT-0222 on clkbuf_1_0__f_clk_reg in run 012).
+    set remaining 0
+    foreach iterm [[[$parent findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr remaining
+      }
+    }
+    if {$remaining <= 1} {
       continue
     }
     $input disconnect
