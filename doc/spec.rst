@@ -1223,10 +1223,9 @@ Open points
   over 144 ps against 80 (run 010, ``make check-clock``); ``clk_reg`` meets both (383 ps,
   12 ps). The south-east tap's tree is a level shallower than the western taps' and the
   north-west tap has late leaves (run 009).
-- The sign-off check that compares the final netlist with the RTL register by register fails
-  on the register arrays whose flops Yosys names by its own numbering (the two output FIFOs'
-  store words and the vote's slot masks). Synthesis has to keep the flops' names; that needs a
-  new synthesis and a new full run.
+- The sign-off check that compares the final netlist with the RTL register by register failed
+  in runs 009 and 010 on the register arrays whose flops the generic memory passes renamed. With
+  the arrays mapped by word (Size), it passes on the synthesized netlist (run 011).
 - Static IR drop passes at sign-off on the sustained workload's activity: 15.4 mV (2.20%) at
   the M7 feed points, 70.7 mW (run 009).
 
