@@ -121,20 +121,20 @@ set phase [expr {[env_var_exists_and_non_empty ECO_PHASE] ? $::env(ECO_PHASE) : 
 if {$phase eq "route"} {
   extract $spef
   lassign [standing "before repair"] setup hold slews caps
+
+  # Every change comes after the start of incremental global routing, so that the router knows
+  # the changed and new nets. Nets made before it kept the guides read from the database, or had
+  # none, and the detailed route left them open (the ECO stage of run 012: 'the design has
+  # unrouted nets').
+  set before [snapshot]
+  remove_fillers
+  global_route -start_incremental
   set moved [move_upper_sinks]
 
   # Clock balance on the extracted parasitics: one pass, since new nets have none
-  set before [snapshot]
   source [file join [file dirname [info script]] clock_balance.tcl]
   clock_balance::report clk "routed"
   lassign [clock_balance::pass clk 30] hoisted buffered
-  if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $moved == 0 &&
-      $hoisted == 0 && $buffered == 0} {
-    puts "ECO: nothing to repair"
-    exit
-  }
-  remove_fillers
-  global_route -start_incremental
   if {$slews > 0 || $caps > 0} {
     repair_design -slew_margin 10 -cap_margin 10
   }
