@@ -73,11 +73,54 @@ Fix (3d27a37): the ECO stage's balance buffers take the next free number. On the
 then moved the 38 drivers and put 27 buffers ahead of early registers (estimated skew 74.2 ps,
 new nets without parasitics).
 
-Completion (3d27a37)
---------------------
+Third try of the ECO stage (3d27a37)
+------------------------------------
 
-The rest of the target's recipe ran in the same clone, pulled to 3d27a37, with the target's own
-commands: ``make eco``, ``make handoff``, ``make feed-points``, ``signoff run
-signoff/tenc.toml -j 14`` and ``make -k`` of the own checks, all with the same thread pinning.
-The base layout above is therefore from the uninterrupted part of ``make signoff`` at 5d4aff6;
-the ECO stage onwards is a second command.
+``make eco`` in the same clone. The route session moved 38 drivers up and added 27 buffers, and
+then stopped in detailed route, 7 minutes in:
+
+::
+
+   [ERROR DRT-0222] Pin clkbuf_1_0__f_clk_reg/Y is not visited by any guide
+
+Diagnosis: the balance had moved the register clock domain's gate ``_57045_``, the only load of
+``clkbuf_1_0__f_clk_reg``, one level up, which left that buffer driving nothing; and it took
+``clk_reg``'s registers for ``clk``'s, since they see the master clock too. On a copy of the
+database with the final report's parasitics, the pass left ``clknet_1_0__leaf_clk_reg`` without
+a load; with the fix (13ab5ac: no move that leaves a parent without loads, only registers whose
+one clock is the domain's) it left none and moved 42 drivers with 26 buffers (estimated skew
+74.1 ps, new nets without parasitics).
+
+Fourth try of the ECO stage (13ab5ac)
+-------------------------------------
+
+::
+
+   CLOCK BALANCE clk routed: 7038 registers, earliest 310.4, median 359.7, latest 456.6, skew 146.2 ps
+   ECO: 692 new, resized or moved cells, 43705 nets to route again
+   [INFO DRT-0199]   Number of violations = 0.
+   Error: eco.tcl, 203 ECO: the design has unrouted nets
+
+Diagnosis: the register moves and the balance ran before ``global_route -start_incremental``,
+so the global router never routed the new balance nets, and the detailed router, which routes
+from guides, left them open. Two copies of the route session, with repair and detailed route
+left out and a count of signal nets of two or more pins without a guide after
+``global_route -end_incremental``:
+
+::
+
+   changes before the start of incremental routing (13ab5ac):  NOGUIDE_COUNT 11 (clock_balance_15_out, clock_balance_16_out, ...)
+   changes after it (1957337):                                  NOGUIDE_COUNT 0
+
+Fix (1957337): fillers out, incremental routing started, then the register moves and the
+balance. The early exit of the route session, which needed the balance's counts, is gone: the
+stage always repairs and routes.
+
+Sign-off on the layout before the ECO stage
+-------------------------------------------
+
+So that one complete sign-off report stands for this netlist, the sign-off command ran on the
+base layout of the second try (flow variant base, 5d4aff6), with a copy of the configuration
+whose ``odb`` and ``gds`` name that layout (in build/, not committed) and the feed points listed
+from it (``make feed-points``), on 7 threads, while the fifth try of the ECO stage (1957337, 7
+threads) ran beside it.
