@@ -1,10 +1,11 @@
 # ECO ON THE ROUTED LAYOUT
 # make eco runs this three times in the flow variant eco, on a copy of the routed database
 # (5_route.odb) of the main run; ECO_PHASE names the run.
-# - route: extracts the layout with the kit's rules and reads the SPEF for every corner. Where
-#   setup, hold, slew or capacitance miss, or registers hang on upper tree nets, it repairs them
-#   with the fillers taken out, legalizes only the new and resized cells, routes the changed nets
-#   globally and then every signal net in detail, puts the fillers back and writes 5_route.odb.
+# - route: extracts the layout with the kit's rules and reads the SPEF for every corner. With the
+#   fillers taken out and incremental global routing started, it moves registers off upper tree
+#   nets, balances the clock (clock_balance.tcl) and repairs setup, hold, slew and capacitance,
+#   legalizes only the new and resized cells, routes the changed nets globally and then every
+#   signal net in detail, puts the fillers back and writes 5_route.odb.
 #   The detailed router does not route a changed net alone on a database loaded from a file: it
 #   routes every net again from its guide, so all signal wiring is dropped first.
 # - swap: extracts the routed result and lists threshold swaps for the paths still short of
