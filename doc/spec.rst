@@ -1222,7 +1222,10 @@ Open points
   ``clk`` reaches its latest register at 441 ps at SS against 350, and its registers spread
   over 144 ps against 80 (run 010, ``make check-clock``); ``clk_reg`` meets both (383 ps,
   12 ps). The south-east tap's tree is a level shallower than the western taps' and the
-  north-west tap has late leaves (run 009).
+  north-west tap has late leaves (run 009). The clock balance (Clock structure) took the tree
+  step's skew from 68.6 to 56.9 ps at placement in run 012, but the routed base layout read
+  146.2 ps again (310.4 to 456.6 ps) before the ECO stage; no ECO'd layout of run 012 exists
+  yet, so the balance on the routed layout is not measured.
 - The sign-off check that compares the final netlist with the RTL register by register failed
   in runs 009 and 010 on the register arrays whose flops the generic memory passes renamed. With
   the arrays mapped by word (Size), it passes on the synthesized netlist (run 011).

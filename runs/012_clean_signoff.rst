@@ -119,8 +119,29 @@ stage always repairs and routes.
 Sign-off on the layout before the ECO stage
 -------------------------------------------
 
-So that one complete sign-off report stands for this netlist, the sign-off command ran on the
-base layout of the second try (flow variant base, 5d4aff6), with a copy of the configuration
+The sign-off command ran on the base layout of the second try (flow variant base, 5d4aff6), with a copy of the configuration
 whose ``odb`` and ``gds`` name that layout (in build/, not committed) and the feed points listed
 from it (``make feed-points``), on 7 threads, while the fifth try of the ECO stage (1957337, 7
 threads) ran beside it.
+
+It was stopped after 26 minutes, before rtl, mutants, drc, routing, antenna, macros, frozen,
+levels, goals, faults and record had finished, and the fifth try of the ECO stage with it. What
+had finished:
+
+::
+
+   PASS  lock, rebuilt, placement, size (31,346 of the 100,000 cells planned), structure, design, grid,
+         crossings, parasitics, corners, equiv, lvs, power, exceptions, clocks, constrained, sdc, bench,
+         coverage, ir, gatesim
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 23 pins over; worst _42065_/A1 0.5822 ns (at most 0.32), _42612_/A1 0.5819 ns (at most 0.32)
+   FAIL  slack        33 of 36 items passed
+         fail setup/func/SS: -0.069616 ns (at least 0), s_prev_tdata[57] to prev_compare.prev_in_word[57]$_DFF_P_/D;
+              76 of 16540 endpoints miss, by 1.464 ns in all
+         fail hold/func/FF: -0.016336 ns (at least 0), tile_cache.writer_same_tag$_DFFE_PP_/QN to
+              tile_cache.check_tag[2]$_DFFE_PP_/SI; 4 of 16538 endpoints miss, by 0.02122 ns in all
+
+The IR drop tool's logs read 16.1 mV (2.30%) on VDD and 10.2 mV (1.46%) on VSS, and 70.7 mW.
+The setup misses are on the ``s_prev_*`` port paths, whose input buffers the wider legalization
+window let move away from their pins (DPL-0036 above); that is for the ECO stage's repair, or
+for a keep-out for repair cells in the channel between the previous-hash macros.

@@ -10,3 +10,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,core_area_um2,cells
 009_first_pass,2026-12-25,dc3f791,final,-47.8,-8736.0,1.6,0,0,63713,40420
 010_eco,2026-12-25,979296c,final,10.7,0.0,6.0,0,0,63713,40456
 011_register_names,2026-12-26,7500dc3,synth,,,,,,,34105
+012_clean_signoff,2026-12-26,5d4aff6,final,-52.0,-1048.7,-16.3,0,0,63713,42183
