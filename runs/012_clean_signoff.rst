@@ -124,15 +124,16 @@ whose ``odb`` and ``gds`` name that layout (in build/, not committed) and the fe
 from it (``make feed-points``), on 7 threads, while the fifth try of the ECO stage (1957337, 7
 threads) ran beside it.
 
-It was stopped after 26 minutes, before rtl, mutants, drc, routing, antenna, macros, frozen,
-levels, goals, faults and record had finished, and the fifth try of the ECO stage with it. What
-had finished:
+It was stopped after about 35 minutes, before rtl, mutants, drc, antenna, frozen, levels, goals,
+faults and record had finished, and the fifth try of the ECO stage with it; that try had moved
+42 drivers up, added 26 balance buffers, changed 692 cells in all, and was in the first passes of
+detailed route (18,837 markers after its first pass). What had finished:
 
 ::
 
    PASS  lock, rebuilt, placement, size (31,346 of the 100,000 cells planned), structure, design, grid,
          crossings, parasitics, corners, equiv, lvs, power, exceptions, clocks, constrained, sdc, bench,
-         coverage, ir, gatesim
+         coverage, ir, gatesim, routing, macros
    FAIL  electrical   7 of 13 items passed
          fail slew/func/SS: 23 pins over; worst _42065_/A1 0.5822 ns (at most 0.32), _42612_/A1 0.5819 ns (at most 0.32)
    FAIL  slack        33 of 36 items passed

@@ -61,8 +61,7 @@ routed database and the sign-off run on the result (979296c). Run 011 is the reg
 comparison on the new synthesis. Run 012 is the clean-checkout `make signoff` at 5d4aff6 with
 the new synthesis and the clock balance; its sign-off ran on the base layout before any ECO,
 with a copy of the configuration naming that layout, and the checks rtl, mutants, drc,
-routing, antenna, macros, frozen, levels, goals, faults and record had not finished when the
-run was stopped (their figures below are from run 010).
+antenna, frozen, levels, goals, faults and record had not finished when the run was stopped (their figures below are from run 010).
 
 | target (the specification's) | limit | measured | run |
 | --- | --- | --- | --- |
