@@ -3,9 +3,9 @@
 # (5_route.odb) of the main run; ECO_PHASE names the run.
 # - route: extracts the layout with the kit's rules and reads the SPEF for every corner. With the
 #   fillers taken out and incremental global routing started, it moves registers off upper tree
-#   nets, balances the clock (clock_balance.tcl) and repairs setup, hold, slew and capacitance,
-#   legalizes only the new and resized cells, routes the changed nets globally and then every
-#   signal net in detail, puts the fillers back and writes 5_route.odb.
+#   nets, reports the routed clock arrivals (clock_balance.tcl) and repairs setup, hold, slew and
+#   capacitance, legalizes only the new and resized cells, routes the changed nets globally and
+#   then every signal net in detail, puts the fillers back and writes 5_route.odb.
 #   The detailed router does not route a changed net alone on a database loaded from a file: it
 #   routes every net again from its guide, so all signal wiring is dropped first.
 # - swap: extracts the routed result and lists threshold swaps for the paths still short of
@@ -132,10 +132,14 @@ if {$phase eq "route"} {
   global_route -start_incremental
   set moved [move_upper_sinks]
 
-  # Clock balance on the extracted parasitics: one pass, since new nets have none
+  # The routed tree's arrivals are reported, not balanced here. A balance pass on the routed
+  # tree (the ECO trial on run 012's routed layout, recorded with run 013) moved leaf buffers and
+  # clock-gate copies one level up onto nets that span a quadrant; their new branches came out
+  # of detailed routing with up to 168 ps of wire delay at the fast corner and 495 ps of slew at
+  # the slow one, and hold at the fast corner fell from -16.3 to -121.4 ps. The balance stays in
+  # the tree step (post_cts.tcl), before routing.
   source [file join [file dirname [info script]] clock_balance.tcl]
   clock_balance::report clk "routed"
-  lassign [clock_balance::pass clk 30] hoisted buffered
   if {$slews > 0 || $caps > 0} {
     repair_design -slew_margin 10 -cap_margin 10
   }
