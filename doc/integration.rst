@@ -301,18 +301,18 @@ and the logic added to these figures.
 Open items
 ----------
 
-The block is not signed off. What stands open (runs 009 and 010, ``signoff/pending``):
+The block is not signed off. What stands open (run 013, ``signoff/pending``):
 
-- The sign-off check of the final netlist against the RTL fails on the register arrays whose
-  flops synthesis renames (the output FIFOs of the command formatter and the previous-frame
-  compare, and the vote's slot masks). The check against the synthesized netlist and the bench
-  on the final netlist pass.
-- ``clk`` reaches its latest register at 441 ps at SS against 350, and its registers spread over
-  144 ps against 80. A chip clock that is balanced to this block must take its insertion from
-  the Liberty views, not from the plan.
-- The starting utilization is 50.0%, not 52%.
-- Static IR drop passes at sign-off: 15.4 mV (2.20%) at the M7 feed points on the sustained
-  workload's activity, 70.7 mW (run 009). The whole of it is this level's; the chip grid's own
+- Setup at SS in func mode misses by 25.6 ps on ``scan_in[16]`` to the first register of its
+  chain and by 5.0 ps or less on four ``s_prev_tdata`` and ``m_hash_tready`` port paths; hold
+  passes (+1.2 ps at FF).
+- 18 pins break the 320 ps slew limit at SS (worst 491 ps).
+- ``clk`` reaches its latest register at 465.1 ps at SS against 350, and its registers spread
+  over 154.0 ps against 80. A chip clock that is balanced to this block must take its insertion
+  from the Liberty views, not from the plan.
+- The starting utilization is 50.1%, not 52%.
+- Static IR drop passes at sign-off: 16.4 mV (2.34%) at the M7 feed points on the sustained
+  workload's activity, 70.8 mW (run 013). The whole of it is this level's; the chip grid's own
   drop up to the feed points comes on top.
 
 Two weaknesses of the function are known and accepted, and neither breaks the stream: the scroll

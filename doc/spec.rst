@@ -890,7 +890,8 @@ registers of ``clk`` arrived from 297 to 441 ps at SS around a median of 356 ps:
 tap hung 89 ungated registers straight on its last buffer level, a gate delay ahead of the gated
 registers beside them, and some north-west leaf buffers and gate copies far from their parents
 came late. ``flow/clock_balance.tcl`` therefore runs after the tree builder, in passes on
-placement parasitics, and once more in the ECO stage on extracted parasitics:
+placement parasitics (the ECO stage only reports the routed arrivals; a pass there on the routed
+tree was tried and dropped, run 013):
 
 - a leaf buffer or clock gate whose registers arrive more than 30 ps after the domain's median
   is hung one level higher, on the net that feeds its parent buffer, unless its registers would
@@ -1218,19 +1219,25 @@ Open points
   no entry of last frame lives long enough to be found. This costs compression, never
   correctness, because a copy-rect needs all 16 rows to agree.
 - Keys with tag 0 and tag 1 alias (Tile cache).
-- Clock insertion and skew miss their targets on the routed layout of the current netlist:
-  ``clk`` reaches its latest register at 441 ps at SS against 350, and its registers spread
-  over 144 ps against 80 (run 010, ``make check-clock``); ``clk_reg`` meets both (383 ps,
-  12 ps). The south-east tap's tree is a level shallower than the western taps' and the
-  north-west tap has late leaves (run 009). The clock balance (Clock structure) took the tree
-  step's skew from 68.6 to 56.9 ps at placement in run 012, but the routed base layout read
-  146.2 ps again (310.4 to 456.6 ps) before the ECO stage; no ECO'd layout of run 012 exists
-  yet, so the balance on the routed layout is not measured.
+- Clock insertion and skew miss their targets on the final layout: ``clk`` reaches its latest
+  register at 465.1 ps at SS against 350, and its registers spread over 154.0 ps against 80
+  (run 013, ``make check-clock``); ``clk_reg`` meets both (398.9 ps, 14.0 ps). The clock
+  balance (Clock structure) takes the tree step's skew to 48.7 ps at placement, and routing
+  takes it back to 146.2 ps (310.4 to 456.6 ps). A balance pass on the routed tree was tried
+  in the ECO stage and dropped: its moved drivers got branches with up to 168 ps of wire delay
+  and hold fell to -121.4 ps (run 013 record).
+- Setup at SS in func mode misses by 25.6 ps on ``scan_in[16]`` to the first register of its
+  chain, and by 5.0 ps or less on four port paths (run 013). The flow's constraints leave SI
+  pins free of the core clock's setup, in the belief that the functional mode drops those
+  paths; sign-off times them.
+- 18 pins break the 320 ps slew limit at SS (worst 491 ps, run 013), on long signal nets behind
+  hold buffers that the ECO stage resizes but does not split.
 - The sign-off check that compares the final netlist with the RTL register by register failed
   in runs 009 and 010 on the register arrays whose flops the generic memory passes renamed. With
-  the arrays mapped by word (Size), it passes on the synthesized netlist (run 011).
-- Static IR drop passes at sign-off on the sustained workload's activity: 15.4 mV (2.20%) at
-  the M7 feed points, 70.7 mW (run 009).
+  the arrays mapped by word (Size), it passes on the synthesized netlist (run 011) and on the
+  final netlist (run 013).
+- Static IR drop passes at sign-off on the sustained workload's activity: 16.4 mV (2.34%) at
+  the M7 feed points, 70.8 mW (run 013).
 
 Verification and sign-off
 -------------------------

@@ -17,8 +17,9 @@
 # - Registers that arrive more than the window before the median get a buffer of their own
 #   ahead of them, placed amid them; repeated passes chain further buffers where one is not enough.
 # Only the clock pins' connections change; detailed placement then legalizes the new buffers.
-# The flow runs passes on placement parasitics after the tree (post_cts.tcl), the ECO stage one
-# pass on extracted parasitics of the routed layout (eco.tcl).
+# The flow runs passes on placement parasitics after the tree (post_cts.tcl). The ECO stage
+# (eco.tcl) only reports the routed tree's arrivals: a pass there moved drivers onto nets whose
+# new branches routing then made slow (run 013 record).
 
 namespace eval clock_balance {
   variable buffer_cell BUFx4_ASAP7_75t_SL

@@ -9,27 +9,31 @@ cut to M1-M7, at 1.06 GHz (943 ps) at the slow corner, with 16 fakeram macros.
 
 ![layout](runs/layout.png)
 
-Routed layout of run 010 (`make layout-picture`, from the flow's final report; no ECO'd layout of run 012 exists): macros in green,
-the scroll block's read data over its macros, logic in the south and west, fillers in grey.
+Routed layout of run 013 (`make layout-picture`, from the flow's final report of the final
+layout): macros in green, the scroll block's read data over its macros, logic in the south and
+west, fillers in grey.
 
 The design is **not signed off**. RTL freeze is declared (below). The latest full pass is run
-012: `make signoff` in a clean clone (5d4aff6) rebuilt the kit and took the new synthesis, in
-which register arrays keep their RTL names (run 011), through placement, the clock tree with
-its new balance step, routing and GDS of the base layout. Its ECO stage then stopped four times,
-each time on a fault of the new clock balance or of where the ECO stage calls it; each fault
-was diagnosed and mended (runs/012_clean_signoff.rst), the last fix (1957337) on copies of the
-route session only. The sign-off command ran whole on the base layout, before any ECO
-(run 012, figures below). No ECO'd layout of this netlist has been through sign-off, and the
-ECO stage has not yet run through once since the last fix; the figures of the last ECO'd
-layout are those of run 010, on the earlier synthesis. What stays open is listed with its
-figure in `signoff/pending` and in the table below:
+013 (runs/013_clean_signoff.rst): `make signoff` in a clean clone, as one command, rebuilt the
+kit, synthesis, placement, the clock tree, routing, the ECO stage, GDS, the hand-off views and
+the feed points, then ran the sign-off command whole in both modes and the project's own checks.
+The run started at 12619af; a trial of the ECO stage beside it showed that balancing the routed
+tree broke hold (-121.4 ps at FF), so the run was paused for 3.5 minutes before its ECO stage,
+the fix (5b0706e, `flow/eco.tcl` only) was committed and pulled into the clone, and the run went
+on; no earlier stage reads that file. The sign-off verdict of that run is SIGNOFF FAIL: 27
+checks pass, and slack, electrical and record fail. record failed on runs/signoff.csv, which still
+held run 010's figures; it was renewed from run 013's results (`--record`, below). With the two
+other misses listed in `signoff/pending`, the command reads SIGNOFF OPEN on these results. What
+stays open is listed with its figure there and in the table below:
 
-- setup and hold on the base layout of run 012 (before the ECO stage, which exists to mend
-  them): setup -69.6 ps at SS (76 endpoints, worst on the `s_prev_tdata` port paths), hold -16.3 ps at FF
-  (4 scan-in pins), and 23 slew misses at SS;
-- clock insertion and skew of `clk` miss their targets (441 ps against 350, 144 ps against 80
-  at SS on run 010's final layout; on run 012's routed base layout the ECO stage read 456.6 ps
-  latest and 146.2 ps of skew before balancing);
+- setup at SS in func mode: -25.6 ps on `scan_in[16]` to the first register of its chain, a
+  path the flow's constraints leave free of the core clock's setup in the wrong belief that
+  sign-off's func mode drops SI paths, and four port paths on `s_prev_tdata` and `m_hash_tready`
+  within 5 ps (5 of 16,540 endpoints, 39.7 ps in all); hold passes (+1.2 ps at FF);
+- slew: 18 pins over 320 ps at SS, worst 491 ps, on long nets behind hold buffers that the ECO
+  stage's repair resizes but does not split;
+- clock insertion and skew of `clk` miss their targets (465.1 ps against 350, 154.0 ps against
+  80 at SS);
 - the starting utilization is 50.1%, not 52%, since the macro row and the corner keep-out set
   both sides of the outline;
 - the scroll index cannot hold a tall display's rows: scrolls are found on short displays (9
@@ -48,45 +52,42 @@ specification's section RTL freeze:
 | die | 250.128 x 263.52 um |
 | core | 245.808 x 259.2 um, at (2.16, 2.16) |
 | north-south side over width | 1.054 |
-| starting utilization | 50.0% (4,619 um2 of cells and 27,252 um2 of macros); both sides are at their minimum |
+| starting utilization | 52% | 50.1% at the start (open), 52.1% as placed, 53.3% as routed | `make check-floorplan` and sign-off placement, run 013 |
 
 The first full pass called for no RTL change. A later RTL change needs a reason from a
 report, a review or a failing test.
 
 ## Targets and results
 
-Figures name the run that made them; runs/ holds the records. Run 009 is the clean-checkout
-`make signoff` (flow variant base, 97a8ad0 RTL at dc3f791); run 010 is the ECO stage on its
-routed database and the sign-off run on the result (979296c). Run 011 is the register
-comparison on the new synthesis. Run 012 is the clean-checkout `make signoff` at 5d4aff6 with
-the new synthesis and the clock balance; its sign-off ran on the base layout before any ECO,
-with a copy of the configuration naming that layout, and the checks rtl, mutants, drc,
-antenna, frozen, levels, goals, faults and record had not finished when the run was stopped (their figures below are from run 010).
+Figures name the run that made them; runs/ holds the records. Run 013 is the clean-checkout
+`make signoff` (base layout from 12619af, ECO stage and everything after it at 5b0706e) with its
+sign-off run and own checks; runs 009 to 012 are earlier passes, and run 011 the register
+comparison on the new synthesis.
 
 | target (the specification's) | limit | measured | run |
 | --- | --- | --- | --- |
-| bench on the RTL and the final netlist | every run passes | 9 of 9 runs on the RTL, 18 of 18 gate-level items | sign-off bench and gatesim, run 012 (base layout) |
-| sustained throughput | 4 pixels a cycle | 4.000 | bench `test=workload`, run 010 |
-| band-stripe's first command after its last beat | at most 10 cycles | 10 | bench `test=latency`, run 010 |
-| mutants caught, all / control | 85% / 70% | 90% / 90% | sign-off mutants, run 010 |
-| line and branch coverage | 90% | 100% / 100% of the points counted (two listed exclusions) | sign-off coverage, run 010 |
-| cells as placed | about 50,000 (ceiling 100,000) | 40,456 (30,799 logic cells by sign-off's count) | run 010 |
-| macros placed | 16, at least 27,200 um2 | 16, 27,252 um2 | run 010 |
-| setup at SS and FF, both modes, extracted | slack not negative | -69.6 ps at SS on run 012's base layout, before the ECO stage (76 endpoints); +6.2 ps at SS on run 010's ECO'd layout of the earlier synthesis | runs 012 and 010 (open) |
-| hold at SS and FF | slack not negative | -16.3 ps at FF on run 012's base layout (4 scan-in pins); +6.0 ps at FF on run 010's ECO'd layout | runs 012 and 010 (open) |
-| slew, capacitance, clock pin slew | Liberty's and 60 ps at TT | 23 slew misses at SS on run 012's base layout (clock pin slew passes); all pass on run 010's ECO'd layout | sign-off electrical and clocks, runs 012 and 010 |
+| bench on the RTL and the final netlist | every run passes | 9 of 9 runs on the RTL, 18 of 18 gate-level items | sign-off bench and gatesim, run 013 |
+| sustained throughput | 4 pixels a cycle | 4.000 | bench `test=workload`, sign-off bench, run 013 |
+| band-stripe's first command after its last beat | at most 10 cycles | 10 | bench `test=latency`, sign-off bench, run 013 |
+| mutants caught, all / control | 85% / 70% | 90% / 90% (27 of 30, 18 of 20) | sign-off mutants, run 013 |
+| line and branch coverage | 90% | 100% / 100% of the points counted (two listed exclusions) | sign-off coverage, run 013 |
+| cells as placed | about 50,000 (ceiling 100,000) | 42,393 (31,346 logic cells by sign-off's count) | sign-off placement and size, run 013 |
+| macros placed | 16, at least 27,200 um2 | 16, 27,252 um2 | sign-off placement and macros, run 013 |
+| setup at SS and FF, both modes, extracted | slack not negative | -25.6 ps at SS, func mode (5 endpoints: `scan_in[16]` to an SI pin, four port paths within 5 ps); +123.8 ps at FF; shift mode +480.0 ps at SS | sign-off slack, run 013 (open) |
+| hold at SS and FF | slack not negative | +1.2 ps at FF, +31.8 ps at SS | sign-off slack, run 013 |
+| slew, capacitance, clock pin slew | Liberty's and 60 ps at TT | 18 slew misses at SS, worst 491 ps against 320 (open); capacitance passes; clock pin slew 54.6 ps at TT | sign-off electrical and clocks, run 013 |
 | outline aspect (north-south / width) | 1.0 to 1.25 | 1.054 (245.808 x 259.2 um core) | RTL freeze, run 009 |
-| starting utilization | 52% | 50.1% at the start (open), 53.3% as routed | `make check-floorplan` on the new synthesis (CI dry run at 7500dc3), run 012 |
-| SLVT share | at most 25% of cells | 1.82% | `make check-slvt`, run 010 |
-| scan chains | at most 500 flops each, shift through every chain | 24 chains, longest 307; all 24 shift | `make check-floorplan` (run 009), `make check-scan` (run 010) |
-| clock insertion, clk / clk_reg | 350 / 420 ps | 441.0 / 383.2 ps at SS (clk open) | `make check-clock`, run 010 |
-| clock skew per domain | 80 ps | 144.4 ps clk (open), 12.2 ps clk_reg at SS | `make check-clock`, run 010 |
-| static IR drop per rail | 3% | 16.1 mV (2.30%) VDD, 10.2 mV (1.46%) VSS at the M7 feed points | sign-off ir, run 012 (base layout) |
-| power, sustained workload at TT | (130 mW estimated) | 70.7 mW (the macros' part is their views' and the limits' figures, an estimate) | sign-off power, run 012 (base layout) |
-| no shape above M7 | none | none on M8, M9, V7, V8, V9 | `make check-gds`, run 010 |
-| routing, DRC, LVS | no marker; no class beyond a stock block's | 0 router markers; 0 DRC markers judged (294,780 in the 16 rules that stock blocks break too); LVS passes | sign-off routing, drc, lvs, run 010 |
-| final netlist against the RTL | every register equal | passes on the new synthesis's netlist (7 of 7 items, 133 of 23,697 points on random cycles); on run 012's final netlist not finished; failed in runs 009 and 010 (688 registers) on the earlier synthesis | sign-off rtl, run 011 |
-| four-state reset | no control output unknown after reset | pass | `make check-reset-x`, run 009 |
+| starting utilization | 52% | 50.1% at the start (open), 52.1% as placed, 53.3% as routed | `make check-floorplan` and sign-off placement, run 013 |
+| SLVT share | at most 25% of cells | 1.77% (752 of 42,393) | `make check-slvt`, run 013 |
+| scan chains | at most 500 flops each, shift through every chain | 24 chains, longest 306; all 24 shift (370 shifts) | `make check-floorplan`, `make check-scan`, run 013 |
+| clock insertion, clk / clk_reg | 350 / 420 ps | 465.1 / 398.9 ps at SS (clk open) | `make check-clock`, run 013 |
+| clock skew per domain | 80 ps | 154.0 ps clk (open), 14.0 ps clk_reg at SS | `make check-clock`, run 013 |
+| static IR drop per rail | 3% | 16.4 mV (2.34%) VDD, 10.4 mV (1.48%) VSS at the M7 feed points | sign-off ir, run 013 |
+| power, sustained workload at TT | (130 mW estimated) | 70.8 mW (the macros' part is their views' and the limits' figures, an estimate) | sign-off power, run 013 |
+| no shape above M7 | none | none on M8, M9, V7, V8, V9 | `make check-gds`, run 013 |
+| routing, DRC, LVS | no marker; no class beyond a stock block's | 0 router markers; 0 DRC markers judged (297,638 in the 16 rules that stock blocks break too); LVS passes | sign-off routing, drc, lvs, run 013 |
+| final netlist against the RTL | every register equal | passes (7 of 7 items, 140 of 23,697 points on random cycles) | sign-off rtl, run 013 |
+| four-state reset | no control output unknown after reset | pass | `make check-reset-x`, run 013 |
 
 ## Using the repository
 
