@@ -160,6 +160,17 @@ Diagnosis of the setup misses, from sign-off's report (timing/func/SS/setup.rpt)
   clock's setup, in the belief (their comment) that sign-off's func mode, which holds
   ``scan_en`` at 0, drops these paths; it times them. The flow's hold repair therefore stacked
   buffers with no setup check. Run 010 met the same paths by their placement.
+  Timed alone at FF on the final layout with sign-off's parasitics (an own OpenSTA session
+  with the func mode's constraints), the same path holds by +107.9 ps:
+
+  ::
+
+     regs.write_data[4]$_DFFE_PP_/SI   arrival 411.8 ps, required 303.9 ps, hold slack 107.9 ps (FF)
+
+  so about 100 ps of its hold buffers are not needed at sign-off. The likely cause, not
+  measured here: with both corners in one session, the flow gives the generated clock
+  ``clk_reg`` the slow corner's latency up to its gate at the fast corner too, and repairs hold
+  against a capture clock that arrives later than it does at FF alone.
 - ``s_prev_tdata[49]``, ``[55]``, ``[58]`` and ``m_hash_tready`` (-5.0 to -1.1 ps): port paths
   that the ECO stage's own timing read at +12.0 ps or better after its swaps.
 
@@ -211,7 +222,8 @@ Left open
 ---------
 
 - the SI setup paths: the flow's constraints should time SI pins at the core clock (a change to
-  ``constraints/func.sdc``, which every stage reads, so a full run);
+  ``constraints/func.sdc``, which every stage reads, so a full run), and hold repair into
+  ``clk_reg`` registers should be judged one corner at a time;
 - slew on long nets after hold repair: split them in the ECO stage on the extracted parasitics;
 - clock insertion and skew of ``clk``: the routed tree keeps about 146 ps of skew that the tree
   step's balance (48.7 ps at placement) does not foresee.
