@@ -1309,9 +1309,10 @@ its victim from a stale PLRU state. The field is now written through constant se
 set of the word, and both runs pass on the RTL and on the synthesized netlist (97a8ad0).
 
 Sign-off is one configuration (``signoff/tenc.toml``) with the locked limits. Mutants are part
-of the bench checks in CI. At 97a8ad0 the bench caught 24 of 30 mutants (80%), and the
-survivors in the scroll detector's scrub and read select, the queue's decision and key staging
-and the formatter's merge stand in ``signoff/pending`` until the bench catches them.
+of the bench checks in CI. At 97a8ad0 the bench caught 24 of 30 mutants (80%); in run 013 it
+caught 27 of 30 and 18 of 20 control mutants. The five survivors (the queue's key staging count,
+pending_valid and open_copy, the hasher's row_band condition, the cache's key_comparing in
+spec_waiting) stand in ``signoff/pending`` until the bench catches them.
 
 Our own short scripts cover what the command does not measure. Each has a target that runs it
 on a spoiled input from ``tests/cases`` and requires it to fail.

@@ -182,7 +182,15 @@ misses were left after routing, and 18 at sign-off.
 
 The record failure is runs/signoff.csv, which held run 010's figures on the earlier synthesis.
 It was renewed from run 013's results with
-``signoff run signoff/tenc.toml -j 14 --only size,placement,routing,power,slack,constrained,exceptions,bench --record``.
+``signoff run signoff/tenc.toml -j 14 --only size,placement,routing,power,slack,constrained,exceptions,bench --record``
+(8.5 minutes; it wrote 16 figures). With the renewed record and pending rows for slack and
+electrical (c61da1c), a second whole run of the command on the same results (28 minutes,
+runs/013_signoff_open.txt) read:
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN tenc (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, antenna, levels, faults
 
 Other figures of the sign-off run: hold +1.2 ps at FF, +31.8 ps at SS; setup +123.8 ps at FF in
 func mode and +480.0 ps at SS in shift mode; 0 router markers, 0 DRC markers judged (297,638 in

@@ -22,8 +22,10 @@ tree broke hold (-121.4 ps at FF), so the run was paused for 3.5 minutes before 
 the fix (5b0706e, `flow/eco.tcl` only) was committed and pulled into the clone, and the run went
 on; no earlier stage reads that file. The sign-off verdict of that run is SIGNOFF FAIL: 27
 checks pass, and slack, electrical and record fail. record failed on runs/signoff.csv, which still
-held run 010's figures; it was renewed from run 013's results (`--record`, below). With the two
-other misses listed in `signoff/pending`, the command reads SIGNOFF OPEN on these results. What
+held run 010's figures; it was renewed from run 013's results with `--record` (runs/013_clean_signoff.rst). With the two
+other misses listed in `signoff/pending`, a second whole run of the command on the same results
+(c61da1c) reads SIGNOFF OPEN: 28 checks pass, slack and electrical are open
+(runs/013_signoff_open.txt). What
 stays open is listed with its figure there and in the table below:
 
 - setup at SS in func mode: -25.6 ps on `scan_in[16]` to the first register of its chain, a
@@ -108,7 +110,7 @@ and scan targets (`make check-floorplan`).
 | `make eco` | the ECO stage on that routed layout (flow variant eco), which gives the final layout |
 | `make signoff` | rebuilds the level from a clean checkout to GDS, runs the ECO stage, writes the hand-off views and the feed points, then runs the sign-off command and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and both modes' SDC of the final layout under build/handoff |
-| `make check-clock`, `check-scan`, `check-slvt`, `check-gds`, `check-reset-x`, `check-floorplan` | the project's own checks, each with a `-bad` target that must see it fail on a spoiled input |
+| `make check-clock`, `check-scan`, `check-slvt`, `check-gds`, `check-reset-x`, `check-floorplan` | the project's own checks; each but `check-clock` has a `-bad` target that must see it fail on a spoiled input. `check-clock` has none in the Makefile: its spoiled tree (tests/cases/clock_bad.tcl) was run when the check was written, not in `make signoff`, and on run 013's final layout it fails on the real tree |
 | `make layout-picture` | runs/layout.png from the final report's routing image (ImageMagick) |
 | `make model` | the two Murphi models (outside CI, needs the Debian package rumur) |
 
