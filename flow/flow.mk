@@ -135,11 +135,29 @@ check-gds-bad: $(FINAL_RESULTS)/6_final.gds
 
 # CLOCK TREE ON THE FINAL LAYOUT
 # Insertion and skew per domain at every corner and mode, on the extracted parasitics
-.PHONY: check-clock
+.PHONY: check-clock check-clock-bad
 
 check-clock: $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.spef
 	taskset -c $(FLOW_CPUS) tclsh scripts/check_clock.tcl -db $(FINAL_RESULTS)/6_final.odb \
 	  -spef $(FINAL_RESULTS)/6_final.spef -jobs 3
+
+# The check must fail on the final layout with four small buffers ahead of one leaf net of clk
+# and ahead of the whole register clock behind its gate (tests/cases/clock_bad.tcl): clk_reg,
+# which meets its 420 ps at every corner on the final layout, must then miss it at SS. The new
+# buffers' nets have no parasitics in the SPEF.
+CLOCK_BAD := $(FLOW_WORK)/clock_bad
+
+check-clock-bad: $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.spef
+	mkdir -p $(CLOCK_BAD)
+	CLOCK_GOOD=$(FINAL_RESULTS)/6_final.odb CLOCK_BAD=$(CLOCK_BAD)/6_final.odb \
+	  timeout 600 openroad -no_init -threads 1 -exit tests/cases/clock_bad.tcl > $(CLOCK_BAD)/recipe.log 2>&1
+	if taskset -c $(FLOW_CPUS) tclsh scripts/check_clock.tcl -db $(CLOCK_BAD)/6_final.odb \
+	  -spef $(FINAL_RESULTS)/6_final.spef -jobs 3 > $(CLOCK_BAD)/check.log 2>&1; then \
+	  echo "check_clock passed a spoiled tree"; exit 1; fi
+	grep -q '^slow  *func  *clk_reg  *register .*FAIL insertion over 420' $(CLOCK_BAD)/check.log || \
+	  { echo "check_clock missed the late register clock:"; cat $(CLOCK_BAD)/check.log; exit 1; }
+	@echo "check_clock failed the spoiled tree on clk_reg as it should:"
+	@grep 'clk_reg' $(CLOCK_BAD)/check.log
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, netlist and SPEF of the final layout, Liberty written in one session for each
@@ -172,7 +190,7 @@ layout-picture: $(FINAL_RESULTS)/6_final.gds
 # SIGN-OFF
 # Rebuilds the cut kit and the flow from nothing, then runs the sign-off command and the project's
 # own checks. Every check runs, and the target fails if any of them did.
-SIGNOFF_CHECKS = check-floorplan check-floorplan-bad check-clock check-gds check-gds-bad \
+SIGNOFF_CHECKS = check-floorplan check-floorplan-bad check-clock check-clock-bad check-gds check-gds-bad \
   check-scan check-scan-bad check-reset-x check-reset-x-bad check-slvt check-slvt-bad
 
 .PHONY: signoff signoff-build
