@@ -223,6 +223,15 @@ The clock check at SS: ``clk`` registers 311.1 to 465.1 ps (skew 154.0 ps), agai
 ``clk_reg`` 384.9 to 398.9 ps (skew 14.0 ps) meets 420 and 80. SRAM clocks lead their launching
 registers by -76.9 to 74.6 ps at SS.
 
+``make signoff`` had no spoiled-input target for the clock check. ``make check-clock-bad``
+(b7696c4, now part of ``make signoff``) was then run by hand on run 013's final layout: with four
+small buffers ahead of one leaf net of ``clk`` and ahead of the register clock behind its gate
+(tests/cases/clock_bad.tcl), the check failed as it should:
+
+::
+
+   slow     func   clk_reg  register     189    503.8    508.6    518.5     14.7 FAIL insertion over 420
+
 ``make signoff`` ended with status 1 (the sign-off verdict and the clock check), after 208
 minutes of wall time including the pause.
 
