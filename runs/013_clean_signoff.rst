@@ -167,10 +167,19 @@ Diagnosis of the setup misses, from sign-off's report (timing/func/SS/setup.rpt)
 
      regs.write_data[4]$_DFFE_PP_/SI   arrival 411.8 ps, required 303.9 ps, hold slack 107.9 ps (FF)
 
-  so about 100 ps of its hold buffers are not needed at sign-off. The likely cause, not
-  measured here: with both corners in one session, the flow gives the generated clock
-  ``clk_reg`` the slow corner's latency up to its gate at the fast corner too, and repairs hold
-  against a capture clock that arrives later than it does at FF alone.
+  so about 100 ps of its hold buffers are not needed at sign-off. The cause, measured with two
+  own OpenSTA sessions on the final layout and its SPEF with the kit's Liberty and the flow's
+  constraints: with both corners loaded, as in the flow, the generated clock ``clk_reg``
+  reaches this register at the fast corner 75.4 ps later than with the fast corner alone, and
+  the path's hold slack reads +9.6 ps instead of +97.3 ps:
+
+  ::
+
+     fast corner alone:       clk_reg latency 286.4 ps, hold slack  97.3 ps
+     slow and fast together:  clk_reg latency 361.8 ps, hold slack   9.6 ps (at fast)
+
+  The flow's hold repair, with both corners in one session, therefore buffers paths into
+  ``clk_reg`` registers against a capture clock that is late only in its own view.
 - ``s_prev_tdata[49]``, ``[55]``, ``[58]`` and ``m_hash_tready`` (-5.0 to -1.1 ps): port paths
   that the ECO stage's own timing read at +12.0 ps or better after its swaps.
 
@@ -239,8 +248,9 @@ Left open
 ---------
 
 - the SI setup paths: the flow's constraints should time SI pins at the core clock (a change to
-  ``constraints/func.sdc``, which every stage reads, so a full run), and hold repair into
-  ``clk_reg`` registers should be judged one corner at a time;
+  ``constraints/func.sdc``, which every stage reads, so a full run), and hold into ``clk_reg``
+  registers should be repaired against the fast corner's own latency (for example, the
+  ECO stage removing surplus hold buffers that a fast-only session shows);
 - slew on long nets after hold repair: split them in the ECO stage on the extracted parasitics;
 - clock insertion and skew of ``clk``: the routed tree keeps about 146 ps of skew that the tree
   step's balance (48.7 ps at placement) does not foresee.
