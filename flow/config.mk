@@ -81,4 +81,3 @@ export CAP_MARGIN = 20
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TENC_ROOT)/flow/via_resistance.tcl
-export POST_FINAL_REPORT_TCL = $(TENC_ROOT)/flow/final_report.tcl

@@ -66,9 +66,16 @@ grt: cts
 route: cts
 	$(ORFS) route
 
-# Fill, the final report on extracted parasitics and the GDS on the cut kit's layer map
+# Fill, the final report on extracted parasitics and the GDS on the cut kit's layer map. The
+# summary of the final layout (6_final_summary.txt) is written in a session of its own. Sourced
+# as a hook of the stock report, whose session has the design loaded already, it ended in a
+# segmentation fault once it read the constraints again on the final tree (run 016).
+FINAL_REPORT = $(ORFS) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) REPORT_STAGE=6_final \
+  RUN_LOG_NAME_STEM=6_final_report
+
 finish: cts
 	$(ORFS) finish
+	$(FINAL_REPORT)
 
 # One stage again from the database saved before it (STEP = floorplan, place, cts, grt, route or
 # finish), with no look at the RTL or at earlier stages. The tree step is followed by its hold
@@ -83,6 +90,7 @@ flow-step: kit
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/hold.tcl) CORNERS= CORNER=BC \
 	    RUN_LOG_NAME_STEM=4_2_hold && touch $(HOLD_STAMP); \
 	fi
+	if [ "$(STEP)" = finish ]; then $(FINAL_REPORT); fi
 
 # STAGE REPORTS
 # Slack per corner, the worst paths, skew, utilization, cells and SLVT share of a saved stage.
