@@ -15,3 +15,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,core_area_um2,cells
 013_clean_signoff,2026-12-26,5b0706e,final,12.0,0.0,0.2,0,0,63713,42393
 014_tree_and_agreement,2026-12-26,7ab6108,final,16.7,0.0,5.1,0,3,63713,40885
 015_balance_on_routes,2026-12-26,7ab6108,grt,,,,0,,63713,
+016_clock_split,2026-12-26,91a3c16,finish,-38.2,-3783.5,-66.1,0,0,63713,40603
