@@ -5,10 +5,12 @@ The plan was reviewed twice by reviewers who had no part in it and worked from t
 requirements and the plan alone. Each finding came with a failing case worked through the
 plan, and the specification carries every fix. The first review gave DR-1 to DR-9 and the
 second SR-1 to SR-6. A review of the first full pass (runs 001 to 013, read from the
-records, no flow run) gave RV-1 to RV-9. SR-4 and RV-1 stay open, and DR-7 is open after the
-trial tree. The covering runs
-are the bench runs as the sign-off command names them (``test=cache``) and the flow runs by
-their names in the run table.
+records, no flow run) gave RV-1 to RV-9. The window index that answers RV-1 was reviewed
+before its RTL (IX-1 to IX-9), and its third version, revised for area, again (V3-1 to V3-6).
+Every IX and V3 finding was accepted. RV-1 and SR-4 are closed in the RTL by the new index and
+wait for its first flow run, and DR-7 is open after the trial tree. The covering runs are the bench runs as the sign-off command names them
+(``test=cache``), the protocol model runs by name (``stream_margin_short``) and the flow runs
+by their names in the run table.
 
 Findings
 --------
@@ -136,10 +138,11 @@ Findings
      - A display-band has 512 index entries for up to 2,160 rows, so on a tall display most rows'
        earlier positions are lost and most scrolls go undetected.
      - medium
-     - Open. A missed scroll costs compression and never correctness, because a copy-rect needs
-       all 16 rows to agree. The index size is set by the macros.
-     - bench run ``test=scroll``: 9 of 27 scrolled band-stripes found at 256 rows, 0 of 62 at
-       1,024 rows (449d569)
+     - Closed in the RTL with RV-1: the index now holds a window of last frame's rows, which come
+       back on ``s_prev``. A missed scroll costs compression and never correctness, because a
+       copy-rect needs all 16 rows to agree.
+     - bench runs ``test=scroll`` and ``tall``: 9 of 27 found at 256 rows and 0 of 62 at 1,024
+       rows with the first index (449d569), 494 of 494 at 64 x 2160 with the new one (run 017)
    * - SR-5
      - Without frame markers one missing or extra ``s_prev`` word, after a dropped pixel frame
        or a core reset, shifts every later compare onto another tile's hash, and changed tiles
@@ -164,17 +167,20 @@ Findings
        band-stripes at 1,024 rows and 9 of 27 at 256. The index keeps 512 entries a display-band
        pair for up to 2,160 rows, so no on-chip index can hold a frame of row positions.
      - high
-     - Open. An index rework (last frame's band-row CRCs back on ``s_prev`` ahead of the
-       current row, and only a window of them in the index) is under design and not part of
-       this version.
-     - bench run ``test=scroll`` (SR-4 figures)
+     - Closed in the RTL. Last frame's band-row CRCs come back on ``s_prev`` ahead of the
+       current row, and the index holds a window of them (third version, IX-1 to IX-9, V3-1 to
+       V3-6). The bench finds every agreeing band-stripe it offers, 494 of 494 at 64 x 2160 and
+       603 of 603 on text pages. Not yet through the flow.
+     - bench runs ``test=scroll``, ``tall``, ``text`` and ``wide``, run 017
    * - RV-2
      - At 8 candidates the design places 42,393 cells against about 50,000, because a bucket's
        words are read one after another and 16 candidates took 11 to 12 cycles.
      - medium
-     - Open with RV-1: the reworked index reads a bucket in one cycle on all eight macros, so the
-       decision latency does not depend on ``SCROLL_CANDIDATES``.
-     - trial synthesis of the rework (not part of this version)
+     - Partly closed. The reworked index reads a bucket in one cycle on all eight macros, and the
+       latency run gives 9 cycles at 8 and at 16 candidates. The size now binds instead: 58,627
+       cells and 7,390 um2 synthesized at 8, over what the die ceiling leaves at 52%, so
+       ``SCROLL_CANDIDATES`` stays at 8 and the planned size is corrected (Size).
+     - synthesis and bench run ``test=latency``, run 017
    * - RV-3
      - The tree step balances ``clk`` to 48.7 ps at placement and the routed tree reads 146.2 ps,
        because the placement wire model (M6 and M7, 12.2 ohm/um) does not describe the routed
@@ -220,9 +226,11 @@ Findings
      - The starting utilization is 50.1%, set by this floorplan's own rule that every macro
        group stands 100 um from the southwest corner, while the 52% is the requirements'.
      - medium
-     - Open until the outline is derived again at the next RTL freeze: 52% sets the outline and
-       the macros move to fit it.
-     - ``make check-floorplan`` (start_utilization in the pending list)
+     - Open. The outline is derived again from the new synthesis, and the corner keep-out no
+       longer binds. At 52% the die would pass the locked ceiling, so the outline keeps the die
+       within it and starts at 53.0% (specification, Floorplan).
+     - ``make check-floorplan`` on the new RTL's placement, run 017 (start_utilization in the
+       pending list)
    * - RV-8
      - The scroll block's read data crosses its macro column to logic in the south.
      - low
@@ -237,6 +245,150 @@ Findings
        deliberately wrong variants; it is not part of the repository. Listed (pending list,
        mutant_survivors).
      - sign-off mutants (27 of 30, 18 of 20)
+   * - IX-1
+     - A frame clears the flags, and its first insert into a bucket writes one word and sets the
+       flag. The other seven words still hold entries from two frames back, which then read as
+       current: at 3840 x 2160 scrolled 40 rows a frame, a stale entry at offset +80 collects
+       all 16 rows ahead of the true +40 and the client copies the wrong line. Power-up X reaches
+       ``m_cmd`` the same way.
+     - high
+     - The first write of a parity to an address writes all eight words: the new entry, the
+       other parity's flagged entries, and zero elsewhere. It covers the background bucket too.
+     - bench run ``test=scroll`` (rows from two frames back, in either parity, give no copy),
+       four-state reset simulation (``make check-reset-x``)
+   * - IX-2
+     - Row 0 band 0 of a 3840 x 2160 frame is looked up at cycle 258 with rows 0 to 31 in, so a
+       page scrolled by +40 gets no copy in band-stripe (0, 0). At 64 wide stripe 0 misses every
+       offset above +8.
+     - high
+     - The pixel input holds while the band row due next lacks the row word of
+       min(y + 128, H - 1). Row 0 of a band-stripe is no longer held (V3-2).
+     - ``stream_no_pixel_hold``, bench runs ``test=tall`` (64 x 2160 scrolled across the range)
+       and ``test=wide`` (3840 x 2160, bands at +48, -16, +128 and -128, -1 and +1)
+   * - IX-3
+     - At 1024 wide with ``m_cmd_tready`` low from the start of stripe s - 1, stripe s's tile
+       words wait for their buffer and rows 16s + 128 on wait behind them. Rows 16s to 16s + 13
+       are looked up without them, and a scroll of +120 is missed.
+     - medium
+     - The hold of IX-2 covers it: the pixels stop at the start of stripe s.
+     - bench run ``test=backpressure`` (``m_cmd_tready`` low for 1,200 cycles across a stripe
+       boundary at 1024 and 3840 wide)
+   * - IX-4
+     - With the hold of IX-2, the 128 row words a band needed at a frame start stall it about
+       1,010 cycles at 3840 x 2160, 250 at 64 x 2160 (3.89 pixels a cycle) and 110 at 64 x 64
+       (3.61).
+     - high
+     - The next frame's rows 0 to 127 are preloaded during the frame in progress into the other
+       parity (one entry bit, two flag sets). What stalls remain is stated (V3-2).
+     - bench runs ``test=workload`` (4.000 pixels a cycle), ``test=tall`` and ``test=text``
+       (back-to-back 64 x 2160 frames), ``test=latency`` (3840 wide after 64 x 64)
+   * - IX-5
+     - With frames back to back the next frame's start clears the flags before the last lookup
+       of the frame before reads its bucket, so band-stripe (S - 1, B - 1) is never copied, and
+       a dropped vote would hold back ``FRAME_END``.
+     - medium
+     - A parity's flags are cleared after its frame's last decision and the next frame's rows 0
+       to 127 are in. The parity of IX-4 keeps the two frames apart.
+     - ``stream_clear_at_frame_start``, bench runs ``test=tall`` and ``test=text``
+       (back-to-back frames of one display) and ``test=workload``
+   * - IX-6
+     - Text page at 3840 x 2160, 20-row pitch with 4 blank rows, scrolled by +60: 14 to 15
+       blank runs share one bucket with Poisson(3.5) other rows, the runs that find no slot ahead
+       of the lookups never return, and about one band-stripe in ten is not copied.
+     - high
+     - Rows of the band's background CRC F are held apart from the hashed buckets. In the second
+       version as flop rings, in the third as runs in a 48-entry background bucket, with F per
+       display in side words.
+     - bench runs ``test=text`` (64 x 2160 text page scrolled) and ``test=wide`` (3840 wide text
+       page with a picture)
+   * - IX-7
+     - At 64 wide row y is looked up three cycles after its last beat, and an insert in between
+       can free a slot whose run ends at row y - 128, so a full bucket loses offset -128.
+     - low
+     - A slot is free only out of reach of every lookup to come: end < p - 289 from the inserted
+       row, and for the other parity's entries end < H' - 162. The second version's 288 could
+       free row 0's run that row m joins at offset -128.
+     - ``stream_margin_short`` (reach of the coverage rule), bench run ``test=tall`` (offsets
+       -128 and +128). The join at -128 with ``s_prev`` 160 rows ahead is not yet covered.
+   * - IX-8
+     - A row word where a tile word is due is written as a tile's previous hash, a misalignment
+       found mid-frame makes the whole frame fresh, and the word count after a geometry change
+       is not stated.
+     - low
+     - The kind is checked, stripes from the next one on are fresh, the counts of the new
+       geometry are stated, and a fresh frame counts no row or band field in ``ERR_PREV``. A
+       wrong row number sets ``ERR_PREV``, which the second version's RTL missed.
+     - bench run ``test=geometry`` (misaligned words, a row word with a wrong row, hashes under
+       the wrong display)
+   * - IX-9
+     - The window index adds about 3,000 flops and 15,000 cells net, and the outline fixed at
+       RTL freeze no longer fits.
+     - low
+     - Size is measured after synthesis. The second version came to 117,110 cells at 8
+       candidates and was replaced by the third, estimated at about 2,690 um2 (Size). The outline
+       is derived again at RTL freeze.
+     - synthesis of the third version, not yet run
+   * - V3-1
+     - 64 x 2160 scrolled by +16: the precompute for the next row reads at E + 7, E + 9 and
+       E + 11 and ends at E + 13, and a hold that waits for it stalls every row for 4 cycles, 56
+       a stripe, about 3.3 pixels a cycle. The workload's second 64 x 64 frame would lose 252
+       cycles (3.994).
+     - high
+     - The hold waits for the row word only. Once the word is in, the precompute comes ahead of
+       new insert pairs and ends before the row's pre-read at every width. A decision without it
+       takes no F-hit bits.
+     - bench run ``test=tall`` (64 x 2160 scrolled by +16 with the preload in before the pixels
+       start, no stall allowed)
+   * - V3-2
+     - The preload runs in rows H - 32 to H - 1, 96 pairs at 64 wide, so at most 95 of 128 words
+       are in and a 64 x 2160 frame after another stalls about 90 cycles (3.990). 3840 wide
+       after 64 x 64 stalls about 1,000 cycles, not 600.
+     - medium
+     - Row 0 of a band-stripe makes no bank read and is not held. The remaining stalls are
+       stated: about 80 cycles for 64 x 2160 after a 64-wide frame, about 90 for 3840 wide after
+       64 x 64.
+     - bench runs ``test=tall`` and ``test=text`` (back-to-back 64 x 2160) and ``test=latency``
+       (3840 after 64 x 64) print the stall cycles. The check against the stated figures is not
+       yet covered.
+   * - V3-3
+     - A fresh stripe's prefetch completes without any release. In a fresh 1024 x 2160 frame
+       with ``m_cmd_tready`` low from row 16(s - 1) to past row 16s + 15, stripe s writes its 64
+       hashes over stripe s - 2's unread keys, and a later ``CACHE_REF`` names a slot that holds
+       other pixels.
+     - high
+     - The compare's hold at a stripe's last row waits for the release of its buffer in every
+       stripe. Fresh words are still taken early.
+     - bench run ``test=cache`` (fresh 1024 x 2160 frame after a core reset, ``m_cmd`` stalled
+       across stripes 3 and 4, stripes 5 to 7 repeating stripe 2's tiles, every command checked
+       by the client mirror)
+   * - V3-4
+     - PDF viewer at 3840 x 2160: 30-row grey gaps between pages make grey the longest run, and
+       the 14 white runs of a window share one bucket with Poisson(3.75) others, so about one
+       scrolled band-stripe in ten is not copied.
+     - medium
+     - F of the next frame is the band's crowded CRC, a CRC whose new run finds four live runs of
+       it in the words read (rows 128 on, the latest wins), and otherwise the longest run.
+       Background runs count too, so a crowded F keeps itself instead of falling back every
+       other frame.
+     - not yet covered
+   * - V3-5
+     - At 3840 wide the precompute for band b ends 960 cycles before band b uses it, with three
+       other bands' events between. The per-band F-hit bits, uniform choice and done bit (76
+       flops at 8 candidates) and the side words' third write source are missing from the area
+       list, about 50 um2 against a 260 um2 margin.
+     - low
+     - Rows added to the estimate (Size). The decision at RTL freeze uses measured synthesis.
+     - synthesis of the third version, not yet run
+   * - V3-6
+     - Run X ends at row p - 2, row p - 1 (Y) finds no free slot and row p is a background row.
+       If X still counts as the open run, its bit [0] is set, and a band-stripe of X and fifteen
+       background rows copies row Y onto a background row.
+     - low
+     - A row not kept, a failing word and a frame start clear the open run, and the extension
+       and bit-[0] writes check on the held word that the run ends at p - 1 (and for an
+       extension that its CRC is c).
+     - bench run ``test=scroll`` (a full bucket on a 64 x 256 page, then X, Y and blank rows,
+       and X2, Y2, X2, with no copy allowed)
 
 Model counterexamples
 ---------------------

@@ -1,9 +1,9 @@
 Kokomo-TENC tile encoder integration notes
 ==========================================
 
-The chip sees ``tenc`` as one hard block of 250.128 x 263.52 um (core 245.808 x 259.2 um inside
+The chip sees ``tenc`` as one hard block of 250.128 x 270.0 um (core 245.808 x 265.68 um inside
 a 2.16 um margin). It uses M1 to M7 only and holds 16 fakeram macros, none of them visible at
-the boundary. Its 497 signal pins sit on all four edges, with the clock entering at the
+the boundary. Its 499 signal pins sit on all four edges, with the clock entering at the
 southwest corner. VDD and VSS are taken from the chip grid at M7 points on a 50 um array. The
 design behind the block is in the specification, and its port behaviour in the interface
 specification.
@@ -107,19 +107,19 @@ the abstract LEF.
      - 0-31
      - ``s_prev_tdata[0]`` to ``s_prev_tdata[31]``
    * -
-     - 32-36
-     - ``s_prev_tvalid``, ``s_prev_tready``, ``s_prev_tuser``, ``s_prev_tdest[0:1]``
+     - 32-37
+     - ``s_prev_tvalid``, ``s_prev_tready``, ``s_prev_tuser[0:1]``, ``s_prev_tdest[0:1]``
    * -
-     - 37-68
+     - 38-69
      - ``s_prev_tdata[32]`` to ``s_prev_tdata[63]``
    * -
-     - 69-100
+     - 70-101
      - ``m_hash_tdata[0]`` to ``m_hash_tdata[31]``
    * -
-     - 101-105
-     - ``m_hash_tvalid``, ``m_hash_tready``, ``m_hash_tuser``, ``m_hash_tdest[0:1]``
+     - 102-107
+     - ``m_hash_tvalid``, ``m_hash_tready``, ``m_hash_tuser[0:1]``, ``m_hash_tdest[0:1]``
    * -
-     - 106-137
+     - 108-139
      - ``m_hash_tdata[32]`` to ``m_hash_tdata[63]``
    * - east
      - 0-31
@@ -154,6 +154,10 @@ the abstract LEF.
    * -
      - 110-157
      - ``scan_in[k]`` at 110 + 2k and ``scan_out[k]`` at 111 + 2k, k = 0 to 23
+
+The scroll index's row words widen ``s_prev_tuser`` and ``m_hash_tuser`` to two bits each
+(Hash streams), so the north edge has 140 pins. The layouts of runs 013 to 016 have the first
+index and 138 pins there.
 
 ``clk`` and ``rst_n`` are placed apart from the rest of the south edge, ``clk`` 1 um inside the
 core's west end and ``rst_n`` four tracks east of it, where the chip's clock controller sits.
@@ -233,6 +237,48 @@ output. In scan shift every port has 3 ns.
      - ``clk``
      - 470 ps
 
+Hash streams
+------------
+
+The block keeps no frame of hashes itself. A stream engine on the card stores what the block
+sends on ``m_hash`` and plays it back on ``s_prev`` for the display's next frame, and the
+block's scroll detector and previous-frame compare depend on it. The word formats, both orders
+and the block's checks are in the interface specification (section Hashes).
+
+The engine's duties:
+
+- Store every ``m_hash`` word of each display's frame in arrival order, split by ``tuser[1]``
+  into a tile area and a row area. A display needs two such frames, the one being played back
+  and the one being stored. The largest frame (3840 x 2160) has 32,400 tile words and 8,640 row
+  words, 328 KB, so four displays need 2.6 MB.
+- Play back, for every accepted pixel frame and for no dropped one, the display's previous
+  frame in the ``s_prev`` order, with two read pointers: the row pointer sends the row words of
+  rows 0 to min(128, H) - 1, then the tile pointer sends stripe 0's W/16 tile words, then the
+  row pointer sends the next min(16, H - 128 - 16sy) rows (none when that is 0 or less), and
+  so on stripe by stripe. ``tuser[0]`` goes on the first word, ``tuser[1]`` keeps the word's
+  kind, and ``tdest`` is the display.
+- For a display's first frame after a core reset, and for a frame after the display's geometry
+  has changed, send the new geometry's word count in the ``s_prev`` order, with the right kinds
+  and any values. The block treats the frame as fresh, checks only the kinds, and takes the
+  words as fast as they come, up to one a cycle.
+- After a core reset, restart at a frame boundary. The block drops words until one with
+  ``tuser[0]`` = 1.
+- Keep the next frame's words ready. Once the current frame's ``s_prev`` words are all in and the
+  current frame has passed its row H - 33, the block takes the next frame's first word and its
+  row words of rows 0 to 127 before that frame's pixels start, which saves a stall of up to about
+  1,000 cycles at the frame start. When the next frame is of the same display as the current
+  one, these rows are the first rows of the frame still being stored, and they are already in
+  the row area.
+- Deliver each stripe's tile words promptly once the block takes them. The block takes them
+  when the stripe two before has been looked up in the cache, about one stripe ahead of where
+  it needs them, and it stalls the pixel input if they are not in by the lookup of the stripe's
+  second row.
+
+Both streams stay well under a word a cycle. ``m_hash`` carries one row word per band row and,
+on a stripe's last row, one tile word every four beats, and ``s_prev`` carries the same words
+in another order. The block takes the words strictly in order and never skips one, so the
+engine can send from plain first-in, first-out buffers behind its two read pointers.
+
 Power
 -----
 
@@ -248,12 +294,12 @@ on a 50 um array, in block coordinates (origin at the die's southwest corner):
      - y (um)
    * - VDD
      - 2.8 + 50i, i = 0 to 4
-     - 12.5 + 50j, j = 0 to 4
+     - 12.5 + 50j, j = 0 to 5
    * - VSS
      - 27.8 + 50i, i = 0 to 4
      - 37.5 + 50j, j = 0 to 4
 
-That is 25 points a net. The M7 straps alternate VDD and VSS every 25/13 um from the first VDD
+That is 30 points for VDD and 25 for VSS on the 270 um die. The M7 straps alternate VDD and VSS every 25/13 um from the first VDD
 column, so a strap of the right net lies under every point. ``make feed-points`` writes the
 points of the placed database (or of ``FEED_ODB``) as sign-off ``[power]`` sources to
 ``build/fp/feed_points.toml``, and fails if any point has no M7 strap of its net under it
@@ -301,20 +347,21 @@ and the logic added to these figures.
 Open items
 ----------
 
-The block is not signed off. What stands open (run 013, ``signoff/pending``):
+The block is not signed off, and the RTL with the new scroll index has not been through the
+flow yet. The figures of the last layouts (runs 013 and 014, first index, ``signoff/pending``):
 
-- Setup at SS in func mode misses by 25.6 ps on ``scan_in[16]`` to the first register of its
-  chain and by 5.0 ps or less on four ``s_prev_tdata`` and ``m_hash_tready`` port paths; hold
-  passes (+1.2 ps at FF).
-- 18 pins break the 320 ps slew limit at SS (worst 491 ps).
-- ``clk`` reaches its latest register at 465.1 ps at SS against 350, and its registers spread
-  over 154.0 ps against 80. A chip clock that is balanced to this block must take its insertion
-  from the Liberty views, not from the plan.
-- The starting utilization is 50.1%, not 52%.
-- Static IR drop passes at sign-off: 16.4 mV (2.34%) at the M7 feed points on the sustained
+- Setup and hold passed at sign-off on run 014's final layout (+6.8 ps setup at SS, +5.1 ps hold
+  at FF). Run 013, the last clean ``make signoff``, missed setup at SS by 25.6 ps.
+- 9 pins break the 320 ps slew limit at SS on run 014's final layout (worst 448.9 ps).
+- ``clk`` reaches its latest register at 468.6 ps at SS against 350, and its registers spread
+  over 145.6 ps against 80 (run 014). A chip clock that is balanced to this block must take its
+  insertion from the Liberty views, not from the plan.
+- The outline of the new RTL starts at 53.0%, not 52%, since the die keeps to the locked
+  ceiling of 67,600 um2 (specification, section Floorplan).
+- Static IR drop passed at sign-off: 16.4 mV (2.34%) at the M7 feed points on the sustained
   workload's activity, 70.8 mW (run 013). The whole of it is this level's; the chip grid's own
   drop up to the feed points comes on top.
 
-Two weaknesses of the function are known and accepted, and neither breaks the stream: the scroll
-index finds only part of the scrolls on tall displays, and cache keys with tag 0 and tag 1
-alias (specification, section Open points).
+Cache keys with tag 0 and tag 1 alias, a known and accepted weakness that does not break the
+stream (specification, section Open points). The views above are of the first index's layout
+until the next build.

@@ -88,7 +88,7 @@ Ports
      - in
      - 64
      - ``clk``
-     - last frame's tile hash
+     - last frame's tile word or row word (Hashes)
    * - ``s_prev_tvalid``, ``s_prev_tready``
      - in, out
      - 1
@@ -96,9 +96,9 @@ Ports
      - handshake, ``tready`` registered
    * - ``s_prev_tuser``
      - in
-     - 1
+     - 2
      - ``clk``
-     - first hash of a frame
+     - [0] first word of a frame, [1] word kind (0 tile word, 1 row word)
    * - ``s_prev_tdest``
      - in
      - 2
@@ -108,7 +108,7 @@ Ports
      - out
      - 64
      - ``clk``
-     - current tile hash (CRC-64)
+     - current frame's tile word or row word (Hashes)
    * - ``m_hash_tvalid``, ``m_hash_tready``
      - out, in
      - 1
@@ -116,9 +116,9 @@ Ports
      - handshake
    * - ``m_hash_tuser``
      - out
-     - 1
+     - 2
      - ``clk``
-     - first hash of a frame
+     - [0] first word of a frame, [1] word kind (0 tile word, 1 row word)
    * - ``m_hash_tdest``
      - out
      - 2
@@ -296,30 +296,162 @@ Pixels (``s_pix``)
 Hashes (``m_hash`` and ``s_prev``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``m_hash`` carries one word per tile of every accepted frame, in tile order (stripe by stripe,
-tile column order within the stripe), with ``tuser`` = 1 on the frame's first tile and
-``tdest`` = display. The word is the tile's CRC-64 as defined in the specification (section
-Hashes). A 16-word FIFO holds the words, and when it is full the pixel input stalls.
-
-``s_prev`` must carry the same format: for each accepted pixel frame, the words of that
-display's previous accepted frame, in the same order, ``tuser`` on the first. For a display's
-first frame any values will do, but the full number of words must come. Dropped pixel frames
-take no words.
+Both hash streams carry two kinds of 64-bit words, told apart by ``tuser[1]``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 16 12 72
+
+   * - word
+     - ``tuser[1]``
+     - ``tdata``
+   * - tile word
+     - 0
+     - [63:0] the tile's CRC-64, as defined in the specification (section Hashes)
+   * - row word
+     - 1
+     - [31:0] the band row's CRC-32C, [43:32] row y, [45:44] band b, [63:46] 0
+
+``tuser[0]`` is 1 on the first word of a frame and 0 on every other word, and ``tdest`` is the
+display. An accepted frame of W x H pixels with B bands has W/16 x H/16 tile words and H x B
+row words. Dropped pixel frames give no words and take none.
+
+In the examples below R(y, b) is the row word of row y and band b, R(y) when the display has
+one band, and T(sy, tx) is the tile word of stripe sy and tile column tx.
+
+``m_hash`` order
+^^^^^^^^^^^^^^^^
+
+Words leave in the order in which the beats complete them. A row word is complete at the last
+beat of its band row, and a tile word at the last beat of its tile, which is beat 4tx + 3 of
+the stripe's last row. When one beat completes both, as it does for the last tile of each band
+on a stripe's last row, the row word leaves first. The frame's first word is therefore R(0, 0).
+A 16-word FIFO holds the words, and when it is full the pixel input stalls.
+
+For a 64 x 64 display (one band, four tiles a stripe) the 80 words leave as:
+
+- R(0) with ``tuser[0]`` = 1, then R(1) to R(14)
+- T(0, 0), T(0, 1), T(0, 2), R(15), T(0, 3)
+- R(16) to R(30), T(1, 0), T(1, 1), T(1, 2), R(31), T(1, 3)
+- R(32) to R(46), T(2, 0), T(2, 1), T(2, 2), R(47), T(2, 3)
+- R(48) to R(62), T(3, 0), T(3, 1), T(3, 2), R(63), T(3, 3)
+
+``s_prev`` order
+^^^^^^^^^^^^^^^^
+
+For each accepted pixel frame, ``s_prev`` must carry the words of the display's previous
+accepted frame, as they left on ``m_hash``, in this order:
+
+1. the row words of rows 0 to min(128, H) - 1, row by row, bands 0 to B - 1 within a row, with
+   ``tuser[0]`` = 1 on R(0, 0)
+2. for each stripe sy = 0 to H/16 - 1: the stripe's tile words in tile column order, then the
+   row words of rows 16sy + 128 to 16sy + 143 that exist (rows from H on are left out), row by
+   row and band by band
+
+The row words after a stripe's tile words are thus those of the rows 128 below the stripe, and
+the last eight stripes have none after them. For the 64 x 64 display the 80 words are:
+
+- R(0) with ``tuser[0]`` = 1, then R(1) to R(63)
+- T(0, 0) to T(0, 3), T(1, 0) to T(1, 3), T(2, 0) to T(2, 3), T(3, 0) to T(3, 3)
+
+For a 64 x 256 display they are R(0) to R(127), T(0, 0) to T(0, 3), R(128) to R(143),
+T(1, 0) to T(1, 3), R(144) to R(159), and so on to T(7, 0) to T(7, 3), R(240) to R(255), and
+then T(8, 0) to T(15, 3) with no row words between them.
+
+For a display's first frame after a core reset, and for a frame whose geometry differs from the
+display's previous accepted frame, ``s_prev`` must carry the new geometry's word count in this
+order with any values (only the kinds are checked there). Bits [63:46] of a row word are not
+read.
+
+What the block checks
+^^^^^^^^^^^^^^^^^^^^^
+
+The block knows which word is due at each position of a frame: its kind, and for a row word its
+row and band. In a frame that is not fresh from its start, a word fails when its ``tdest`` is
+not the frame's display, its kind is not the one due, or a row word's row or band is not the
+one due. The first failing word, at position P, sets ``ERR_PREV``. Every stripe whose tile
+words are not all ahead of P is fresh (every tile sent), and every band-stripe that needs a row
+word at or after P (its band's rows up to min(16sy + 143, H - 1)) gets no ``COPY_RECT``. The
+rest of the frame's words are taken by position without checks. Everything ahead of P is
+decided as usual.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
 
    * - case
      - outcome
-   * - words before the expected ``tuser`` = 1 word at a pixel frame start
+   * - words ahead of the ``tuser[0]`` = 1 word that a frame start (or the preload, below)
+       waits for
      - dropped, ``ERR_PREV`` set
-   * - the frame's first word has another ``tdest`` than the pixel frame
-     - the frame is fresh (every tile sent), its words are still consumed, ``ERR_PREV`` set
+   * - the first word's ``tdest`` differs from the pixel frame's display
+     - the frame is fresh, its words are still taken up to its count, only their kinds are
+       checked, ``ERR_PREV`` set
+   * - the frame's geometry differs from the display's previous accepted frame
+     - the frame is fresh, its words are taken up to the new geometry's count, only their kinds
+       are checked, no error unless a kind is wrong
+   * - a row word whose row or band is not the one due
+     - first failing word, as above
+   * - a row word where a tile word is due, or a tile word where a row word is due
+     - first failing word, as above
+   * - a later word whose ``tdest`` is not the frame's display
+     - first failing word, as above
+   * - a word missing in the middle of a frame
+     - the next row word due fails (a tile word or the wrong row stands in its place). In the
+       last eight stripes the next frame's ``tuser[0]`` word fails instead, and the tiles
+       compared before it may have used shifted hashes.
+   * - a word with ``tuser[0]`` = 1 where a later word of the frame is due (frame sent short)
+     - not taken. It is the first failing word, the frame's remaining stripes are fresh and
+       complete without words, and the word starts the next frame.
+   * - a word too many at the end of a frame
+     - dropped ahead of the next frame's ``tuser[0]`` word, ``ERR_PREV`` set
+   * - a wrong kind in a frame that is fresh from its start
+     - ``ERR_PREV`` set, nothing else. Rows and bands are not checked there.
    * - words after a core reset
-     - dropped until one with ``tuser`` = 1
-   * - a stripe's words not yet in when that stripe starts its last row
-     - the pixel input stalls until they are
+     - dropped until one with ``tuser[0]`` = 1
+
+Pacing and stalls
+^^^^^^^^^^^^^^^^^
+
+The block takes ``s_prev`` words ahead of the pixels, but not without limit. It holds
+``s_prev_tready`` low mainly while:
+
+- a stripe's tile words wait for its ping-pong buffer, which frees when the stripe two before
+  it has been looked up in the cache
+- a row word lies more than 160 rows below the next row of its band to be looked up
+- the words offered belong to the next frame, and the current frame's words are not all in or
+  the current frame has not passed its row H - 33
+- the words offered belong to the next frame beyond its row words of rows 0 to 127, and that
+  frame's pixels have not started
+- the block is in a core reset or its init
+
+Once the current frame's words are all in and the current frame has passed its row H - 33, the
+block takes the next frame's first word and its row words of rows 0 to 127 before that frame's
+pixels start (the preload). It does so only when the display named by that first word has had
+an accepted frame since the core reset, and otherwise waits for the pixel frame. In sustained
+traffic the current frame's last words come in after its row H - 33 anyway, so the second
+condition only delays a preload after a frame that is fresh or has a failing word.
+
+In a frame that is fresh from its start, and from a frame's first failing word on, the block
+takes the words as offered, up to one a cycle, and never stalls the pixel input for them.
+
+When ``s_prev`` is late the block waits, and nothing is lost or counted as an error. The pixel
+input stalls (``s_pix_tready`` low) when the lookup of a band row other than the first of its
+band-stripe would need the row word 128 rows below it (or the frame's last row) and that word is
+not in. It also stalls when a stripe reaches its last row before the ping-pong buffer of the
+stripe two before it has been released, which waits for that stripe's held tiles to be looked
+up, or, in a stripe that is not fresh, before the stripe's tile words are in. A stripe's tile
+words must be in before the lookup of its second row, because row words of 128 rows further
+down follow them.
+
+The frame start stalls only where the preload has not finished. A 64-wide frame after another
+64-wide frame stalls about 80 cycles at 2,160 rows, and a 3840-wide frame after a 64 x 64 frame
+about 90 cycles (specification, section Scroll detector).
+
+The preload is checked against the display named by its first word and that display's
+previous accepted geometry. At the next accepted pixel frame start it belongs to that frame when
+the frame has that display and geometry. Otherwise the frame is fresh, and a display mismatch
+sets ``ERR_PREV``. The preloaded words count as the frame's first words either way.
 
 Commands (``m_cmd``)
 ~~~~~~~~~~~~~~~~~~~~
@@ -510,7 +642,7 @@ The AXI4-Lite slave runs on ``clk_reg`` with 32-bit registers at word addresses.
 - A counter steps on the ``m_cmd`` handshake of its command. ``CACHE_FLUSH`` is not counted.
 - ``STATUS.flush busy`` and ``CTRL.flush`` read 1 from a write of flush = 1, and during the clear
   after a core reset, until ``CACHE_FLUSH`` has entered the formatter. ``STATUS.init busy`` is 1
-  from the end of a core reset until the index and cache clears are done.
+  from the end of a core reset until the cache clear is done.
 - ``STATUS`` bit 2 is 1 whenever the pixel input is not inside an accepted frame, that is while
   it waits for a start-of-frame beat or drops a frame.
 - The port takes one write and one read at a time. ``awready``, ``wready`` and ``arready`` stay
@@ -533,13 +665,13 @@ Both reset inputs are asynchronous and active low, and each is synchronized on `
    * - reset
      - what it does
    * - ``rst_n`` alone
-     - Clears all core state: queue, FIFOs, frame counters, hash stream alignment, scroll index
-       and cache. Registers keep their values. ``s_pix_tready`` and ``s_prev_tready`` fall in the
-       edge in which the internal core reset rises, so no beat is taken in any cycle of the
-       reset, and ``m_cmd_tvalid`` and ``m_hash_tvalid`` are 0. Commands and hash words not yet
-       taken are lost. The register clock stops while ``rst_n`` is asserted
-       (``reg_clk_phase`` = 0), so the AXI4-Lite port neither takes nor completes a transfer, and
-       a transfer in progress continues when the clock restarts. After the reset the block
+     - Clears all core state: queue, FIFOs, frame counters, hash stream alignment, the scroll
+       index's flags and known displays, and cache. Registers keep their values. ``s_pix_tready``
+       and ``s_prev_tready`` fall in the edge in which the internal core reset rises, so no beat is
+       taken in any cycle of the reset, and ``m_cmd_tvalid`` and ``m_hash_tvalid`` are 0. Commands
+       and hash words not yet taken are lost. The register clock stops while ``rst_n`` is asserted
+       (``reg_clk_phase`` = 0), so the AXI4-Lite port neither takes nor completes a transfer, and a
+       transfer in progress continues when the clock restarts. After the reset the block
        initializes (below), and the next frame of every display is fresh.
    * - ``s_axil_aresetn`` alone
      - Returns every register to its reset value, so ``CTRL.enable`` is 0. ``awready``,
@@ -557,10 +689,9 @@ Both reset inputs are asynchronous and active low, and each is synchronized on `
   four of these edges after the synchronized ``s_axil_aresetn`` rises. The divider then
   restarts. After a register reset alone, ``s_axil_arready`` rises on the 9th rising ``clk``
   edge after ``s_axil_aresetn`` rises.
-- After a core reset the block initializes. The scroll index clear and the 2,048-cycle cache
-  clear run side by side, and init ends when the clear's ``CACHE_FLUSH`` has entered the
-  command FIFO. ``STATUS.init busy`` is 1, and ``s_pix_tready`` and ``s_prev_tready`` are 0,
-  until then.
+- After a core reset the block initializes. The 2,048-cycle cache clear sets its length, and
+  init ends when the clear's ``CACHE_FLUSH`` has entered the command FIFO.
+  ``STATUS.init busy`` is 1, and ``s_pix_tready`` and ``s_prev_tready`` are 0, until then.
 - Minimum lengths: ``rst_n`` 8 ``clk`` cycles, ``s_axil_aresetn`` 16 ``clk`` cycles. A shorter
   pulse need not be seen.
 - No port accepts a transfer while the logic behind it is in reset. A beat or an access offered
@@ -611,3 +742,9 @@ Where requests meet
      - lookups stop, the queue fills, and the pixel input stalls. Nothing is lost.
    * - ``m_hash_tready`` low
      - the hash FIFO fills and the pixel input stalls
+   * - ``s_prev`` late, or held back by the block's pacing
+     - the pixel input stalls where a lookup or a compare needs the missing words (Hashes).
+       Nothing is lost and no error is counted.
+   * - the next frame's first ``s_prev`` words offered before its pixels
+     - taken as the preload once the current frame's words are all in, and checked against the
+       next pixel frame's display and geometry at its start (Hashes)

@@ -49,7 +49,11 @@ the band's beats of one row.
 Throughput follows from the pixel path. At four pixels a cycle and 1.06 GHz the block takes
 4.24 Gpixel/s, twice the rate of the four displays. On the last row of a stripe a tile
 completes every four beats, so the block makes one tile decision every four cycles at most.
-The cache accepts a lookup every second cycle, twice that need.
+The cache accepts a lookup every second cycle, twice that need. The planned stalls are the
+wait for last frame's first rows at the start of a frame that follows a much smaller one, about
+90 cycles for a 3840-wide frame after a 64 x 64 frame, and about 80 cycles at the start of a
+64 x 2160 frame that follows another 64-wide frame (Scroll detector, section Throughput at a
+frame start).
 
 Units and data flow
 -------------------
@@ -80,7 +84,7 @@ registers sit on the south.
    * - scroll detector
      - ``tenc_scroll``
      - 8 x 256x128 (row index)
-     - row index per display and band, offset votes, copy-rect decision
+     - index of last frame's rows from ``s_prev``, offset votes, copy-rect decision
    * - tile queue
      - ``tenc_tile_queue``
      -
@@ -190,6 +194,95 @@ The one sizing parameter is ``SCROLL_CANDIDATES`` (4, 8, 12 or 16). Pixel throug
 depend on it, only the number of distinct scroll offsets that a band can follow. Nothing else is
 padded or trimmed for size.
 
+The figures above are for the first scroll index. The size and the outline are measured and
+derived again from the first synthesis after the index change (IX-9). The second version of the
+window index synthesized to 117,110 cells at 8 candidates, more than twice the block's budget,
+and was replaced by the third (Scroll detector). Its estimate, at 8 candidates, with 0.29 um2
+a flop and about 0.1 um2 a mapped gate as calibrated on the first synthesis:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 14 16 18
+
+   * - structure
+     - flops
+     - cells
+     - um2
+   * - written flags, two 256-to-1 reads
+     - 512
+     - 1,330
+     - 230
+   * - stage A (16 matches, 32 subtracts), entry and c_0 registers
+     - 528
+     - 3,450
+     - 445
+   * - coverage array, row-m join, compaction of 16 to 8
+     - 0
+     - 5,700
+     - 570
+   * - slots, decision, uniform choices, F-hit bits (V3-5)
+     - 426
+     - 2,560
+     - 340
+   * - band state, crowded CRCs (V3-4), F of both parities
+     - 636
+     - 1,750
+     - 310
+   * - insert engine, free test, write data, side-word writes
+     - 154
+     - 3,180
+     - 350
+   * - bank address, lookup pipeline, pacing, preload, fresh rule
+     - 320
+     - 3,800
+     - 440
+   * - total
+     - 2,576
+     - 21,770
+     - about 2,690
+
+The estimate carries about 15%, from 2,290 to 3,090 um2, against the 2,800 um2 that the block's
+6,700 um2 of standard cells leave the detector. Each candidate costs about 60 um2. The decision
+at RTL freeze rests on measured synthesis, not on this table (V3-5).
+
+The third version's RTL measures as follows (``make synth`` and ``make synth-units``, standard
+cells only; the flat rows give the report's chip area less the macros' 27,252 um2, as the
+floorplan counts them, and the unit rows the units' own cells):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - synthesis
+     - cells
+     - flops
+     - um2
+   * - flat, 8 candidates
+     - 58,627
+     - 8,486
+     - 7,390
+   * - flat, 16 candidates
+     - 63,852
+     - 8,842
+     - 7,995
+   * - units kept, 8 candidates: scroll detector
+     - 33,866
+     - 2,636
+     - 3,979
+   * - units kept, 8 candidates: the other units
+     - 26,315
+     - 5,938
+     - 3,985
+
+The other units match their share of the budget, and the whole overrun lies in the detector,
+3,979 um2 against its 2,800 (42% over), and 48% over the estimate above. Its largest parts are the coverage array
+(about 20% of the vote's gates), the row-m join (15%), the clamp units of both uniform choices
+(15%) and stage A's subtractors (10%). Timing fixes for stage A, the nearest-choice chain, the
+slot compaction and the crowd count gave back about 170 um2 of the savings made in the RTL. The
+flops come to 2,636 against 2,576 estimated, with a height per parity for the free rule and the
+lookup event registers beyond the table. Closing the rest needs a change of scheme, not of RTL
+(Open points).
+
 ``SCROLL_CANDIDATES`` is 8. The plan set it at trial synthesis to come nearest 50,000 placed
 cells, and the first trial gave 34,920 cells at 8 and 45,778 at 16 (f6f787c), so it was set to
 16. At 16 the placed design had 42,503 cells, and 48,650 after the clock tree and hold repair
@@ -198,6 +291,13 @@ first command left 11 to 12 cycles after its last beat at 16 candidates, against
 10 (run 004_candidates_c8). The latency limit comes first, so we went back to 8 (cd7d3df),
 where the latency run gives exactly 10. The block is therefore well below the planned 50,000
 placed cells, and every outline and power figure in this specification is for 8 candidates.
+
+With the third index the decision's latency no longer depends on the candidates: the latency
+run gives 9 cycles at 8 and at 16. The size now binds instead. At 8 the flat synthesis already
+takes 7,390 um2 of the 6,707 um2 that the die ceiling leaves the standard cells at 52%, and 16
+adds another 605 um2, so ``SCROLL_CANDIDATES`` stays at 8. The planned 50,000 placed cells no
+longer describe the block: it synthesizes to 58,627 cells at 8, before scan, the tree and hold
+buffers. The placed count follows from the first flow run on this RTL.
 
 Pixel input
 ~~~~~~~~~~~
@@ -230,7 +330,8 @@ Hashes
   running value of a tile after row r is the CRC state, and the next segment continues from
   it.
 - Band row CRC: CRC-32C with polynomial 0x1EDC6F41, initial value all ones, no reflection, no
-  final XOR, over the band row's beats, each fed most significant bit first.
+  final XOR, over the band row's beats, each fed most significant bit first. It leaves on
+  ``m_hash`` in the band row's row word.
 
 The accumulator holds one running value per tile column. It is read at a segment's first beat
 and written at its last, so its port carries two accesses in four cycles. On the stripe's last
@@ -239,79 +340,615 @@ row the folded value is the tile hash.
 Previous-frame compare and the hash streams
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each tile hash leaves on ``m_hash`` through a 16-word FIFO, one word per tile in tile order,
-with ``tuser`` on the frame's first tile and ``tdest`` = display. When the FIFO is full the
-pixel input stalls. The host returns the same words on ``s_prev`` for the display's next
-accepted frame, so the compare sees last frame's hashes in the order it needs them. Dropped
-pixel frames take nothing from ``s_prev`` and give nothing on ``m_hash``. For a display's
-first frame the host sends a full frame of any values.
+Two kinds of words leave on ``m_hash`` through a 16-word FIFO: a tile word for each tile (its
+CRC-64) and a row word for each band row (its CRC-32C with the row and band). They leave in the
+order in which the beats complete them, with ``tdest`` = display and ``tuser[0]`` on the
+frame's first word, row 0 band 0's row word. When the FIFO is full the pixel input stalls. The
+host keeps the words of each display's latest accepted frame, split by kind, and returns them
+on ``s_prev`` for the display's next accepted frame in another order: the row words of rows 0
+to 127 first, then each stripe's tile words followed by the row words 128 rows below that
+stripe. The formats and both orders are in the interface specification (section Hashes).
+Dropped pixel frames take nothing from ``s_prev`` and give nothing on ``m_hash``.
 
-- Stripe s uses ping-pong buffer s mod 2. Stripe 0 is prefetched from the start-of-frame beat
-  on, and stripe s+1 while stripe s runs. Stripe 0's compare comes 15 rows after the frame
-  starts, so the prefetch has time.
-- The prefetch into a buffer waits until the queue has released the stripe that used it
-  before. If the prefetch for a stripe is not complete when that stripe starts its last row,
-  the compare raises its hold flag rather than compare against missing hashes.
-- For each tile, changed = (hash differs from the previous hash) or the frame is fresh, and the
-  tile is held when it is changed and dirty. The compare writes the tile hash over the
+The prefetcher reads ``s_prev`` in that order. Tile words go to the ping-pong buffer of their
+stripe, and row words go to the scroll detector, which paces them (Scroll detector).
+
+- Stripe s uses ping-pong buffer s mod 2. Its tile words are written once the queue has
+  released the stripe that used the buffer before, and the prefetch of stripe s + 1 runs while
+  stripe s passes.
+- The row words of rows 16s + 128 to 16s + 143 come after stripe s's tile words, and the lookup
+  of row 16s + 1 needs row 16s + 129. A stripe's tile words must therefore be in before the
+  lookup of its second row, which is earlier than the compare needs them. If they are late, the
+  detector's hold stalls the pixel input.
+- The compare raises its own hold flag when a stripe starts its last row before the ping-pong
+  buffer that it writes has been released, and in a stripe that is not fresh also before the
+  stripe's tile words are in. It waits for the release in every stripe, fresh or not, because
+  the compare writes the stripe's hashes over the keys of stripe s - 2, which the queue may not
+  have read yet (V3-3). Before, only the wait for the tile words kept this order, and the words
+  of a fresh stripe no longer wait for anything. In a fresh 1024 x 2160 frame with
+  ``m_cmd_tready`` low from row 16(s - 1) to past row 16s + 15, stripe s would otherwise write
+  its 64 hashes over stripe s - 2's held keys, and later ``CACHE_REF`` commands would name slots
+  that the client had filled with other pixels.
+- For each tile, changed = (hash differs from the previous hash) or the tile's stripe is fresh,
+  and the tile is held when it is changed and dirty. The compare writes the tile hash over the
   previous hash that it has just consumed, and the queue later reads its lookup keys there.
 - Each ping-pong macro serves the compare's read and write first, then the queue's key reads,
   then the prefetch writes.
 
-The hash streams carry frame markers so that the two frame sequences cannot slip against each
-other. At each pixel frame start the prefetcher expects a word with ``tuser`` set. Words before
-it are dropped and counted in ``ERR_PREV``. If that word's ``tdest`` differs from the pixel
-frame's display, the frame is treated as fresh and counted in ``ERR_PREV``, and its words are
-still consumed. After a core reset, words are dropped until one with ``tuser`` set.
+A frame's ``s_prev`` words are W/16 x H/16 tile words and H x B row words of the frame's own
+geometry, where B is its number of bands. The prefetcher knows for every position which word
+is due (its kind, and for a row word its row and band) and checks each word against it:
+
+- At a pixel frame start (or at the preload, Scroll detector) it waits for a word with
+  ``tuser[0]`` = 1. Words before it are dropped and set ``ERR_PREV``. If that word's ``tdest``
+  differs from the pixel frame's display, the frame is fresh and sets ``ERR_PREV``.
+- In a frame that is not fresh from its start, a word fails its check when its ``tdest`` is not
+  the display, its kind is not the one due (a row word where a tile word is due, or the
+  reverse), or a row word's row or band is not the one due. Bits [63:46] of a row word are not
+  checked.
+- The first word that fails, at position P of the frame's sequence, sets ``ERR_PREV``. From P
+  on nothing is checked or inserted, and the words are taken by position up to the frame's
+  count. A stripe whose tile words do not all lie before P is fresh, and a band-stripe that
+  needs a row word at or after P (its band's rows up to min(16s + 143, H - 1)) gets no
+  copy-rect. Stripes and band-stripes before that are decided as usual, because they use only
+  words that passed.
+- A word with ``tuser[0]`` = 1 where a later word of the frame is due is not taken. It ends the
+  frame's words, counts as the first failing word at its position, and starts the next frame.
+  The remaining stripes' prefetches complete without words, as fresh stripes. A host that sends
+  a frame short therefore never makes the block take the next frame's words.
+- In a frame that is fresh from its start (first frame of a display after a core reset,
+  geometry change, or ``tdest`` mismatch) only the kind of each word and ``tuser[0]`` are
+  checked, and a wrong kind sets ``ERR_PREV`` and nothing else. Row and band fields are not
+  checked there (IX-8).
+
+A lost or extra word shows up at the next row word that is due, because a tile word then
+stands in its place or the row or band is wrong. The last eight stripes have no row words after
+their tile words, so a fault there shows up only at the next frame's ``tuser[0]`` word, and the
+tiles compared before that point may have used shifted hashes, as in the first design. A wrong
+value in a word of the right kind and place cannot be seen.
 
 Fresh frames
 ~~~~~~~~~~~~
 
-A display's first complete frame after a core reset is fresh, and so is a frame whose
-``s_prev`` words were found misaligned. In a fresh frame every tile is treated as changed and
-dirty and no copy-rect is issued. The client then receives every tile of the frame, whatever
-part of an aborted frame it holds. The scroll index is cleared and the cache flushed after a
-core reset (Resets), so no index entry and no cache slot survives from before it.
+A frame is fresh from its start when it is its display's first accepted frame after a core
+reset, when its geometry differs from its display's previous accepted frame, or when the first
+``s_prev`` word of the frame names another display. A stripe is fresh when its frame is, or
+when its ``s_prev`` tile words do not all come before the frame's first failing word
+(Previous-frame compare and the hash streams). In a fresh stripe every tile is treated as
+changed and dirty and no copy-rect is issued, and in a fresh frame that holds for every stripe.
+The client then receives every tile of it, whatever part of an aborted frame it holds. The
+scroll index's flags are cleared and the cache flushed after a core reset (Resets), so no index
+entry and no cache slot survives from before it.
+
+A fresh frame never waits for ``s_prev``. Its words are taken as offered, up to one a cycle,
+and only their kinds are checked. The detector makes no lookups and raises no hold, and the
+compare does not wait for tile words, only for its buffer's release (V3-3). The same holds for
+the words and stripes after a frame's first failing word. The second version held the pixels of
+a fresh frame for row words that it never used, and on its RTL the workload run measured 3.985
+pixels a cycle against 4.000.
 
 Scroll detector
 ~~~~~~~~~~~~~~~
 
-For each display and band the detector keeps a hashed index of last frame's row positions. It
-looks up every band row's CRC-32C, votes on the offsets it finds, and decides for each
-band-stripe whether all 16 rows agree on one offset.
+The detector looks for band-stripes whose 16 rows all stand, in the same order, in the
+display's previous frame at one row offset o from -128 to 128 (not 0), and sends a copy-rect for
+each of them. It compares band-row CRC-32C values only. Last frame's values come back from the
+host on ``s_prev`` as row words, running ahead of the row in progress, so the index only has to
+hold last frame's rows near the current row, for the four bands of the frame in progress.
+Frames are sent whole, one display at a time, so the index never keeps a row across more than
+one frame boundary.
 
-- Display-band pair p = 4d+b lives in macro p/2 (= 2d + b/2) at addresses {b mod 2, word}, 128
-  words a pair. An index entry has 32 bits: [31] valid, [30:29] frame number mod 4,
-  [28:17] row y, [16:0] tag = crc[31:15]. A word holds four entries, entry 0 in [31:0].
-- A bucket is ``SCROLL_CANDIDATES``/4 consecutive words, so a pair has 512/``SCROLL_CANDIDATES``
-  buckets and the bucket index is the low log2(512/``SCROLL_CANDIDATES``) bits of the CRC. At 8
-  candidates that is 64 buckets of two words.
-- For each row event the detector reads the bucket's words back to back. A valid entry whose
-  frame field equals (frame - 1) mod 4 and whose tag matches gives a match with
-  offset = entry.y - row y (13 bits, signed). The source row in the previous frame is
-  y + offset. Offset 0 is ignored.
-- It then rewrites the bucket with the new entry {1, frame mod 4, y, tag} first, followed by the
-  old entries that are still current (frame field equal to frame or frame - 1) in their order.
-  The last one drops out, and entries of older frames are removed. A fresh frame only inserts.
-- Each band keeps ``SCROLL_CANDIDATES`` slots of {valid, offset, 16-bit row mask} in flops for
-  the band-stripe in progress. Row 0 loads the slots with its first distinct offsets in entry
-  order and sets mask bit 0. Row r > 0 sets bit r of every valid slot whose offset is among the
-  row's matches. After row 15 the decision is the lowest slot whose mask is all ones, and the
-  band-stripe is copied when one is found and the frame is not fresh.
+The first design kept a hashed index per display and band, filled from the current frame's
+rows for use in the display's next frame, with 512 entries for up to 2,160 rows. On tall
+displays no entry of the previous frame lived long enough to be found: the scroll run found 9
+of 27 scrolled band-stripes at 256 rows and 0 of 62 at 1,024 rows (449d569), which is design
+review findings RV-1 and RV-2. Eight 256x128 macros (262,144 bits) cannot hold a frame of row
+positions for 16 display-bands, so the rows now come back from the host and the index holds
+only a window of them.
 
-A copy-rect is issued only when all 16 rows find one offset, so a lost entry costs compression
-and never correctness.
+The second version of this window index took in the review findings IX-1 to IX-9 and met the
+function, but it synthesized to 117,110 cells at 8 candidates (16,001 flops). Most of that was
+state its rules forced into flops: the background rings and their 512-to-1 reads, the initial
+lists, the held words, the background CRC of every display and the 1,024-bit bucket register.
+The version below keeps its vote rules. It stores background rows as runs in a bucket of their
+own, keeps each display's background CRC in macro words, and shares one set of stages across the
+bands. It takes in the review findings V3-1 to V3-6 as well (Design review).
 
-The 2-bit frame field needs every entry of an older frame gone before its field could match
-again three frames later. Rewrites remove those they meet, and a scrub walker removes the rest.
-On every cycle that a macro's port is idle the walker reads a word, and on the next idle cycle
-it writes the word back with the entries of older frames cleared. A sweep of 256 words takes
-512 idle cycles. The worst case is the smallest display (64 pixels, 16 beats a row) at 16
-candidates, where a row event takes 4 reads and 4 writes out of every 16 cycles. That leaves
-exactly 512 idle cycles in the display's 1,024-beat frame, so a sweep always completes within
-one frame and an entry never lives long enough for its field to alias. Stalls only add idle
-cycles. After a core reset an init walker writes 0 to every word of the eight macros (256
-cycles) before the block runs.
+Index
+^^^^^
+
+The eight 256x128 macros form one bank with one shared address and an enable and write enable
+for each macro. The address is {band[1:0], index[5:0]}, so each band of the frame in progress
+owns 64 addresses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - index
+     - contents
+   * - 0 to 59
+     - hashed buckets. A row of CRC c goes to bucket floor(c[11:0] x 60 / 4096). Each holds 16
+       entries of either frame parity.
+   * - 60 to 62
+     - the band's background bucket, 48 background runs of either parity in the entry format
+       below
+   * - 63
+     - side words. Macro k (k < 4) holds in bits [31:0] the background CRC for the next frame of
+       display b (the address's band field), band k. Macros 4 to 7 are spare at this index.
+
+Slot k of an address lies in macro k/2, in bits [63:0] for even k and [127:64] for odd k. Every
+entry has this format:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - entry field
+   * - [63]
+     - valid
+   * - [62:31]
+     - CRC-32C of the rows (all 32 bits)
+   * - [30:19]
+     - start row a
+   * - [18:7]
+     - end row, the run's last row
+   * - [6]
+     - frame parity
+   * - [5:1]
+     - background rows directly above row a, 0 to 16 (16 for 16 or more)
+   * - [0]
+     - the row directly below the run is a background row
+
+An entry covers last frame's rows a to end of its band, which all have its CRC. Consecutive
+equal row words of a band form one run and take one entry. A background run is an entry whose
+CRC is the band's background CRC F. It sits in the background bucket and matches like any other
+entry. The end row replaced the length of the second version, so the read stage needs no adders.
+
+The index is read and rewritten in place. An insert builds its write from the word it has just
+read, and relies on the macro holding its read data until its next access. The wrapper gates
+the macro clock with the enable, so this holds (Memories).
+
+State in flops
+^^^^^^^^^^^^^^
+
+Only state that the macros cannot serve is kept in flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - item
+     - bits at 8 candidates
+     - why it is not in a macro
+   * - written flags, one set of 256 per parity
+     - 512
+     - a flag must arrive with its bucket, while all eight macros read the bucket
+   * - slots, 4 bands x ``SCROLL_CANDIDATES`` x {offset, alive}
+     - 320
+     - only "all 16 rows hit" is ever read of a mask, so one alive bit replaces it
+   * - per band: previous row CRC (it is c_0 in the initial run), m and the initial-run flag,
+       the tracker's run and best lengths, the open run (address, slot, kind, valid) and the
+       background count
+     - 324
+     - read or written at every row event of the band
+   * - per band: crowded CRC and its valid bit (V3-4)
+     - 132
+     - set by inserts, written to a side word once a frame
+   * - per band: F-hit bit of each slot, the uniform choice (offset and found) and a done bit
+       (V3-5)
+     - 76
+     - the precompute ends long before the band's next row at 3840 wide, while three other
+       bands use the stages
+   * - background CRC F of both frame parities, 2 x 4 x 32
+     - 256
+     - every row event compares its CRC with F of the frame in progress and every insert with F
+       of the frame being filled, and the bands interleave in both
+   * - height of each parity's frame, 2 x 12
+     - 24
+     - the free test of the other parity's entries (Inserts)
+   * - entry register (16 x {match, lo, hi, background above >= m, bit [0]}) and c_0 register
+       (16 x {hi + 1, long enough, bit [0]})
+     - 528
+     - stage outputs
+   * - known-display bits and the geometry of each display
+     - 68
+     - the fresh rule and the preload check
+
+Against the second version this removes the rings (4,096 flops), the initial lists (1,184),
+the held words (256), the background CRC per display (512), the 1,024-bit bucket register and
+15 of the 16 mask bits of every slot.
+
+Inserts
+^^^^^^^
+
+Each row word (row p, band b, CRC c) of the frame being filled goes into the index in that
+frame's parity, with F the background CRC of that frame and band. The bank does an insert as a
+pair: a read at cycle t, no access at t + 1, and at t + 2 the write of the word it read with one
+entry changed. The entry's half comes from the insert and the other half from the held read
+data. Pairs to one address follow each other in order, so no forwarding is needed.
+
+- c is not F: the pair reads bucket(c). If the band's open run is an index run in this bucket
+  and its held entry has CRC c in all 32 bits and ends at row p - 1, the write sets its end to p
+  (extension). Otherwise the write puts {1, c, p, p, parity, background count, 0} into the
+  lowest free slot. One pair.
+- c = F and the open run is a background run whose held entry ends at p - 1: one pair on its
+  address sets its end to p.
+- c = F otherwise: if the open run is an index run whose held entry ends at p - 1, one pair sets
+  its bit [0]. The engine then reads addresses 60, 61 and 62 in turn, a pair each, until it
+  finds a free slot, and writes {1, F, p, p, parity, background count, 0} there. Two to four
+  pairs.
+- The background count steps on every row word with c = F, up to 16, and clears on every other
+  row word once that word's entry has taken it.
+- After a kept row the open run is that row's entry. A row that is not kept, a failing word and a
+  frame start clear it (V3-6). Without this, a run X ending at p - 2, a row p - 1 that found no
+  slot and a background row p set X's bit [0], and a later band-stripe starting with X and then
+  background rows copied row p - 1 onto a background row. The end check on the held word makes
+  the rule hold whatever the open-run flops say.
+
+A slot is free when its entry is not valid, when the flag of the entry's parity is 0 at this
+address, or when no lookup still to come can reach it:
+
+- an entry of the frame being filled is free when end < p - 289
+- an entry of the other parity is free when end < H' - 162, where H' is the height of that
+  parity's frame. Such entries are live only while rows 0 to 127 of the next frame go in.
+
+When no slot is free the row is not kept, and the next equal row starts a new entry if a slot
+has come free by then.
+
+The first write of a parity to an address, which finds that parity's flag at 0, writes all
+eight words: the new entry in its slot, the other parity's entries whose flag is set in their
+slots, and zero in every other slot. It then sets the flag. This holds for the hashed and the
+background bucket alike. Without it, words written in an earlier frame, or never written since
+power-up, would read as current once the flag is set (IX-1).
+
+We drop the new row rather than evict an older entry because a lookup may still need the
+older one, and whether that lookup came before or after the insert depends on stream timing.
+With the rule above no insert ever removes an entry that a pending lookup can use, so the
+decisions follow from the two frames' rows alone and the testbench can predict each one.
+
+Window
+^^^^^^
+
+Two rules pace the row words against the lookups of each band:
+
+- A row word of row p is taken from ``s_prev`` only while p <= y_L + 160, where y_L is the
+  band's next row to be looked up. Otherwise ``s_prev`` waits.
+- The detector raises its hold flag, so that the pixel input stalls, while the band row due next
+  is within eight beats of its end, is not row 0 of its band-stripe, and lacks the row word of
+  row min(y + 128, H - 1) of its band (IX-2, IX-3). Row 0 makes no bank read, so it is not held
+  (V3-2). The hold waits for the row word only, never for the background precompute (V3-1).
+
+A lookup of row y reaches last frame's rows from y - 128 on, and the row-m rule reaches the
+end of row 0's run one row further up, at y_m - 129 for o = -128. Rows are taken up to
+y_L + 160, so an entry that ends at row p - 289 or later may still be needed, and none that
+ends earlier. This is IX-7's margin taken from the inserted row, which makes it independent of
+timing. The second version used 288, which can free the c_0 run that row m joins at o = -128
+when ``s_prev`` runs the full 160 rows ahead.
+
+For the other parity the margin follows from the preload rule (Frame start). A preload starts
+only after the frame in progress has passed its row H' - 33, so that frame's lookups still to
+come are of rows H' - 33 on and reach rows from H' - 162. During the frame's own start, without
+a preload, only the last lookup of the frame before may be pending.
+
+Every row up to min(y + 128, H - 1) is in before the lookup of row y, and the inserts beyond it
+that may come before the lookup only take free slots, or extend or mark runs beyond its reach,
+so they never change its outcome.
+
+The 160 rows are the 128 rows that a lookup needs below it and 32 rows of slack, so that
+``s_prev`` can run two stripes ahead of the lookups. In sustained traffic the ping-pong release
+holds ``s_prev`` back first, because stripe s's tile words wait for stripe s - 2 to be
+released, and the rows behind them reach at most 159 rows below the current row.
+
+Lookup and vote
+^^^^^^^^^^^^^^^
+
+Each band row of the frame in progress is one row event, and E is the cycle in which its last
+beat is on the hasher's bus. A bank read goes through stage A in its read cycle, on the macro
+outputs: for each entry, valid, parity, flag, the 32-bit match, lo = a - y_r and hi = end - y_r
+saturated to -255 and 255, background rows above >= m, and bit [0]. Stages B and C each take
+half of the slots and half of the entries. An entry matches when it is valid, its parity is
+that of the frame, the address's flag for that parity is set and its CRC equals the row's CRC
+in all 32 bits.
+
+Each band keeps ``SCROLL_CANDIDATES`` slots of {offset, alive} for the band-stripe in progress.
+Rows are numbered r = 0 to 15 from the band-stripe's first row y_0, c_r is row r's CRC, and an
+offset is in range from -128 to 128 and not 0. The initial run is rows 0 to m - 1, which all
+have c_0, and row m is the first row with another CRC.
+
+- Row 0 records c_0 and clears the band's slots. It makes no bank read.
+- Rows 1 to 15 while the band-stripe is in an initial run of c_0 other than F: at E + 2 the
+  bucket of c_0 is read (the pre-read). Stage A fills the c_0 register with each matching run's
+  hi + 1, whether its length hi - lo + 1 is at least r, and bit [0]. The c_0 register replaces
+  the second version's initial list.
+- E + 3: the bucket of c_r is read into the entry register, except at row 0, when c_r = F, and
+  when c_r = c_0 in the initial run.
+- Row m loads the slots in entry order (slot order of the bucket read), only offsets in range,
+  up to ``SCROLL_CANDIDATES`` of them:
+
+  - c_0 and c_m other than F: each matching c_m entry e that joins a c_0 run k with
+    hi_k + 1 = lo_e and a length of at least m. The offset is o = lo_e.
+  - c_0 = F: each matching c_m entry with at least m background rows above it. The offset is
+    o = lo.
+  - c_m = F: each c_0 run of at least m rows with bit [0] set, in the c_0 bucket's order. The
+    offset is o = hi + 1.
+
+  Every candidate is exact: last frame's rows y_0 + o to y_m - 1 + o have CRC c_0 and row
+  y_m + o has c_m.
+- Row r > m with c_r other than F: slot s stays alive when a matching entry has
+  lo <= o_s <= hi.
+- Row r > m with c_r = F: slot s stays alive when its F-hit bit is set, that is, when row
+  y_r + o_s lies in a background run of the frame's parity.
+- Row 15 decides the band-stripe:
+
+  - m < 15: the offset of the lowest alive slot
+  - m = 15: the first row-m candidate, which is the lowest slot
+  - m = 16 and c_0 other than F: the first c_0 run of the row-15 pre-read, in entry order, that
+    holds all 16 rows at an in-range offset, at the in-range offset nearest 0 within
+    [lo + 15, hi]
+  - m = 16 and c_0 = F: the precomputed uniform choice, the in-range offset nearest 0 at which
+    one background run holds rows y_0 + o to y_0 + o + 15
+
+  Ties between two offsets equally near 0 go to the negative one. Offset 0 is never a copy,
+  because unchanged rows send nothing anyway.
+
+The background precompute serves rows with c_r = F. For the band's next row, once this row's
+slots are settled (E + 5) and the next row's row word of min(y + 128, H - 1) is in, the
+detector reads addresses 60, 61 and 62 and matches their entries with F. Stages B and C give
+each slot its F-hit bit for that row and, while the band-stripe is in an initial run of F, the
+uniform choice from 16 clamp units and a running best across the three reads. The results stay
+with the band until its next row (V3-5). The three reads come ahead of any new insert pair, so
+a row word that arrives at the hold point, eight beats before that row's end, starts them
+within three cycles, and they are done before that row's own pre-read (V3-1).
+
+A decision that finds its precompute not done takes no F-hit bits and no uniform choice, which
+can only lose a copy. With the schedule above it never happens, so no decision depends on
+timing, and the reference model assumes the precompute is always done.
+
+Every mask bit and every candidate rests on a full 32-bit CRC equality: coverage, the join
+hi + 1 = lo, the background count (counted on row words equal to F), bit [0], the F-hit bits and
+both uniform choices. Saturation at 255 only shortens runs or gives out-of-range offsets, never
+a false match. Repeated rows, such as the blank rows of a text page, can therefore only cost
+detection and never give a wrong copy-rect. The value of F only decides which rows use the
+background bucket, never what is copied.
+
+A band-stripe with no copy, or in a fresh stripe, goes to the tile queue for lookups as before.
+
+Background CRC
+^^^^^^^^^^^^^^
+
+F of a display's next frame is chosen, for each band, while the display's current frame passes:
+
+- The tracker follows the band's runs of equal rows on the hasher's bus and keeps the longest
+  among rows 0 to H - 33, the first one on ties.
+- The crowded CRC (V3-4): when the row word of a row p >= 128 inserts a new run of CRC c (not an
+  extension) and the words that its insert reads hold at least four live entries of CRC c, c is
+  the band's crowded CRC. Live means not free and of the parity being filled. For c other than F
+  the words read are the bucket, and for c = F they are the background words read until a free
+  slot was found, counted together. A row that is not kept counts too. The latest such c of the
+  frame wins, and the register is cleared at every pixel frame start.
+- The side word of display d, band b, holds the crowded CRC if there is one, and otherwise the
+  longest run's CRC. The tracker writes it when its best run changes and writes all four at row
+  0 (zero for bands the display does not have). The crowded CRC replaces it at the end of row
+  H - 33, and nothing is written after that row.
+
+On a text page F is normally the blank row between lines. The crowded CRC catches a background
+that is not the longest run, such as the white rows between text lines on a page whose grey
+gaps between pages are taller. There the white runs of a 290-row window fill their bucket, and
+the review estimated that one scrolled band-stripe in ten loses its copy. The count includes
+background runs, because a crowded CRC that has become F no longer crowds a hashed bucket, and
+the next frame would otherwise go back to the longest run and lose those copies every other
+frame. Rows 0 to 127 do not count, because whether they came in as a preload depends on
+timing.
+
+A frame loads F of its parity from its display's side words, at the preload or, without a
+preload, at its pixel frame start before its own writes at row 0. Side words are read only for
+displays that have had an accepted frame since the core reset, because the macros are not
+cleared. The inserts and lookups of one frame use the same parity's F, so a side word read
+around its write can cost detection but never give a wrong copy. Runs in the last 32 rows do not
+count toward F.
+
+Range
+^^^^^
+
+The range of 128 rows follows from the index capacity. A band has 60 hashed buckets of 16
+entries. An insert must keep every row from 289 rows above the newest row word down to that
+word, 290 rows, which for distinct rows puts 4.8 entries in a bucket on average. The chance
+that all 16 slots of the bucket are taken when a row arrives is then 4.7 x 10^-5. A range of 256
+rows would widen the window to 546 rows, 9.1 entries a bucket, and about 2.4% of the rows would
+find no free slot. 128 rows is the largest power of two at which the index keeps nearly every
+row, and it covers a scroll of several text lines a frame.
+
+Capacity and losses:
+
+- Distinct rows: a scrolled band-stripe loses its copy when any of its 16 source rows is lost, so
+  about 7.5 x 10^-4 of scrolled band-stripes are not copied. The 60 buckets, against 64 in the
+  second version, double this, and free the four addresses that hold background runs and side
+  words.
+- Background rows take one background entry a run. More than 48 live background runs in a band
+  are not kept, which takes a line pitch under about 6 rows, or rows that alternate.
+- Another CRC that repeats more often than about 12 times in 290 rows fills its bucket (a
+  band-wide row of code repeated every 14 rows, for instance) until it becomes the crowded CRC
+  of the next frame. Runs of it that find no free slot are not kept, and band-stripes whose rows
+  map onto them are not copied.
+- While the next frame's first 128 rows go in, they share buckets with at most the last 162
+  rows of the frame in progress, so the loss stays near 4.7 x 10^-5 a row.
+
+Frame start
+^^^^^^^^^^^
+
+Once all ``s_prev`` words of the frame in progress are in and that frame has passed its row
+H - 33, the prefetcher takes the next ``s_prev`` frame's first word (``tuser[0]`` = 1) and its row
+words of rows 0 to 127, and the detector inserts them in the other parity (the preload). It does
+so only when the display named by that word's ``tdest`` has had an accepted frame since the core
+reset, and it uses that frame's geometry and the display's side words for F. Words ahead of the
+``tuser[0]`` word are dropped and set ``ERR_PREV`` as at a pixel frame start. The words are
+checked as usual (Previous-frame compare and the hash streams), and the first word that fails
+stops the preload and stays in ``s_prev``.
+
+The wait for row H - 33 costs nothing in sustained traffic. A frame's last ``s_prev`` words are
+stripe S - 1's tile words, which wait for the release of stripe S - 3, whose last row is H - 33.
+It matters after a fresh frame or a failing word, whose words drain early. There it keeps a
+preload of the same display from reading side words that are not final, and it keeps the other
+parity's free test away from rows that the frame in progress still reaches (Window). The wait
+does not depend on the next frame's display, so frames of one display back to back preload as
+well. The second version's RTL never preloaded them, and the full-width run measured 3.962
+pixels a cycle on it.
+
+At the next accepted pixel frame start the preload belongs to that frame when the display and
+the geometry agree. Otherwise the frame is fresh and the preloaded parity is dropped, and a
+display mismatch sets ``ERR_PREV``. The preloaded words count as the frame's first words in
+either case. Without a preload, the frame's words are taken from its start-of-frame beat.
+
+During the preload the previous frame's entries keep their slots, because their flags are still
+set. The previous parity's flags are cleared once that frame's last decision has been sent and
+the next frame's inserts of rows 0 to 127 are over (all done, ended by a failing word, or none
+because the frame is fresh). The next frame's later row words wait for that clear. Each
+frame's index therefore depends on its own rows and on the final index of the frame before it,
+never on the timing between them (IX-5). Each band's open run and background count are cleared
+before the frame's first insert, its crowded CRC at the frame's pixel start, and its slots at
+each band-stripe's first row.
+
+So every decision follows from the rows of the frames involved, and the reference model
+(``model/tenc_model_pkg.sv``) replays it in a fixed order. For each band of a frame it inserts
+rows 0 to 127 beside the previous frame's final entries, clears that frame's flags, and then
+inserts every row up to min(y + 128, H - 1) before it looks up row y. Rows not kept, F, the
+crowded CRC and the side words come out the same as in the block at any timing.
+
+Fresh frames, resets and display changes
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- In a frame that is fresh from its start the detector makes no lookups, raises no hold and
+  applies no row-word gate, and every band-stripe gets its no-copy decision at its last beat.
+  The prefetcher takes the frame's words as offered, up to one a cycle, inserts nothing and
+  writes nothing into the ping-pong buffers, and checks only their kinds. After a frame's first
+  failing word the same holds for the later words and for every band-stripe that needs one.
+  Fresh stripes get no copy-rect (Fresh frames). The tracker still runs, so the display's next
+  frame has side words.
+- A core reset clears the written flags, the parity, the known-display bits and the per-band
+  state. These are flops, so the index needs no clear walker after the reset, and the unknown
+  contents of the macros never reach the vote: a bucket whose flag is 0 reads as empty, its
+  first write covers all eight words, and side words are read only for known displays, whose
+  first frame after the reset writes all four at row 0.
+- A register reset does not touch the detector.
+- A frame of another display simply takes the other parity. A frame whose geometry differs
+  from its display's previous accepted frame is fresh.
+
+Port schedule
+^^^^^^^^^^^^^
+
+Each cycle the bank does one of: a read (pre-read, lookup, precompute or insert) or a write
+(one macro, all eight on a first write, or one side word). For a row event at E:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - cycle
+     - bank use
+   * - E + 2
+     - pre-read of the c_0 bucket (rows 1 to 15 in an initial run of c_0 other than F)
+   * - E + 3
+     - read of the c_r bucket
+   * - E + 4 to E + 6
+     - an insert pair
+   * - E + 7, E + 9, E + 11
+     - background precompute reads for the band's next row, when its row word is in
+   * - E + 8, E + 10
+     - side-word writes
+   * - E + 12 to E + 14, E + 15 to E + 17
+     - two insert pairs
+
+The insert engine sees E two cycles ahead, from the beat at the port, so no pair straddles a
+reserved cycle, and a stall only adds cycles. Row events are at least 16 cycles apart at every
+width, so one set of stages, one coverage array and one background precompute serve all bands
+in turn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 18 16 20
+
+   * - display width
+     - band row events
+     - reserved cycles
+     - insert pairs a band row
+     - row words needed
+   * - 64 (worst)
+     - one band, every 16 cycles
+     - 5 of 16
+     - 3
+     - 1 a row, 128 at the frame start
+   * - 1088
+     - band 1 (16 beats) right after band 0
+     - 5 a band
+     - 3 between those two events
+     - 2 a row
+   * - 3840
+     - four bands of 256 beats (band 3: 192)
+     - 20 in a row of 960 cycles
+     - about 300 a row
+     - 4 a row, 512 at the frame start
+
+At 64 wide a stripe has 48 pairs for its 16 row words. The stream rates stay as before:
+``m_hash`` at most 5 words in 16 cycles at 64 wide, ``s_prev`` at most one word a cycle, and
+row words in steady state one in three cycles at most, paced by backpressure.
+
+Throughput at a frame start
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The preload runs during the last 32 rows of the frame in progress (rows H - 32 to H - 1), the
+only rows after its last ``s_prev`` words. Row 1 of the next frame needs row 129, so a frame
+start stalls only when the preload has not finished:
+
+- 64 wide after another 64-wide frame: 32 band rows of 3 pairs give 96 pairs, of which one
+  reads the side word and each new background run takes 1 to 3 more. At most 95 of the 128
+  words are in at the frame start, and row 1 waits for the rest. A 64-wide frame of more than
+  about 100 rows stalls, about 80 cycles at 2,160 rows, which is 3.991 pixels a cycle (V3-2).
+  The 16-cycle band row has no room for a fourth pair: 5 reads, 2 side-word writes and 3 pairs
+  fill it.
+- 3840 wide after a 64 x 64 frame: about 96 of the 512 words are in, and row 1 of band 0 waits
+  about 90 cycles.
+- A 64 x 64 frame after another takes 64 words in 96 pairs, and a frame after a 3840 x 2160
+  frame finds its first rows in. Neither stalls.
+- A fresh frame never waits for ``s_prev`` (Fresh frames), so the first frame of a display and
+  a frame after a geometry change run at four pixels a cycle.
+
+Latency
+^^^^^^^
+
+From a band-stripe's last beat at the port to its first command, without output contention:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15
+
+   * - step
+     - cycles
+   * - port register and pixel input, to the hasher's bus
+     - 2
+   * - CRC-32C final (E + 1)
+     - 1
+   * - bucket index (x 60) and address, c_0 pre-read (E + 2)
+     - 1
+   * - bank read and stage A (E + 3)
+     - 1
+   * - stage B (E + 4)
+     - 1
+   * - stage C and decision (E + 5)
+     - 1
+   * - command build (speculative commit or copy-rect)
+     - 1
+   * - output register
+     - 1
+   * - total
+     - 9
+
+Every row-15 case takes 9 cycles whatever the value of ``SCROLL_CANDIDATES``, one below the
+limit. Stage A is the 240 ps read and about 300 ps of logic (the 32-bit match beside a 12-bit
+subtract and its saturation), within the 450 ps after a read. Stage C is a compare, an OR of
+16, the alive AND, a priority over the slots and a 9-bit multiplexer, about 410 ps. The second
+version took 9 or 10 cycles, 10 when row 15 was the first row after the initial run.
 
 Tile queue
 ~~~~~~~~~~
@@ -441,8 +1078,11 @@ Memories
 All macros are ASAP7 fakeram views from the installed platform, each behind one wrapper module
 per type (``tenc_sram_256x64``, ``tenc_sram_256x128``, ``tenc_sram_2048x39``,
 ``tenc_sram_128x64``). Each wrapper gates the macro's clock with its access enable. None has a
-write mask, and every macro is single-port with one access a cycle. Read data is valid only in
-the cycle after the access. ``fakeram7_128x64`` ships no behavioural model, so we keep our own.
+write mask, and every macro is single-port with one access a cycle. Read data is valid from the
+cycle after the access and holds until the macro's next access, because the gated clock does
+not reach the macro's output register in between. The scroll detector's inserts rely on this
+(Scroll detector, section Index). In scan shift the gate is forced on, which has no functional
+effect. ``fakeram7_128x64`` ships no behavioural model, so we keep our own.
 
 .. list-table::
    :header-rows: 1
@@ -487,8 +1127,9 @@ Port load per macro, in the worst sustained case:
 - Tile accumulator: two accesses in four cycles (segment read and write).
 - Ping-pong: the compare's read and write and at most two key reads in four cycles, and the
   prefetch in the cycles left.
-- Scroll index: ``SCROLL_CANDIDATES``/4 reads and as many writes per band row, the scrub in the
-  cycles left.
+- Scroll index: all eight macros at once, at most every cycle. A band row reserves five reads
+  (pre-read, lookup and three precompute reads) and two side-word writes, and insert pairs
+  take the rest (Scroll detector, section Port schedule).
 - Tags and PLRU: one read and one write per lookup, a lookup every second cycle.
 
 Timing budget
@@ -533,49 +1174,14 @@ for the wire from the macro pins). The CRC steps, the vote and the replacement l
   the loop that cannot be pipelined, and it is the first path to check after placement.
 
 A band-stripe's first command must leave at most 10 cycles after its last beat without output
-contention. The speculative lookup keeps the cache off this path.
+contention. The speculative lookup keeps the cache off this path, and the scroll detector's
+steps take 9 cycles from the beat's handshake at the port, whatever the value of
+``SCROLL_CANDIDATES`` (Scroll detector, section Latency). A band-stripe's 64 lookups take 128
+cycles, less than the 192 beats of a 768-pixel band, so the newest band-stripe's first tile
+never waits for an older backlog.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 15 15
-
-   * - step
-     - cycles at 8
-     - cycles at 16
-   * - CRC-32C final
-     - 1
-     - 1
-   * - index address
-     - 1
-     - 1
-   * - index word reads (``SCROLL_CANDIDATES``/4)
-     - 2
-     - 4
-   * - match and vote
-     - 1
-     - 1
-   * - decision
-     - 1
-     - 1
-   * - command build (speculative commit or copy-rect)
-     - 1
-     - 1
-   * - output register
-     - 1
-     - 1
-   * - total
-     - 8
-     - 10
-
-The scroll detector's decision interface allows up to 8 cycles at 8 candidates, 2 more than its
-stages take, which still meets the 10 cycles. A band-stripe's 64 lookups take 128 cycles, less
-than the 192 beats of a 768-pixel band, and the newest band-stripe's first tile never waits for
-an older backlog.
-
-The table counts from the beat on the hasher's bus. The latency run counts from the last beat's
-handshake at the port, so it also holds the pixel input's register ahead of the bus. It
-measures 10 cycles at 8 candidates, with no cycle to spare (cd7d3df). At 16 candidates it
-measured 12 with a second pixel port register and 11 without it (run 004_candidates_c8), which
+With the first index the word reads grew with ``SCROLL_CANDIDATES``, and the latency run
+measured 10 cycles at 8 candidates and 11 to 12 at 16 (cd7d3df, run 004_candidates_c8), which
 is why ``SCROLL_CANDIDATES`` is 8 (Size).
 
 Clocks, resets and modes
@@ -637,22 +1243,22 @@ reset.
   first register-clock edge (d56be39, measured by the register unit bench).
 - Whenever the two overlap, the internal core reset is held until the internal register reset
   has ended, so the core never runs on register values that were not reset.
-- A core reset alone clears all core state (queue, FIFOs, frame counters, index, cache, hash
-  stream alignment). The registers keep their values.
+- A core reset alone clears all core state (queue, FIFOs, frame counters, the index's flags,
+  parity and known-display bits, cache, hash stream alignment). The registers keep their
+  values.
 - A register reset alone returns the registers to their reset values, so ``CTRL.enable`` is 0.
   The core goes on. The frame in progress finishes with the geometry it sampled, and the next
   frame start sees the block disabled and is dropped.
 - No port accepts a transfer while the logic behind it is in reset.
 
-After a core reset ends the block initializes. Two clears run side by side:
+After a core reset ends the block initializes. The cache clear writes 0 to one set of all four
+tag macros a cycle, and to the PLRU words in its first 128 cycles, 2,048 cycles in all. It then
+sends ``CACHE_FLUSH`` to the formatter, as a register flush does. The scroll index needs no
+clear of its own, because its written flags and known-display bits are flops that the reset
+clears, and the side words are read only for displays known since the reset (Scroll detector).
+The first design had an init walker and a scrub walker for the index, and both are gone.
 
-- The scroll index walkers write 0 to the 256 words of all eight macros at once and are done 257
-  cycles after the reset ends (579648a).
-- The cache clear writes 0 to one set of all four tag macros a cycle, and to the PLRU words in
-  its first 128 cycles, 2,048 cycles in all. It then sends ``CACHE_FLUSH`` to the formatter, as a
-  register flush does.
-
-Init ends when ``CACHE_FLUSH`` has entered the formatter, so the cache clear sets its length.
+Init ends when ``CACHE_FLUSH`` has entered the formatter.
 ``STATUS.init busy`` is 1 until then, and ``s_pix_tready`` and ``s_prev_tready`` stay 0.
 
 Minimum reset lengths are 8 ``clk`` cycles for ``rst_n`` and 16 ``clk`` cycles for
@@ -687,20 +1293,22 @@ Floorplan
 ---------
 
 The outline is a rectangle whose north-south side is 1.0 to 1.25 times its width, derived from
-the synthesized cell area at 52% starting utilization and fixed at RTL freeze.
-``flow/floorplan.tcl`` computes it from ``TENC_CELL_AREA`` in ``flow/config.mk`` and the macro
-sizes read from their LEF views, and the flow takes ``CORE_AREA`` and ``DIE_AREA`` from it.
+the synthesized cell area at 52% starting utilization and fixed at RTL freeze, within the die
+ceiling of the locked limits (67,600 um2). ``flow/floorplan.tcl`` computes it from
+``TENC_CELL_AREA`` in ``flow/config.mk`` and the macro sizes read from their LEF views, and the
+flow takes ``CORE_AREA`` and ``DIE_AREA`` from it.
 
-- Area: (4,619 um2 of cells + 27,252 um2 of macros) / 0.52 = 61,290 um2 requested. The cell
-  area is the 8-candidate synthesis before scan (5b337e5).
+- Area: (7,390 um2 of cells + 27,252 um2 of macros) / 0.52 = 66,619 um2 requested. The cell
+  area is the flat synthesis of the third scroll index at 8 candidates, before scan.
 - Width: the north macro row holds the ping-pong pair, the scroll block and the tag macros with
   their five 12 um channels, 2 x 16.72 + 4 x 16.72 + 4 x 20.33 + 5 x 12 = 241.64 um, and 2 um
   halos at the ends make 245.64 um. On the 0.432 um grid (whole sites and M4 and M5 tracks)
-  the core is 245.808 um wide.
-- Height: every macro group's southwest corner must stay 100 um from the core's southwest
-  corner. The scroll block binds: its corner lies 45.44 um east of the west edge and 168 um
-  below the north edge, which asks for 168 + 89.08 + 2 = 259.08 um. On the 2.16 um grid (eight
-  rows) the core is 259.2 um tall. The area alone would allow 249.5 um.
+  the core is at least 245.808 um wide.
+- Height: the requested area at the minimum width asks for 271.0 um, and a die of 2.16 um
+  margins around it would pass the ceiling. The script then keeps the minimum width and takes
+  the tallest height on the 2.16 um grid (eight rows) whose die stays within the ceiling,
+  265.68 um. The corner keep-out of the macro plan (every macro group 100 um from the core's
+  southwest corner) asks for 259.08 um and no longer binds.
 
 .. list-table::
    :header-rows: 1
@@ -709,44 +1317,32 @@ sizes read from their LEF views, and the flow takes ``CORE_AREA`` and ``DIE_AREA
    * - figure
      - value
    * - core
-     - 245.808 x 259.2 um, 63,713 um2
+     - 245.808 x 265.68 um, 65,306 um2
    * - die (2.16 um margin each side)
-     - 250.128 x 263.52 um
+     - 250.128 x 270.0 um, 67,535 um2
    * - north-south side over width
-     - 1.054
+     - 1.081
    * - starting utilization (synthesized cells and macros)
-     - 50.0%
-   * - utilization as placed (run 004_candidates_c8, cells and taps 5,865 um2)
-     - 52.0%
+     - 53.0%
 
-Both sides are at their minimum, so the core cannot shrink to exactly 52% at the start.
-Placement adds scan flops, buffers and taps, and brings the utilization to 52.0%.
+The die ceiling, not the 52% rule, sets this outline, because the block's cells are 683 um2 over
+what the ceiling leaves them at 52%, all of it in the detector (Size). The outline of the first index (4,619 um2 of cells) was 245.808 x 259.2 um at
+50.0%, set by the corner keep-out, with the figures of runs 004 to 016.
 
 Stacked macros (the tile accumulator under a ping-pong buffer, and the two macros of each
 scroll column) stand two M4 tracks (0.096 um) apart. A fakeram's lowest M4 pin lies 0.048 um
 above its lower edge, closer than the 0.072 um that M4 keeps from a wide shape, and the
 abutting macro's obstruction is one: the first routed run (run 007) left five router markers
-there. The gap leaves the minimum height at 259.18 um, so the outline is unchanged.
+there. The gap leaves the minimum height at 259.18 um, below the outline's.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at 97a8ad0, the last change to rtl/, with this outline:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - figure
-     - frozen value
-   * - die
-     - 250.128 x 263.52 um (0 0 250.128 263.52)
-   * - core
-     - 245.808 x 259.2 um (2.16 2.16 247.968 261.36)
-   * - north-south side over width
-     - 1.054
-   * - starting utilization
-     - 50.0% (both sides at their minimum, see above)
+The RTL was first frozen at 97a8ad0, with the 4,619 um2 outline above (die 250.128 x 263.52 um,
+50.0% at the start). The scroll index change (design review RV-1 and RV-2, with IX-1 to IX-9 and
+V3-1 to V3-6) reopened it. The new RTL passes the testbench and is not frozen yet: it has not
+been through the flow, and its outline (Floorplan) starts above 52%. The freeze is declared here,
+with the commit, once the first full run on it has been read.
 
 The first full pass to GDS (run 009) called for no RTL change: its misses lie in the clock
 tree, in repair and in the flow's settings. A later RTL change needs a reason from a report, a
@@ -1124,11 +1720,11 @@ Protocol models
 ---------------
 
 The client replays the host's replacement exactly, so we checked the command protocol and the
-lookup pipeline with two Murphi models before the cache RTL was final. ``make model`` runs them
-with rumur (compiled with -O2 -mcx16, 4 threads, at most 300 s a run). Every rule that the
-models settled is written into the sections above. For each rule, the run script also checks
-the rejected alternative and requires it to fail, so a model that stops finding the fault
-fails the run.
+lookup pipeline with two Murphi models before the cache RTL was final. A third model checks
+the pacing of the hash streams. ``make model`` runs them with rumur (compiled with -O2 -mcx16,
+4 threads, at most 300 s a run). Every rule that the models settled is written into the
+sections above. For each rule, the run script also checks the rejected alternative and requires
+it to fail, so a model that stops finding the fault fails the run.
 
 The command protocol model (``command_protocol.m``) holds the host's tile cache, a formatter
 FIFO, the queue with its band-stripe decisions and speculative lookup, and a client that keeps
@@ -1152,6 +1748,40 @@ at any later cycle, and one flush between lookups. Each committed lookup's hit a
 compared with a sequential reference cache (one lookup at a time, the tree PLRU and
 lowest-empty-way fill above) in commit order, and no key may be stored twice in a set.
 
+The stream pacing model (``stream_pacing.m``) checks the gates on ``s_prev`` (Previous-frame
+compare and the hash streams, Window, Frame start, Tile queue). It has one band, one tile word a
+stripe and two rows a stripe. LEAD, the gate's 32 rows of slack and the free rule's 288 rows
+keep their length in stripes (8, 2 and 18). The run starts as a frame ends, with that frame's
+last lookup still waiting and its last two stripes in the ping-pong buffers, and two more
+frames follow, each of a 4-stripe or a 19-stripe display. 19 stripes is the least height at
+which a lookup reaches back as far as the free rule's margin. The host offers the words in the
+specified order and may stall before any word, ``m_cmd`` may hold a stripe's keys for any time,
+and a stripe has held keys or not. A lookup that has its row word completes before the next
+band row ends. The index is reduced to the row words of each parity that are in and still kept,
+and a row counts as overwritten as soon as the free rule frees its slot. The model checks that:
+
+- no band row ends while the lookup of the row above still waits for its row word
+- no slot is freed while a lookup still to come can reach its row
+- every lookup finds its own frame's parity set, and no insert meets another frame's flags
+- the compare of a stripe finds its tile words in, and no tile word is written over held keys
+- the run never deadlocks
+
+With one tile word a stripe the row words reach exactly 160 rows below the band's next lookup.
+A stripe without held keys frees its buffer at the compare on its last row, before that row's
+lookup, and the rows behind the tile words that then come in end 160 rows below it. The
+ping-pong release therefore keeps ``s_prev`` within the row-word gate by itself, and the model
+passes without the gate (``stream_no_row_gate``). With the row words of a group ahead of its
+tile words it also passes (``stream_rows_first``), because the gate then holds the rows that
+come in one stripe early. Only without both do rows arrive up to 176 rows ahead, and the free
+rule then drops rows that a waiting lookup still reaches. We keep both.
+
+The preload relies on frames of at least three stripes. A stripe's tile words wait for the
+buffer of the stripe two before it, so the third stripe's words wait for the frame's own first
+stripe, whose rows end only after the frame before has made its last lookup. In a frame of one
+or two stripes the words can all be in while that lookup still waits, and the next frame's
+preload then writes into the parity that it reads. The minimum height of four stripes keeps
+this case out.
+
 The times below are on 4 threads of a shared machine. Every rejected alternative fails within a
 few seconds.
 
@@ -1174,6 +1804,18 @@ few seconds.
    * - pipeline
      - 248,809
      - 9 s
+     - no error
+   * - stream pacing
+     - 11,510
+     - under 1 s
+     - no error
+   * - stream pacing, no row-word gate
+     - 11,510
+     - under 1 s
+     - no error
+   * - stream pacing, row words ahead of tile words
+     - 14,652
+     - under 1 s
      - no error
 
 Rules that the models settled, each with the run of its rejected alternative:
@@ -1208,8 +1850,46 @@ Rules that the models settled, each with the run of its rejected alternative:
      - ``pipeline_forward_on_set``
    * - forwarding only from the lookup still in flight
      - ``pipeline_forward_after_flush``
+   * - the pixel input holds while a lookup lacks its row word
+     - ``stream_no_pixel_hold``
+   * - the compare holds a stripe's last row until its tile words are in
+     - ``stream_no_compare_hold``
+   * - a parity's flags are cleared after its frame's last decision
+     - ``stream_clear_at_frame_start``
+   * - a buffer is released after its stripe's held keys are read or dropped
+     - ``stream_release_at_compare``
+   * - the row-word gate admits at least LEAD rows below the next lookup
+     - ``stream_gate_below_lead`` (deadlock)
+   * - the free rule keeps LEAD rows more than the gate admits
+     - ``stream_margin_short``
+   * - tile words ahead of their group's row words, or the row-word gate
+     - ``stream_rows_first_no_gate``
+   * - frames of at least three stripes
+     - ``stream_two_stripe_frames``
 
-Both models leave things out:
+The stream pacing runs fail as follows, in the model's rows (two a stripe, LEAD is 16 rows):
+
+- In ``stream_no_pixel_hold``, row 0 of a 19-stripe frame ends with rows 0 to 15 in, its
+  lookup waits for row 16, and row 1 ends on top of it.
+- In ``stream_no_compare_hold``, ``m_cmd`` holds the keys of the frame before in buffer 0, so
+  stripe 0 of a 4-stripe frame reaches its compare before its tile word, while its lookups
+  need only the preloaded rows.
+- In ``stream_clear_at_frame_start``, the next frame's first beat clears the parity that the
+  frame before still reads for its last lookup.
+- In ``stream_release_at_compare``, stripe 0 has held keys and frees its buffer at its compare,
+  and stripe 2's tile word is written there before the keys are read.
+- In ``stream_gate_below_lead``, the lookup of row 0 waits for row 16, which the gate admits
+  only after that lookup.
+- In ``stream_margin_short``, stripe 8 frees its buffer at the compare on row 17, rows 36 and
+  37 come in behind stripe 10's tile word while the lookup of row 17 waits, and a margin one
+  row short frees row 1, which that lookup reaches.
+- In ``stream_rows_first_no_gate``, the rows of stripe 10's group come ahead of its tile word,
+  rows 36 and 37 come in while the lookup of row 15 waits, and the free rule drops row 0.
+- In ``stream_two_stripe_frames``, a 2-stripe frame's two tile words go into the buffers that
+  the frame before has freed, so its words are all in, and the next frame's preload writes
+  into the parity that the frame before still reads for its last lookup.
+
+The command protocol and lookup pipeline models leave things out:
 
 - one display, so the display field is not checked and there is no interleaving of displays
   (frames are sent whole, and displays share only the cache and the command stream)
@@ -1229,14 +1909,35 @@ The client cannot tell a core reset from a register flush, because both end in
 frame number or 0, and a command of another display ends the open frame. The fresh frame
 rewrites every tile, so the picture is right in either case.
 
+The stream pacing model leaves out:
+
+- more than one band, and more than one tile word a stripe, because every gate acts on one
+  band's rows or on one stripe's words
+- bucket capacity, the background bucket and the vote, so it cannot show what the next frame's
+  later row words gain by waiting for the clear (the free slots do not depend on timing, IX-5),
+  though the wait itself is modelled
+- fresh frames and failing words, whose words are not inserted, and the preload's display and
+  geometry check, since the host's frames always match the pixel frames
+- the third version's changes: row 0 of a band-stripe without a hold (V3-2), the compare's wait
+  for the buffer release in every stripe (V3-3), and the preload's wait for row H - 33 of the
+  frame in progress. The model checks the second version's pacing and has not been run on these
+- resets, the insert rate and the hash FIFO, which only delay a step
+
 Open points
 -----------
 
-- Scroll index capacity is not solved. A display-band has 512 entries for up to 2,160 rows, so
-  the index cannot hold every row of a band with distinct content. The scroll run finds 9 of 27
-  scrolled band-stripes at 256 rows and 0 of 62 at 1,024 rows (449d569), where, as specified,
-  no entry of last frame lives long enough to be found. This costs compression, never
-  correctness, because a copy-rect needs all 16 rows to agree.
+- The first scroll index found 9 of 27 scrolled band-stripes at 256 rows and 0 of 62 at 1,024
+  rows (449d569). On the third version's RTL the testbench finds every agreeing band-stripe it
+  offers, with no wrong copy-rect: 494 of 494 on 64 x 2160 pages of distinct rows, 603 of 603 on
+  text pages, 61 of 61 on the crowded-background document, 98 of 98 and 53 of 53 on the mixed
+  and edge pages, 380 of 380 around core resets and display changes and 22 of 22 at 3840 x 2160
+  (run 017). The losses that remain by design are a CRC other than the background repeated more
+  than about 12 times in 290 rows, more than 48 background runs in 290 rows, the stall of a
+  large frame that follows a very small one, and 94 cycles at the start of a 64 x 2160 frame
+  that follows another 64-wide frame (116 on a text page).
+- The third version synthesizes to 7,390 um2 of standard cells against the 6,707 um2 that the
+  die ceiling leaves at 52% (Size), so its outline starts at 53.0% (Floorplan). A scheme that
+  brings the detector to its 2,800 um2 is open.
 - Keys with tag 0 and tag 1 alias (Tile cache).
 - Clock insertion and skew miss their targets on the final layout: ``clk`` reaches its latest
   register at 465.1 ps at SS against 350, and its registers spread over 154.0 ps against 80
@@ -1272,7 +1973,7 @@ vote, and a client that rebuilds each display's picture from the commands. Every
 every command and hash word against the model, checks the order of commands against each
 frame's ``FRAME_END``, and starts with both resets together at their minimum lengths. Monitors
 check that the stream readies and valids are 0 through a core reset and its init, and the
-AXI4-Lite readies and responses through a register reset. The sign-off command runs the nine
+AXI4-Lite readies and responses through a register reset. The sign-off command runs the twelve
 runs below.
 
 .. list-table::
@@ -1285,12 +1986,12 @@ runs below.
    * - ``test=workload``
      - four displays 3840, 1024, 256 and 64 wide and 64 rows, two frames each, every sink ready.
        Prints ``FIGURE pixels_per_cycle`` and gives the activity for power.
-     - 4.000 pixels a cycle over 165,888 beats (449d569)
+     - 4.000 pixels a cycle (run 017)
    * - ``test=latency``
      - displays 2, 3 and 0 at 3840, 2560 and 1280 wide, a no-scroll decision that fails only on
        the 16th row, 64 misses, then the narrowest last band, in both phases of the cache rhythm.
        Prints ``FIGURE stripe_command_latency``.
-     - 10 cycles (cd7d3df), limit 10
+     - 9 cycles (run 017), limit 10
    * - ``test=resets,seed=1``, ``test=resets,seed=2``
      - a core reset alone mid-frame, a register reset alone mid-frame, both resets at their
        minimum lengths at a random skew of up to 8 cycles mid-frame, each with a beat or a
@@ -1312,7 +2013,7 @@ runs below.
      - scrolls by 21 and -37 rows at 256 rows, a scroll by 19 rows on a 64 x 1024 display, a
        first row that matches six earlier rows so that the copy is found only in the sixth slot,
        and rows from two frames back, which must give no copy
-     - pass, detection rate under Open points
+     - pass, every agreeing band-stripe found (run 017)
    * - ``test=geometry``
      - stray beats and hash words ahead of the first frame, copy-rects from and into the first and
        last stripes of both bands at 1792 wide, the 64 x 64 display scrolled at both ends, hashes
@@ -1322,8 +2023,24 @@ runs below.
      - unmapped addresses, writes to read-only registers, ``DISP_GEOM`` byte strobes, a write
        with no strobe, status, counters and error bits around a frame, and the flush busy flags
      - pass
+   * - ``test=tall``
+     - 64 x 2160 pages of distinct rows scrolled by 1, 16, 48 and 128 rows both ways, at the top
+       and bottom of the display, and by 129 rows (no copy); a scroll by 16 with every row word
+       ahead (no stall); back-to-back 64 x 2160 frames (stall figures); a core reset and a
+       display change in mid-frame with scrolls before and after
+     - every agreeing band-stripe found; 94 stall cycles back to back (run 017)
+   * - ``test=text``
+     - the same scrolls on text pages with 4 blank rows between lines and larger gaps, and a
+       document whose grey page gaps are the longest run (crowded background CRC)
+     - every agreeing band-stripe found; 116 stall cycles back to back (run 017)
+   * - ``test=wide,rows=160``
+     - a pair of 3840-wide frames with four bands, each band scrolled on its own and band 3 with
+       new tiles, 160 rows high to keep the run short; both hash streams measured
+     - 4.000 pixels a cycle, at most one word a cycle on both streams (run 017)
 
-Every run passes on the RTL at 8 candidates (cd7d3df). Sign-off also runs the bench on the
+Every run passes on the RTL at 8 candidates (run 017). The 3840-wide pair runs at 160 rows in
+the sign-off bench, because 2,160 rows take far longer than the bench's 40 seconds; the full
+height is run by hand (run 017). Sign-off also runs the bench on the
 synthesized netlist. There the cache and latency runs found a fault that the RTL simulation
 could not show. The PLRU word update wrote the set's tree field at a variable bit offset, which
 Yosys turned into an out-of-range select, and Verilator reads that select from bit 0. The
@@ -1332,10 +2049,9 @@ its victim from a stale PLRU state. The field is now written through constant se
 set of the word, and both runs pass on the RTL and on the synthesized netlist (97a8ad0).
 
 Sign-off is one configuration (``signoff/tenc.toml``) with the locked limits. Mutants are part
-of the bench checks in CI. At 97a8ad0 the bench caught 24 of 30 mutants (80%); in run 013 it
-caught 27 of 30 and 18 of 20 control mutants. The five survivors (the queue's key staging count,
-pending_valid and open_copy, the hasher's row_band condition, the cache's key_comparing in
-spec_waiting) stand in ``signoff/pending`` until the bench catches them.
+of the bench checks in CI. In run 013 the bench caught 27 of 30 and 18 of 20 control mutants of
+the first index's RTL. The draw on the new RTL and its survivors are in run 017 and
+``signoff/pending``.
 
 Our own short scripts cover what the command does not measure. Each has a target that runs it
 on a spoiled input from ``tests/cases`` and requires it to fail.

@@ -126,6 +126,30 @@ check pipeline_forward_from_discard lookup_pipeline "differs from the reference|
 check pipeline_start_during_speculation lookup_pipeline "overwritten before their write|differs from the reference|tables equal the reference" \
   WAIT_FOR_DECISION=false
 
+# STREAM PACING
+# The row-word gate and the tile-words-first order each keep s_prev within the free rule's
+# margin on their own, so each passes alone and only dropping both fails.
+check stream_pacing stream_pacing pass
+check stream_no_row_gate stream_pacing pass ROW_GATE=false
+check stream_rows_first stream_pacing pass TILE_WORDS_FIRST=false
+
+check stream_no_pixel_hold stream_pacing "band row ends while the lookup of the row above still waits" \
+  PIXEL_HOLD=false
+check stream_no_compare_hold stream_pacing "compare without the stripe's previous tile words" \
+  COMPARE_HOLD=false
+check stream_clear_at_frame_start stream_pacing "lookup finds its frame's entries cleared" \
+  CLEAR_AFTER_LAST_DECISION=false
+check stream_release_at_compare stream_pacing "tile word written over held keys" \
+  RELEASE_AFTER_KEY_READS=false
+check stream_gate_below_lead stream_pacing "deadlock" \
+  "GATE=LEAD - 1"
+check stream_margin_short stream_pacing "row word freed while a lookup can still reach it" \
+  "MARGIN=LEAD + GATE - 1"
+check stream_rows_first_no_gate stream_pacing "row word freed while a lookup can still reach it" \
+  TILE_WORDS_FIRST=false ROW_GATE=false
+check stream_two_stripe_frames stream_pacing "insert takes entries that an earlier frame still looks up" \
+  SMALL_STRIPES=2
+
 if [ "$failures" -ne 0 ]; then
   echo "run_models: $failures run(s) failed" >&2
   exit 1
