@@ -27,14 +27,14 @@ module tenc #(
   input  logic [63:0]  s_prev_tdata,
   input  logic         s_prev_tvalid,
   output logic         s_prev_tready,
-  input  logic         s_prev_tuser,
+  input  logic [1:0]   s_prev_tuser,
   input  logic [1:0]   s_prev_tdest,
 
   // CURRENT HASH STREAM
   output logic [63:0]  m_hash_tdata,
   output logic         m_hash_tvalid,
   input  logic         m_hash_tready,
-  output logic         m_hash_tuser,
+  output logic [1:0]   m_hash_tuser,
   output logic [1:0]   m_hash_tdest,
 
   // COMMAND STREAM
@@ -152,7 +152,6 @@ module tenc #(
   // INITIALIZATION AFTER CORE RESET
   // The cache reports its post-reset clear as a flush, so the first flush after a core
   // reset counts as init until it ends.
-  logic scroll_init_busy;
   logic cache_clear_after_reset;
 
   always_ff @(posedge clk) begin
@@ -165,7 +164,7 @@ module tenc #(
   end
 
   always_ff @(posedge clk) begin
-    init_busy <= rst || scroll_init_busy || (cache_clear_after_reset && flush_busy);
+    init_busy <= rst || (cache_clear_after_reset && flush_busy);
   end
 
   // The port ready flops see the reset request, so no transfer is accepted in the first cycle
@@ -178,9 +177,7 @@ module tenc #(
   logic [1:0]   beat_display;
   logic [15:0]  beat_frame;
   logic         beat_fresh;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [9:0]   beat_x;                           // no consumer
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [9:0]   beat_x;
   logic [11:0]  beat_y;
   logic [7:0]   beat_tx;
   logic [7:0]   beat_sy;
@@ -199,6 +196,10 @@ module tenc #(
   logic         hash_hold;
   logic         cmp_hold;
   logic         queue_hold;
+  logic         scroll_hold;
+  logic [3:0]       latest_known;
+  logic [3:0][5:0]  latest_width;
+  logic [3:0][7:0]  latest_height;
 
   tenc_pixel_in pixel_in (
     .clk                 (clk),
@@ -217,6 +218,10 @@ module tenc #(
     .hash_hold           (hash_hold),
     .cmp_hold            (cmp_hold),
     .queue_hold          (queue_hold),
+    .scroll_hold         (scroll_hold),
+    .latest_known        (latest_known),
+    .latest_width        (latest_width),
+    .latest_height       (latest_height),
     .ev_err_sync         (ev_err_sync),
     .ev_err_frame        (ev_err_frame),
     .status_wait_sof     (status_wait_sof),
@@ -256,7 +261,6 @@ module tenc #(
   logic        tile_band_last;
   logic        tile_stripe_last;
   logic        tile_frame_last;
-  logic        tile_frame_first;
   logic [15:0] tile_frame;
   logic        row_valid;
   logic [31:0] row_crc;
@@ -265,7 +269,6 @@ module tenc #(
   logic [11:0] row_y;
   logic [3:0]  row_in_stripe;
   logic [7:0]  row_sy;
-  logic [15:0] row_frame;
   logic        row_fresh;
   logic        row_frame_last_band_row;
 
@@ -301,7 +304,6 @@ module tenc #(
     .tile_band_last          (tile_band_last),
     .tile_stripe_last        (tile_stripe_last),
     .tile_frame_last         (tile_frame_last),
-    .tile_frame_first        (tile_frame_first),
     .tile_frame              (tile_frame),
     .row_valid               (row_valid),
     .row_crc                 (row_crc),
@@ -310,7 +312,6 @@ module tenc #(
     .row_y                   (row_y),
     .row_in_stripe           (row_in_stripe),
     .row_sy                  (row_sy),
-    .row_frame               (row_frame),
     .row_fresh               (row_fresh),
     .row_frame_last_band_row (row_frame_last_band_row),
     .hash_hold               (hash_hold)
@@ -338,6 +339,22 @@ module tenc #(
   logic [49:0] key_rsp_key;
   logic        buf_release_valid;
   logic        buf_release_buf;
+  logic        word_valid;
+  logic        word_ready;
+  logic [31:0] word_crc;
+  logic [11:0] word_y;
+  logic [1:0]  word_band;
+  logic        word_parity;
+  logic        open_valid;
+  logic        open_parity;
+  logic [1:0]  open_display;
+  logic        open_fresh;
+  logic        lead_over_valid;
+  logic        drop_valid;
+  logic        end_valid;
+  logic [1:0]  parity_free;
+  logic [3:0]  background_ready;
+  logic        frame_parity;
 
   tenc_prev_compare prev_compare (
     .clk                 (clk),
@@ -346,9 +363,11 @@ module tenc #(
     .init_busy           (port_stop),
     .beat_valid          (beat_valid),
     .beat_frame_first    (beat_frame_first),
+    .beat_fresh          (beat_fresh),
     .beat_display        (beat_display),
     .beat_width_tiles    (beat_width_tiles),
     .beat_height_stripes (beat_height_stripes),
+    .beat_sy             (beat_sy),
     .beat_row_in_stripe  (beat_row_in_stripe),
     .beat_row_last       (beat_row_last),
     .tile_valid          (tile_valid),
@@ -362,8 +381,15 @@ module tenc #(
     .tile_band_last      (tile_band_last),
     .tile_stripe_last    (tile_stripe_last),
     .tile_frame_last     (tile_frame_last),
-    .tile_frame_first    (tile_frame_first),
     .tile_frame          (tile_frame),
+    .row_valid           (row_valid),
+    .row_crc             (row_crc),
+    .row_display         (row_display),
+    .row_band            (row_band),
+    .row_y               (row_y),
+    .latest_known        (latest_known),
+    .latest_width        (latest_width),
+    .latest_height       (latest_height),
     .s_prev_tdata        (s_prev_tdata),
     .s_prev_tvalid       (s_prev_tvalid),
     .s_prev_tready       (s_prev_tready),
@@ -395,6 +421,22 @@ module tenc #(
     .key_rsp_key         (key_rsp_key),
     .buf_release_valid   (buf_release_valid),
     .buf_release_buf     (buf_release_buf),
+    .word_valid          (word_valid),
+    .word_ready          (word_ready),
+    .word_crc            (word_crc),
+    .word_y              (word_y),
+    .word_band           (word_band),
+    .word_parity         (word_parity),
+    .open_valid          (open_valid),
+    .open_parity         (open_parity),
+    .open_display        (open_display),
+    .open_fresh          (open_fresh),
+    .lead_over_valid     (lead_over_valid),
+    .drop_valid          (drop_valid),
+    .end_valid           (end_valid),
+    .parity_free         (parity_free),
+    .background_ready    (background_ready),
+    .frame_parity        (frame_parity),
     .cmp_hold            (cmp_hold),
     .ev_err_prev         (ev_err_prev)
   );
@@ -413,6 +455,16 @@ module tenc #(
     .clk                     (clk),
     .rst                     (rst),
     .scan_en                 (scan_en),
+    .beat_valid              (beat_valid),
+    .beat_frame_first        (beat_frame_first),
+    .beat_display            (beat_display),
+    .beat_fresh              (beat_fresh),
+    .beat_x                  (beat_x),
+    .beat_y                  (beat_y),
+    .beat_band               (beat_band),
+    .beat_band_row_last      (beat_band_row_last),
+    .beat_width_tiles        (beat_width_tiles),
+    .beat_height_stripes     (beat_height_stripes),
     .row_valid               (row_valid),
     .row_crc                 (row_crc),
     .row_display             (row_display),
@@ -420,16 +472,31 @@ module tenc #(
     .row_y                   (row_y),
     .row_in_stripe           (row_in_stripe),
     .row_sy                  (row_sy),
-    .row_frame               (row_frame),
     .row_fresh               (row_fresh),
     .row_frame_last_band_row (row_frame_last_band_row),
+    .frame_parity            (frame_parity),
+    .word_valid              (word_valid),
+    .word_ready              (word_ready),
+    .word_crc                (word_crc),
+    .word_y                  (word_y),
+    .word_band               (word_band),
+    .word_parity             (word_parity),
+    .open_valid              (open_valid),
+    .open_parity             (open_parity),
+    .open_display            (open_display),
+    .open_fresh              (open_fresh),
+    .lead_over_valid         (lead_over_valid),
+    .drop_valid              (drop_valid),
+    .end_valid               (end_valid),
+    .parity_free             (parity_free),
+    .background_ready        (background_ready),
+    .scroll_hold             (scroll_hold),
     .dec_valid               (dec_valid),
     .dec_copy                (dec_copy),
     .dec_offset              (dec_offset),
     .dec_display             (dec_display),
     .dec_band                (dec_band),
-    .dec_sy                  (dec_sy),
-    .scroll_init_busy        (scroll_init_busy)
+    .dec_sy                  (dec_sy)
   );
 
   // TILE QUEUE

@@ -35,7 +35,6 @@ module tenc_hasher (
   output logic         tile_band_last,
   output logic         tile_stripe_last,
   output logic         tile_frame_last,
-  output logic         tile_frame_first,
   output logic [15:0]  tile_frame,
 
   // ROW EVENTS
@@ -46,7 +45,6 @@ module tenc_hasher (
   output logic [11:0]  row_y,
   output logic [3:0]   row_in_stripe,
   output logic [7:0]   row_sy,
-  output logic [15:0]  row_frame,
   output logic         row_fresh,
   output logic         row_frame_last_band_row,
 
@@ -90,7 +88,6 @@ module tenc_hasher (
       row_y                   <= beat_y;
       row_in_stripe           <= beat_row_in_stripe;
       row_sy                  <= beat_sy;
-      row_frame               <= beat_frame;
       row_fresh               <= beat_fresh;
       row_frame_last_band_row <= beat_frame_last;
     end
@@ -141,7 +138,6 @@ module tenc_hasher (
   logic        step_band_last;
   logic        step_stripe_last;
   logic        step_frame_last;
-  logic        step_frame_first;
   logic [15:0] step_frame;
 
   always_ff @(posedge clk) begin
@@ -167,7 +163,6 @@ module tenc_hasher (
     step_band_last   <= beat_band_row_last;
     step_stripe_last <= beat_row_last;
     step_frame_last  <= beat_frame_last;
-    step_frame_first <= (beat_tx == 8'd0) && (beat_sy == 8'd0);
     step_frame       <= beat_frame;
   end
 
@@ -280,7 +275,6 @@ module tenc_hasher (
       tile_band_last   <= step_band_last;
       tile_stripe_last <= step_stripe_last;
       tile_frame_last  <= step_frame_last;
-      tile_frame_first <= step_frame_first;
       tile_frame       <= step_frame;
     end
   end

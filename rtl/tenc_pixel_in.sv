@@ -22,6 +22,12 @@ module tenc_pixel_in (
   input  logic             hash_hold,
   input  logic             cmp_hold,
   input  logic             queue_hold,
+  input  logic             scroll_hold,
+
+  // LATEST ACCEPTED FRAME OF EACH DISPLAY
+  output logic [3:0]       latest_known,
+  output logic [3:0][5:0]  latest_width,     // width / 64
+  output logic [3:0][7:0]  latest_height,    // height / 16
 
   // STATUS
   output logic             ev_err_sync,
@@ -72,7 +78,7 @@ module tenc_pixel_in (
       s_pix_tready <= 1'b0;
     end
     else begin
-      s_pix_tready <= !(init_busy || hash_hold || cmp_hold || queue_hold);
+      s_pix_tready <= !(init_busy || hash_hold || cmp_hold || queue_hold || scroll_hold);
     end
   end
 
@@ -92,7 +98,7 @@ module tenc_pixel_in (
   logic [7:0]   height_stripes;
   logic [9:0]   x;                      // position of the next beat
   logic [11:0]  y;
-  logic [3:0]   fresh_pending;          // no frame of the display has completed since core reset
+  logic [3:0]   fresh_pending;          // no frame of the display accepted since core reset
 
   // DISPLAY SNAPSHOT
   // Registered from the configuration every cycle, so a frame start selects flops only and
@@ -154,7 +160,9 @@ module tenc_pixel_in (
     else begin
       current_display        = in_dest;
       current_frame          = frame_count[in_dest];
-      current_fresh          = fresh_pending[in_dest];
+      current_fresh          = fresh_pending[in_dest]
+                               || latest_width[in_dest] != display_width[in_dest]
+                               || latest_height[in_dest] != display_height[in_dest];
       current_x              = '0;
       current_y              = '0;
       current_width_tiles    = {display_width[in_dest], 2'b00};
@@ -174,7 +182,6 @@ module tenc_pixel_in (
       x             <= '0;
       y             <= '0;
       frame_count   <= '0;
-      fresh_pending <= '1;
     end
     else if (in_valid) begin
       if (start && start_accept) begin
@@ -199,9 +206,26 @@ module tenc_pixel_in (
       end
 
       if (frame_end) begin
-        frame_count[display]   <= frame_count[display] + 16'd1;
-        fresh_pending[display] <= 1'b0;
+        frame_count[display] <= frame_count[display] + 16'd1;
       end
+    end
+  end
+
+  // A display is known from its first accepted frame start, so its next frame's first rows can
+  // go in while that frame passes.
+  always_ff @(posedge clk) begin
+    if (start && start_accept) begin
+      latest_width[in_dest]  <= display_width[in_dest];
+      latest_height[in_dest] <= display_height[in_dest];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh_pending <= '1;
+    end
+    else if (in_valid && start && start_accept) begin
+      fresh_pending[in_dest] <= 1'b0;
     end
   end
 
@@ -209,7 +233,7 @@ module tenc_pixel_in (
     if (start) begin
       display        <= in_dest;
       frame_number   <= frame_count[in_dest];
-      fresh          <= fresh_pending[in_dest];
+      fresh          <= current_fresh;
       beats_per_row  <= {display_width[in_dest], 4'd0};
       rows           <= {display_height[in_dest], 4'd0};
       width_tiles    <= current_width_tiles;
@@ -244,6 +268,7 @@ module tenc_pixel_in (
   end
 
   assign status_wait_sof = (state != IN_FRAME);
+  assign latest_known    = ~fresh_pending;
 
   // BEAT BUS
   always_ff @(posedge clk) begin

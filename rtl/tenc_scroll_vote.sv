@@ -1,138 +1,851 @@
-// Candidate offsets per band, the row vote and the band-stripe decision.
+// Lookups of the scroll index, offset candidates per band and the band-stripe decision.
 module tenc_scroll_vote #(
   parameter int CANDIDATES = 8
 ) (
-  input  logic                         clk,
-  input  logic                         rst,
-  input  logic                         resolve,        // matches of the row are complete
-  input  logic [1:0]                   display,        // row fields, held until the decision
-  input  logic [1:0]                   band,
-  input  logic [7:0]                   sy,
-  input  logic [11:0]                  row_y,
-  input  logic [3:0]                   row_in_stripe,
-  input  logic                         fresh,
-  input  logic [CANDIDATES-1:0]        match,
-  input  logic [CANDIDATES-1:0][11:0]  match_y,
-  output logic                         dec_valid,
-  output logic                         dec_copy,
-  output logic [12:0]                  dec_offset,
-  output logic [1:0]                   dec_display,
-  output logic [1:0]                   dec_band,
-  output logic [7:0]                   dec_sy
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // BAND ROW ENDS ON THE BEAT BUS
+  input  logic                  beat_valid,
+  input  logic                  beat_band_row_last,
+  input  logic                  beat_fresh,
+  input  logic [1:0]            beat_band,
+  input  logic [3:0]            beat_row,          // row in the stripe
+
+  // ROW EVENTS
+  input  logic                  row_valid,
+  input  logic [31:0]           row_crc,
+  input  logic [31:0]           row_previous_crc,  // the band's row before, c_0 in an initial run
+  input  logic                  row_same,          // the row repeats the band's row before
+  input  logic                  row_background,    // the row's CRC is its band's background CRC
+  input  logic [1:0]            row_display,
+  input  logic [1:0]            row_band,
+  input  logic [11:0]           row_y,
+  input  logic [3:0]            row_in_stripe,
+  input  logic [7:0]            row_sy,
+  input  logic                  row_fresh,
+  input  logic                  row_last,          // last band row of the frame
+  input  logic                  row_parity,
+  input  logic [11:0]           frame_height,
+
+  // ROWS OF LAST FRAME
+  input  logic [3:0][31:0]      background,        // background CRC of each band, frame in progress
+  input  logic                  background_loaded,
+  input  logic [3:0][11:0]      band_next,         // next row of each band to be looked up
+  output logic                  rows_parity,       // parity of the frame looked up
+  input  logic [3:0][11:0]      band_rows,         // rows of each band that are in, that frame
+  input  logic                  rows_ended,        // no more rows come for that frame
+
+  // BANK
+  output logic                  lookup_read,
+  output logic [7:0]            lookup_address,
+  input  logic [7:0][127:0]     read_data,
+  input  logic [1:0]            read_written,
+  output logic [31:0]           lookup_crc,        // CRC that stage A compares with the entries
+  input  logic [15:0]           crc_equal,         // entries whose CRC equals it
+
+  // BACKGROUND PRECOMPUTE
+  output logic                  precompute_request,
+  input  logic                  precompute_grant,
+  output logic                  precompute_busy,   // a precompute read falls in the next three cycles
+
+  // DECISIONS
+  output logic                  dec_valid,
+  output logic                  dec_copy,
+  output logic [12:0]           dec_offset,
+  output logic [1:0]            dec_display,
+  output logic [1:0]            dec_band,
+  output logic [7:0]            dec_sy,
+  output logic                  frame_done,
+  output logic                  frame_done_parity
 );
 
-  // CANDIDATE SLOTS
-  logic [CANDIDATES-1:0] slot_valid  [4];
-  logic [12:0]           slot_offset [4][CANDIDATES];
-  logic [15:0]           slot_mask   [4][CANDIDATES];
+  localparam int ENTRIES = 16;
+  localparam int HALF = CANDIDATES / 2;
 
-  // BAND'S SLOTS AHEAD OF THE VOTE
-  // The row's source in the previous frame and the slot's mask so far are formed from the
-  // band's slots in the cycles before the vote, so the vote itself is only an equality compare
-  // of each match position against each slot (13 bits, mod 8192) and no band select.
-  logic [CANDIDATES-1:0][12:0] source_row;
-  logic [CANDIDATES-1:0]       rows_so_far;                 // valid, rows 0 to 14 all hit
+  typedef enum logic [2:0] {
+    OP_NONE,
+    OP_JOIN,                              // row m, c_0 and c_m both other than F
+    OP_ABOVE,                             // row m, c_0 = F
+    OP_BELOW,                             // row m, c_m = F
+    OP_COVER,                             // row after m, c_r other than F
+    OP_HIT,                               // row after m, c_r = F
+    OP_UNIFORM_RUN,                       // row 15 of an initial run, c_0 other than F
+    OP_UNIFORM_BACKGROUND                 // row 15 of an initial run, c_0 = F
+  } op_t;
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < CANDIDATES; s++) begin
-      source_row[s] <= {1'b0, row_y} + slot_offset[band][s];
-      rows_so_far[s] <= slot_valid[band][s] && (&slot_mask[band][s][14:0]);
+  // Bucket floor(crc[11:0] x 60 / 4096), 0 to 59
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [5:0] bucket_index(input logic [31:0] crc);
+    logic [17:0] scaled;
+    scaled = {crc[11:0], 6'd0} - {4'd0, crc[11:0], 2'd0};
+    return scaled[17:12];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic [8:0] saturate(input logic [12:0] value);
+    if ($signed(value) > 13'sd255) begin
+      return 9'h0FF;
+    end else if ($signed(value) < -13'sd256) begin
+      return 9'h100;
+    end
+    return value[8:0];
+  endfunction
+
+  function automatic logic in_range(input logic [9:0] offset);
+    return $signed(offset) >= -10'sd128 && $signed(offset) <= 10'sd128 && offset != 10'd0;
+  endfunction
+
+  // BAND STATE
+  logic [3:0]                   initial_open;
+  logic [3:0]                   first_background;     // c_0 = F
+  logic [5:0]                   first_index [4];
+  logic [3:0]                   spoiled;              // band-stripe began before F was loaded
+  logic [CANDIDATES-1:0]        alive [4];
+  logic [8:0]                   slot_offset [4][CANDIDATES];
+  logic [3:0]                   pending;              // precompute wanted for the band's next row
+  logic [3:0]                   hit_done;
+  logic [CANDIDATES-1:0]        hit [4];              // slot row of the next row is a background row
+  logic [3:0]                   uniform_found;
+  logic [8:0]                   uniform_offset [4];
+
+  // ROW EVENT
+  logic [1:0] band;
+  logic [3:0] row;
+  logic       first;
+  logic       continues;
+  logic       row_m;
+  logic       active;
+  logic       pre_read;
+  op_t        op;
+
+  assign band      = row_band;
+  assign row       = row_in_stripe;
+  assign first     = row == 4'd0;
+  assign continues = !first && initial_open[band] && row_same;
+  assign row_m     = !first && initial_open[band] && !row_same;
+  assign active    = !row_fresh;
+
+  // The bucket of c_0 is read while the row's last beat is on the bus, a cycle ahead of the
+  // event, for every row of an initial run of another CRC than F: row m joins its runs and row 15
+  // of a uniform band-stripe takes its offset from them.
+  assign pre_read  = beat_valid && beat_band_row_last && !beat_fresh && beat_row != 4'd0
+                  && initial_open[beat_band] && !first_background[beat_band];
+
+  always_comb begin
+    if (!active || first) begin
+      op = OP_NONE;
+    end else if (continues) begin
+      if (row != 4'd15) begin
+        op = OP_NONE;
+      end else if (first_background[band]) begin
+        op = OP_UNIFORM_BACKGROUND;
+      end else begin
+        op = OP_UNIFORM_RUN;
+      end
+    end else if (row_m) begin
+      if (first_background[band]) begin
+        op = OP_ABOVE;
+      end else if (row_background) begin
+        op = OP_BELOW;
+      end else begin
+        op = OP_JOIN;
+      end
+    end else if (row_background) begin
+      op = OP_HIT;
+    end else begin
+      op = OP_COVER;
     end
   end
 
-  // VOTE
-  logic [CANDIDATES-1:0]       hit;
-  logic [CANDIDATES-1:0]       load_valid;
-  logic [CANDIDATES-1:0][12:0] load_offset;
-  logic [CANDIDATES-1:0]       full;
+  // EVENT REGISTERS
+  // Row events of any band are at least 16 cycles apart and a lookup takes four, so one set of
+  // registers and a shifting stage bit serve every band.
+  logic [3:1]  stage;
+  op_t         event_op;
+  logic [1:0]  event_band;
+  logic [3:0]  event_row;
+  logic [11:0] event_y;
+  logic [7:0]  event_sy;
+  logic [1:0]  event_display;
+  logic        event_fresh;
+  logic        event_last;
+  logic        event_parity;
+  logic        pre_pending;               // the c_0 bucket read for this event arrives now
+  logic        event_main;                // the row's own bucket is used
+  logic [31:0] event_crc;
+  logic [11:0] event_height;
+  logic [2:0]  event_age;                 // cycles since the last row event, up to 7
 
-  always_comb begin
-    for (int s = 0; s < CANDIDATES; s++) begin
-      hit[s] = 1'b0;
-      for (int j = 0; j < CANDIDATES; j++) begin
-        hit[s] = hit[s] | (match[j] && {1'b0, match_y[j]} == source_row[s]);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage <= '0;
+      event_age <= 3'd7;
+    end else begin
+      stage <= {stage[2:1], row_valid};
+      if (row_valid) begin
+        event_age <= 3'd1;
+      end else if (event_age != 3'd7) begin
+        event_age <= event_age + 3'd1;
       end
-      load_valid[s] = match[s] && match_y[s] != row_y;
-      load_offset[s] = {1'b0, match_y[s]} - {1'b0, row_y};
-      full[s] = rows_so_far[s] && hit[s];
+    end
+  end
+
+  assign rows_parity = event_parity;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pre_pending <= 1'b0;
+    end else begin
+      pre_pending <= pre_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_valid) begin
+      event_op <= op;
+      event_band <= band;
+      event_row <= row;
+      event_y <= row_y;
+      event_sy <= row_sy;
+      event_display <= row_display;
+      event_fresh <= row_fresh;
+      event_last <= row_last;
+      event_parity <= row_parity;
+      event_main <= active && !first && !row_background && !continues;
+      event_crc <= row_crc;
+      event_height <= frame_height;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int b = 0; b < 4; b++) begin
-        slot_valid[b] <= '0;
-      end
-    end else if (resolve && row_in_stripe == 4'd0) begin
-      slot_valid[band] <= load_valid;
+      initial_open <= '0;
+    end else if (row_valid && first) begin
+      initial_open[band] <= 1'b1;
+    end else if (row_valid && row_m) begin
+      initial_open[band] <= 1'b0;
     end
   end
 
-  // Each mask bit is written alone, with its enable decoded from band and row, so the hit
-  // goes straight to the flops.
   always_ff @(posedge clk) begin
+    if (row_valid && first) begin
+      first_background[band] <= row_background;
+      first_index[band] <= bucket_index(row_crc);
+      spoiled[band] <= !background_loaded;
+    end
+  end
+
+  // BACKGROUND PRECOMPUTE SEQUENCE
+  // Reads of addresses 60, 61 and 62 at steps 0, 2 and 4, stage A a step later, and each word on
+  // the coverage array for two steps. The row word needed is in before the request.
+  logic       sweep_active;
+  logic [2:0] sweep_step;
+  logic [1:0] sweep_band;
+  logic       sweep_read;
+  logic [1:0] sweep_word;
+  logic [3:0] sweep_ready;
+  logic [1:0] sweep_pick;
+
+  always_comb begin
     for (int b = 0; b < 4; b++) begin
-      for (int s = 0; s < CANDIDATES; s++) begin
-        if (resolve && band == 2'(b) && row_in_stripe == 4'd0) begin
-          slot_offset[b][s] <= load_offset[s];
-          slot_mask[b][s] <= 16'd1;
+      logic [12:0] below;
+      logic [11:0] need;
+
+      below = {1'b0, band_next[b]} + 13'd128;
+      need = (below >= {1'b0, frame_height}) ? frame_height - 12'd1 : below[11:0];
+      sweep_ready[b] = pending[b] && (need < band_rows[b] || rows_ended);
+    end
+    sweep_pick = 2'd0;
+    for (int b = 3; b >= 0; b--) begin
+      if (sweep_ready[b]) begin
+        sweep_pick = 2'(b);
+      end
+    end
+  end
+
+  assign precompute_request = (|sweep_ready) && !sweep_active && !row_valid && event_age >= 3'd4;
+  assign precompute_busy = sweep_active && sweep_step <= 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_active <= 1'b0;
+      sweep_step <= '0;
+    end else if (precompute_grant) begin
+      sweep_active <= 1'b1;
+      sweep_step <= 3'd1;
+    end else if (sweep_active) begin
+      sweep_active <= sweep_step != 3'd7;
+      sweep_step <= sweep_step + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (precompute_grant) begin
+      sweep_band <= sweep_pick;
+    end
+  end
+
+  assign sweep_read = precompute_grant || (sweep_active && (sweep_step == 3'd2 || sweep_step == 3'd4));
+  assign sweep_word = precompute_grant ? 2'd0 : sweep_step[2:1];
+
+  // BANK READS
+  // The c_0 bucket a cycle ahead of the event, the row's own bucket in the event cycle, and the
+  // background words of the precompute. The row's read is made for every row that looks up, and
+  // its data is used only when the row needs it, to keep the CRC compares off the enable.
+  logic main_read;
+
+  assign main_read = row_valid && active && !first;
+  assign lookup_read = pre_read || main_read || sweep_read;
+
+  always_comb begin
+    if (pre_read) begin
+      lookup_address = {beat_band, first_index[beat_band]};
+    end else if (main_read) begin
+      lookup_address = {band, bucket_index(row_crc)};
+    end else begin
+      lookup_address = {precompute_grant ? sweep_pick : sweep_band, 4'hF, sweep_word};
+    end
+  end
+
+  // STAGE A
+  // Runs on the macro outputs in the cycle the data arrives: the pre-read's in the event cycle,
+  // the row's own bucket a cycle later, the precompute's at steps 1, 3 and 5.
+  logic        a_pre;
+  logic        a_main;
+  logic        a_sweep;
+  logic        a_fill;                    // the pre-read also fills the entry register
+  logic [31:0] a_target;
+  logic [11:0] a_y;
+  logic [3:0]  a_row;
+  logic        a_parity;
+  logic        a_flag;
+
+  assign a_pre    = row_valid && pre_pending;
+  assign a_main   = stage[1] && event_main;
+  assign a_sweep  = sweep_active && sweep_step[0] && sweep_step != 3'd7;
+  assign a_fill   = continues && row == 4'd15;
+  assign a_row    = a_pre ? row : event_row;
+  assign a_parity = a_pre ? row_parity : event_parity;
+  assign a_flag   = read_written[a_parity];
+
+  always_comb begin
+    if (a_pre) begin
+      a_target = row_previous_crc;
+      a_y = row_y;
+    end else if (a_main) begin
+      a_target = event_crc;
+      a_y = event_y;
+    end else begin
+      a_target = background[sweep_band];
+      a_y = band_next[sweep_band];
+    end
+  end
+
+  assign lookup_crc = a_target;
+
+  logic [ENTRIES-1:0] a_match;
+  logic [8:0]         a_low   [ENTRIES];
+  logic [8:0]         a_high  [ENTRIES];
+  logic [ENTRIES-1:0] a_long;
+  logic [ENTRIES-1:0] a_above;
+  logic [ENTRIES-1:0] a_below;
+
+  // Offsets are saturated to 9 bits, and a saturated value never makes an in-range offset. The
+  // run length comes from the entry itself, beside the offsets.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_stage_a
+    logic        valid;
+    logic [30:0] entry;                   // start, end, parity and background fields
+    logic [12:0] length;
+
+    assign valid = read_data[e/2][64*(e%2) + 63];
+    assign entry = read_data[e/2][64*(e%2) +: 31];
+    assign length = {1'b0, entry[18:7]} - {1'b0, entry[30:19]} + 13'd1;
+    assign a_match[e] = a_flag && valid && entry[6] == a_parity && crc_equal[e];
+    assign a_low[e] = saturate({1'b0, entry[30:19]} - {1'b0, a_y});
+    assign a_high[e] = saturate({1'b0, entry[18:7]} - {1'b0, a_y});
+    assign a_long[e] = length >= {9'd0, a_row};
+    assign a_above[e] = entry[5:1] >= {1'b0, a_row};
+    assign a_below[e] = entry[0];
+  end
+
+  // ENTRY AND RUN REGISTERS
+  // Entries of the last bucket read, with offsets from the row looked up. The run register keeps
+  // the c_0 runs of the pre-read for the join at row m.
+  logic [ENTRIES-1:0] entry_match;
+  logic [8:0]         entry_low   [ENTRIES];
+  logic [8:0]         entry_high  [ENTRIES];
+  logic [ENTRIES-1:0] entry_above;
+  logic [ENTRIES-1:0] run_match;          // c_0 run, long enough
+  logic [8:0]         run_high    [ENTRIES];
+  logic [ENTRIES-1:0] run_below;
+  logic [9:0]         run_next    [ENTRIES];  // row after the run
+  logic [ENTRIES-1:0] run_ok;             // and that row is at an in-range offset
+
+  always_ff @(posedge clk) begin
+    if (a_main || a_sweep || (a_pre && a_fill)) begin
+      entry_match <= a_match;
+      entry_above <= a_above;
+      for (int e = 0; e < ENTRIES; e++) begin
+        entry_low[e] <= a_low[e];
+        entry_high[e] <= a_high[e];
+      end
+    end
+    if (a_pre) begin
+      run_match <= a_match & a_long;
+      run_below <= a_below;
+      for (int e = 0; e < ENTRIES; e++) begin
+        run_high[e] <= a_high[e];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      run_next[e] = {run_high[e][8], run_high[e]} + 10'd1;
+      run_ok[e] = run_match[e] && in_range(run_next[e]);
+    end
+  end
+
+  // COVERAGE ARRAY
+  // Half the slots of one band against every entry in a cycle: the lookup's band in stages B and
+  // C, the precompute's band at steps 2 to 7.
+  logic                 array_sweep;
+  logic [1:0]           array_band;
+  logic                 array_half;
+  logic [HALF-1:0]      array_hit;
+
+  assign array_sweep = sweep_active && sweep_step >= 3'd2;
+  assign array_band  = array_sweep ? sweep_band : event_band;
+  assign array_half  = array_sweep ? sweep_step[0] : stage[3];
+
+  always_comb begin
+    for (int s = 0; s < HALF; s++) begin
+      logic [8:0] offset;
+
+      offset = slot_offset[array_band][HALF * array_half + s];
+      array_hit[s] = 1'b0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        array_hit[s] = array_hit[s] | (entry_match[e]
+                                       && $signed(offset) >= $signed(entry_low[e])
+                                       && $signed(offset) <= $signed(entry_high[e]));
+      end
+    end
+  end
+
+  // CANDIDATES AT ROW M
+  // Half the entries in each of stages B and C. A c_m entry joins a c_0 run that ends on the row
+  // above its start and is long enough. With c_0 = F the entry needs m background rows above, and
+  // with c_m = F the run needs a background row below.
+  logic                   candidate_half;
+  logic [ENTRIES/2-1:0]   half_candidate;
+  logic [ENTRIES-1:0]     low_in_range;
+
+  assign candidate_half = stage[3];
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      low_in_range[e] = in_range({entry_low[e][8], entry_low[e]});
+    end
+    for (int i = 0; i < ENTRIES / 2; i++) begin
+      logic [3:0] e;
+      logic       joined;
+
+      e = {candidate_half, 3'(i)};
+      joined = 1'b0;
+      for (int k = 0; k < ENTRIES; k++) begin
+        joined = joined | (run_ok[k] && run_next[k][8:0] == entry_low[e]);
+      end
+      case (event_op)
+        OP_JOIN:  half_candidate[i] = entry_match[e] && joined && low_in_range[e];
+        OP_ABOVE: half_candidate[i] = entry_match[e] && entry_above[e] && low_in_range[e];
+        OP_BELOW: half_candidate[i] = run_ok[e] && run_below[e];
+        default:  half_candidate[i] = 1'b0;
+      endcase
+    end
+  end
+
+  logic [8:0] candidate_offset [ENTRIES];
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      candidate_offset[e] = (event_op == OP_BELOW) ? run_next[e][8:0] : entry_low[e];
+    end
+  end
+
+  // UNIFORM CLAMP UNITS
+  // Offsets at which a run holds all 16 rows are low + 15 to high, clamped to the range, and the
+  // one nearest 0 is taken, ties negative.
+  logic [ENTRIES-1:0] clamp_ok;
+  logic [8:0]         clamp_choice [ENTRIES];
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_clamp
+    logic [9:0] low;
+    logic [9:0] high;
+    logic [9:0] low_clamped;
+    logic [9:0] high_clamped;
+
+    assign low = {entry_low[e][8], entry_low[e]} + 10'd15;
+    assign high = {entry_high[e][8], entry_high[e]};
+    assign low_clamped = ($signed(low) < -10'sd128) ? -10'sd128 : low;
+    assign high_clamped = ($signed(high) > 10'sd128) ? 10'sd128 : high;
+    assign clamp_ok[e] = entry_match[e]
+                         && $signed(low_clamped) <= $signed(high_clamped)
+                         && !(low_clamped == 10'd0 && high_clamped == 10'd0);
+    assign clamp_choice[e] = $signed(high_clamped) < 0 ? high_clamped[8:0]
+                           : $signed(low_clamped) > 0 ? low_clamped[8:0]
+                           : $signed(low_clamped) < 0 ? 9'h1FF
+                           : 9'd1;
+  end
+
+  // First run with a choice, for c_0 other than F
+  logic       first_found;
+  logic [8:0] first_choice;
+
+  always_comb begin
+    first_found = 1'b0;
+    first_choice = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (clamp_ok[e]) begin
+        first_found = 1'b1;
+        first_choice = clamp_choice[e];
+      end
+    end
+  end
+
+  // Nearest choice over the background words, for c_0 = F. Each word takes its two array steps:
+  // the clamp units and two levels of comparison leave four choices in the first, and those four
+  // meet the choice of the words before in the second.
+  function automatic logic [9:0] distance(input logic [8:0] offset);
+    logic [8:0] magnitude;
+    magnitude = offset[8] ? -offset : offset;
+    return {magnitude, !offset[8]};
+  endfunction
+
+  logic [9:0] leaf_key [ENTRIES];
+  logic [3:0] quarter_found;
+  logic [8:0] quarter_choice [4];
+  logic [3:0] partial_found;
+  logic [8:0] partial_choice [4];
+  logic       best_found;
+  logic [8:0] best_choice;
+
+  // A missing choice carries the largest key, so the comparisons need no found flags.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      leaf_key[e] = clamp_ok[e] ? distance(clamp_choice[e]) : 10'h3FF;
+    end
+    for (int g = 0; g < 4; g++) begin
+      logic [9:0] pair_key [2];
+      logic [8:0] pair_choice [2];
+      logic [9:0] quarter_key;
+
+      for (int h = 0; h < 2; h++) begin
+        if (leaf_key[4*g+2*h+1] < leaf_key[4*g+2*h]) begin
+          pair_key[h] = leaf_key[4*g+2*h+1];
+          pair_choice[h] = clamp_choice[4*g+2*h+1];
+        end else begin
+          pair_key[h] = leaf_key[4*g+2*h];
+          pair_choice[h] = clamp_choice[4*g+2*h];
         end
-        for (int r = 1; r < 16; r++) begin
-          if (resolve && band == 2'(b) && row_in_stripe == 4'(r)) begin
-            slot_mask[b][s][r] <= hit[s];
+      end
+      if (pair_key[1] < pair_key[0]) begin
+        quarter_key = pair_key[1];
+        quarter_choice[g] = pair_choice[1];
+      end else begin
+        quarter_key = pair_key[0];
+        quarter_choice[g] = pair_choice[0];
+      end
+      quarter_found[g] = quarter_key != 10'h3FF;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (array_sweep && !sweep_step[0]) begin
+      partial_found <= quarter_found;
+      for (int g = 0; g < 4; g++) begin
+        partial_choice[g] <= quarter_choice[g];
+      end
+    end
+  end
+
+  always_comb begin
+    logic [9:0] key [5];
+    logic [8:0] choice [5];
+    logic [9:0] half_key [2];
+    logic [8:0] half_choice [2];
+    logic [9:0] whole_key;
+    logic [8:0] whole_choice;
+
+    for (int g = 0; g < 4; g++) begin
+      key[g] = partial_found[g] ? distance(partial_choice[g]) : 10'h3FF;
+      choice[g] = partial_choice[g];
+    end
+    key[4] = uniform_found[sweep_band] ? distance(uniform_offset[sweep_band]) : 10'h3FF;
+    choice[4] = uniform_offset[sweep_band];
+    for (int h = 0; h < 2; h++) begin
+      if (key[2*h+1] < key[2*h]) begin
+        half_key[h] = key[2*h+1];
+        half_choice[h] = choice[2*h+1];
+      end else begin
+        half_key[h] = key[2*h];
+        half_choice[h] = choice[2*h];
+      end
+    end
+    if (half_key[1] < half_key[0]) begin
+      whole_key = half_key[1];
+      whole_choice = half_choice[1];
+    end else begin
+      whole_key = half_key[0];
+      whole_choice = half_choice[0];
+    end
+    if (whole_key < key[4]) begin
+      best_found = 1'b1;
+      best_choice = whole_choice;
+    end else begin
+      best_found = uniform_found[sweep_band];
+      best_choice = uniform_offset[sweep_band];
+    end
+  end
+
+  // STAGE B
+  logic [HALF-1:0]        low_hit;
+  logic [ENTRIES/2-1:0]   low_candidate;
+  logic                   run_found;
+  logic [8:0]             run_choice;
+
+  always_ff @(posedge clk) begin
+    if (stage[2]) begin
+      low_hit <= array_hit;
+      low_candidate <= half_candidate;
+      run_found <= first_found;
+      run_choice <= first_choice;
+    end
+  end
+
+  // STAGE C
+  // Slot votes, row-m candidates and the decision.
+  logic [CANDIDATES-1:0] alive_next;
+  logic [ENTRIES-1:0]    candidate;
+  logic                  found;
+  logic [8:0]            found_offset;
+  logic                  rows_ok;
+  logic [12:0]           below_row;
+  logic [11:0]           need;
+
+  assign candidate = {half_candidate, low_candidate};
+
+  always_comb begin
+    if (event_op == OP_HIT) begin
+      alive_next = alive[event_band] & (hit_done[event_band] ? hit[event_band] : '0);
+    end else begin
+      alive_next = alive[event_band] & {array_hit, low_hit};
+    end
+  end
+
+  always_comb begin
+    found = 1'b0;
+    found_offset = '0;
+    case (event_op)
+      OP_COVER, OP_HIT: begin
+        for (int s = CANDIDATES - 1; s >= 0; s--) begin
+          if (alive_next[s]) begin
+            found = 1'b1;
+            found_offset = slot_offset[event_band][s];
           end
         end
       end
-    end
+      OP_JOIN, OP_ABOVE, OP_BELOW: begin
+        for (int e = ENTRIES - 1; e >= 0; e--) begin
+          if (candidate[e]) begin
+            found = 1'b1;
+            found_offset = candidate_offset[e];
+          end
+        end
+      end
+      OP_UNIFORM_RUN: begin
+        found = run_found;
+        found_offset = run_choice;
+      end
+      OP_UNIFORM_BACKGROUND: begin
+        found = hit_done[event_band] && uniform_found[event_band];
+        found_offset = uniform_offset[event_band];
+      end
+      default: begin
+        found = 1'b0;
+      end
+    endcase
   end
 
-  // DECISION
-  logic                  decide;
-  logic [CANDIDATES-1:0] winner_full;
-  logic [CANDIDATES-1:0] winner;
-  logic [12:0]           winner_offset;
+  // A band-stripe that needs a row word the frame will never get is not copied.
+  assign below_row = {1'b0, event_y} + 13'd128;
+  assign need = (below_row >= {1'b0, event_height}) ? event_height - 12'd1 : below_row[11:0];
+  assign rows_ok = !rows_ended || need < band_rows[event_band];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      decide <= 1'b0;
-    end else begin
-      decide <= resolve && row_in_stripe == 4'd15;
-    end
-  end
+  logic decide;
 
-  always_ff @(posedge clk) begin
-    if (resolve) begin
-      winner_full <= full;
-    end
-  end
-
-  assign winner = winner_full & ~(winner_full - CANDIDATES'(1));
-
-  always_comb begin
-    winner_offset = '0;
-    for (int s = 0; s < CANDIDATES; s++) begin
-      winner_offset = winner_offset | (winner[s] ? slot_offset[band][s] : 13'd0);
-    end
-  end
+  assign decide = stage[3] && event_row == 4'd15;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       dec_valid <= 1'b0;
       dec_copy <= 1'b0;
+      frame_done <= 1'b0;
     end else begin
       dec_valid <= decide;
+      frame_done <= decide && event_last;
       if (decide) begin
-        dec_copy <= (|winner_full) && !fresh;
+        dec_copy <= found && !event_fresh && !spoiled[event_band] && rows_ok;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (decide) begin
-      dec_offset <= winner_offset;
-      dec_display <= display;
-      dec_band <= band;
-      dec_sy <= sy;
+      dec_offset <= {{4{found_offset[8]}}, found_offset};
+      dec_display <= event_display;
+      dec_band <= event_band;
+      dec_sy <= event_sy;
+      frame_done_parity <= event_parity;
+    end
+  end
+
+  // STAGE D
+  // Row m loads the slots with its candidates in entry order. Each candidate moves down by the
+  // number of non-candidates ahead of it, one bit of that count per layer, lowest bit first, so
+  // no two ever meet.
+  localparam int LAYERS = 4;
+
+  logic [ENTRIES-1:0]    load_candidate;
+  logic                  load_valid;
+  logic [3:0]            gap [ENTRIES];
+  logic [3:0]            ahead [LAYERS+1][ENTRIES];     // non-candidates ahead, summed in a prefix tree
+  logic [13:0]           pack [LAYERS+1][ENTRIES];      // {valid, gap, offset}
+  logic [CANDIDATES-1:0] load_alive;
+  logic [8:0]            load_offset [CANDIDATES];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_valid <= 1'b0;
+    end else begin
+      load_valid <= stage[3] && (event_op == OP_JOIN || event_op == OP_ABOVE || event_op == OP_BELOW);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[3]) begin
+      load_candidate <= candidate;
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      ahead[0][e] = (e == 0) ? 4'd0 : 4'(!load_candidate[e-1]);
+    end
+    for (int k = 0; k < LAYERS; k++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        ahead[k+1][e] = (e >= (1 << k)) ? ahead[k][e] + ahead[k][e - (1 << k)] : ahead[k][e];
+      end
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      gap[e] = ahead[LAYERS][e];
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      pack[0][e] = {load_candidate[e], gap[e], candidate_offset[e]};
+    end
+    for (int k = 0; k < LAYERS; k++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (e + (1 << k) < ENTRIES && pack[k][e + (1 << k)][13] && pack[k][e + (1 << k)][9 + k]) begin
+          pack[k+1][e] = pack[k][e + (1 << k)];
+        end else if (pack[k][e][13] && !pack[k][e][9 + k]) begin
+          pack[k+1][e] = pack[k][e];
+        end else begin
+          pack[k+1][e] = '0;
+        end
+      end
+    end
+    for (int slot = 0; slot < CANDIDATES; slot++) begin
+      load_alive[slot] = pack[LAYERS][slot][13];
+      load_offset[slot] = pack[LAYERS][slot][8:0];
+    end
+  end
+
+  // SLOTS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int b = 0; b < 4; b++) begin
+        alive[b] <= '0;
+      end
+    end else if (row_valid && first) begin
+      alive[band] <= '0;
+    end else if (load_valid) begin
+      alive[event_band] <= load_alive;
+    end else if (stage[3] && (event_op == OP_COVER || event_op == OP_HIT)) begin
+      alive[event_band] <= alive_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_valid) begin
+      for (int s = 0; s < CANDIDATES; s++) begin
+        slot_offset[event_band][s] <= load_offset[s];
+      end
+    end
+  end
+
+  // PRECOMPUTE STATE
+  // Wanted after a row whose band-stripe has live slots, and after row 14 of an initial run of F
+  // for the uniform choice. A request not served before the band's next row is dropped, and that
+  // row then finds no background row.
+  logic want;
+
+  always_comb begin
+    case (event_op)
+      OP_COVER, OP_HIT:            want = |alive_next;
+      OP_JOIN, OP_ABOVE, OP_BELOW: want = |candidate;
+      default:                     want = event_row == 4'd14 && initial_open[event_band]
+                                          && first_background[event_band];
+    endcase
+    want = want && !event_fresh && event_row != 4'd15;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= '0;
+      hit_done <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (row_valid && band == 2'(b)) begin
+          pending[b] <= 1'b0;
+        end else if (precompute_grant && sweep_pick == 2'(b)) begin
+          pending[b] <= 1'b0;
+        end else if (stage[3] && event_band == 2'(b)) begin
+          pending[b] <= want;
+        end
+        if (stage[3] && event_band == 2'(b)) begin
+          hit_done[b] <= 1'b0;
+        end else if (sweep_active && sweep_step == 3'd7 && sweep_band == 2'(b)) begin
+          hit_done[b] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (precompute_grant) begin
+      hit[sweep_pick] <= '0;
+      uniform_found[sweep_pick] <= 1'b0;
+    end else if (array_sweep) begin
+      if (sweep_step[0]) begin
+        hit[sweep_band][CANDIDATES-1:HALF] <= hit[sweep_band][CANDIDATES-1:HALF] | array_hit;
+        uniform_found[sweep_band] <= best_found;
+        uniform_offset[sweep_band] <= best_choice;
+      end else begin
+        hit[sweep_band][HALF-1:0] <= hit[sweep_band][HALF-1:0] | array_hit;
+      end
     end
   end
 

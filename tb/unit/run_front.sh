@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/rtl_front
+out=${FRONT_WORK:-build/rtl_front}
 mkdir -p $out/models
 
 # Simulation models, made at run time from the installed kit. The kit's fakeram model ORs the

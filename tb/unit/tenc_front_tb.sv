@@ -36,12 +36,12 @@ module tenc_front_tb;
   logic [63:0]  s_prev_tdata = '0;
   logic         s_prev_tvalid = 1'b0;
   logic         s_prev_tready;
-  logic         s_prev_tuser = 1'b0;
+  logic [1:0]   s_prev_tuser = '0;
   logic [1:0]   s_prev_tdest = '0;
   logic [63:0]  m_hash_tdata;
   logic         m_hash_tvalid;
   logic         m_hash_tready = 1'b1;
-  logic         m_hash_tuser;
+  logic [1:0]   m_hash_tuser;
   logic [1:0]   m_hash_tdest;
 
   // UNIT WIRING
@@ -52,6 +52,10 @@ module tenc_front_tb;
   logic [3:0][15:0] frame_count;
   logic             hash_hold;
   logic             cmp_hold;
+  logic             scroll_hold = 1'b0;
+  logic [3:0]       latest_known;
+  logic [3:0][5:0]  latest_width;
+  logic [3:0][7:0]  latest_height;
 
   logic         beat_valid;
   logic [127:0] beat_data;
@@ -86,7 +90,6 @@ module tenc_front_tb;
   logic         tile_band_last;
   logic         tile_stripe_last;
   logic         tile_frame_last;
-  logic         tile_frame_first;
   logic [15:0]  tile_frame;
 
   logic         row_valid;
@@ -96,7 +99,6 @@ module tenc_front_tb;
   logic [11:0]  row_y;
   logic [3:0]   row_in_stripe;
   logic [7:0]   row_sy;
-  logic [15:0]  row_frame;
   logic         row_fresh;
   logic         row_frame_last_band_row;
 
@@ -122,6 +124,24 @@ module tenc_front_tb;
   logic [49:0]  key_rsp_key;
   logic         buf_release_valid = 1'b0;
   logic         buf_release_buf = 1'b0;
+
+  // The scroll index takes every row word at once and never holds a parity.
+  logic         word_valid;
+  logic         word_ready = 1'b1;
+  logic [31:0]  word_crc;
+  logic [11:0]  word_y;
+  logic [1:0]   word_band;
+  logic         word_parity;
+  logic         open_valid;
+  logic         open_parity;
+  logic [1:0]   open_display;
+  logic         open_fresh;
+  logic         lead_over_valid;
+  logic         drop_valid;
+  logic         end_valid;
+  logic [1:0]   parity_free = 2'b11;
+  logic [3:0]   background_ready = 4'b1111;
+  logic         frame_parity;
 
   tenc_pixel_in pixel_in (.*);
   tenc_hasher hasher (.*);
@@ -189,9 +209,15 @@ module tenc_front_tb;
 
   typedef struct packed {
     logic [63:0] data;
-    logic        user;
+    logic [1:0]  user;
     logic [1:0]  dest;
   } prev_word_t;
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic [1:0]  user;
+    logic [1:0]  dest;
+  } hash_word_t;
 
   typedef struct packed {
     logic [63:0] hash;
@@ -204,7 +230,6 @@ module tenc_front_tb;
     logic        band_last;
     logic        stripe_last;
     logic        frame_last;
-    logic        frame_first;
     logic [15:0] frame;
     logic        held;
     logic        compare_fresh;
@@ -215,7 +240,6 @@ module tenc_front_tb;
     logic [1:0]  display;
     logic [1:0]  band;
     logic [11:0] y;
-    logic [15:0] frame;
     logic        fresh;
     logic        frame_last;
   } row_expect_t;
@@ -231,7 +255,7 @@ module tenc_front_tb;
   prev_word_t   prev_queue [$];
   tile_expect_t tile_expect [$];
   tile_expect_t compare_expect [$];
-  tile_expect_t hash_expect [$];
+  hash_word_t   hash_expect [$];
   row_expect_t  row_expect [$];
   queue_op_t    queue_ops [$];
 
@@ -256,8 +280,20 @@ module tenc_front_tb;
     expect_err_sync += count;
   endtask
 
+  // A row word with any CRC, since the compare checks only its kind, row and band
+  task automatic push_row_word(input int dest, input int y, input int bands);
+    prev_word_t word;
+    for (int b = 0; b < bands; b++) begin
+      word = '{data: {18'd0, 2'(b), 12'(y), 32'($urandom)}, user: {1'b1, (y == 0) && (b == 0)}, dest: 2'(dest)};
+      prev_queue.push_back(word);
+    end
+  endtask
+
+  // fault 1: the frame's s_prev words stop before its last stripe's tile words, so the next frame's
+  // first word comes early. fault 2: a lead row word names the wrong row.
   task automatic build_frame(input int display, input int width, input int height, input bit processed,
-                             input bit misaligned, input int junk_prev, input bit sync_errors, input int phase);
+                             input bit misaligned, input int junk_prev, input bit sync_errors, input int phase,
+                             input int fault);
     int           beats_per_row;
     int           tiles;
     int           stripes;
@@ -299,16 +335,26 @@ module tenc_front_tb;
       end
     end
 
+    // Rows 0 to 127 first, then each stripe's tile words and the rows 128 below it
     if (processed) begin
       for (int n = 0; n < junk_prev; n++) begin
-        word = '{data: {$urandom, $urandom}, user: 1'b0, dest: 2'(display)};
+        word = '{data: {$urandom, $urandom}, user: 2'b00, dest: 2'(display)};
         prev_queue.push_back(word);
       end
-      expect_err_prev += junk_prev + int'(misaligned);
+      expect_err_prev += junk_prev + int'(misaligned) + int'(fault != 0);
+      for (int y = 0; y < height && y < 128; y++) begin
+        push_row_word(display ^ int'(misaligned), (fault == 2 && y == 37) ? y + 1 : y, (width + 1023) / 1024);
+      end
       for (int s = 0; s < stripes; s++) begin
+        if (fault == 1 && s == stripes - 1) begin
+          break;
+        end
         for (int t = 0; t < tiles; t++) begin
-          word = '{data: previous[s][t], user: (s == 0) && (t == 0), dest: 2'(misaligned ? display ^ 1 : display)};
+          word = '{data: previous[s][t], user: 2'b00, dest: 2'(misaligned ? display ^ 1 : display)};
           prev_queue.push_back(word);
+        end
+        for (int y = 16 * s + 128; y < height && y < 16 * s + 144; y++) begin
+          push_row_word(display ^ int'(misaligned), y, (width + 1023) / 1024);
         end
       end
     end
@@ -346,10 +392,11 @@ module tenc_front_tb;
         band_state = serial32(band_state, data);
 
         if ((x % 256 == 255) || (x == beats_per_row - 1)) begin
-          row = '{crc: band_state, display: 2'(display), band: 2'(x / 256), y: 12'(y),
-                  frame: 16'(frames_done[display]), fresh: fresh,
+          row = '{crc: band_state, display: 2'(display), band: 2'(x / 256), y: 12'(y), fresh: fresh,
                   frame_last: (y == height - 1) && (x == beats_per_row - 1)};
           row_expect.push_back(row);
+          hash_expect.push_back('{data: {18'd0, 2'(x / 256), 12'(y), band_state},
+                                  user: {1'b1, (y == 0) && (x / 256 == 0)}, dest: 2'(display)});
         end
 
         if ((r == 15) && (k == 3)) begin
@@ -363,9 +410,8 @@ module tenc_front_tb;
           tile.band_last = (tx % 64 == 63) || (tx == tiles - 1);
           tile.stripe_last = (tx == tiles - 1);
           tile.frame_last = (tx == tiles - 1) && (sy == stripes - 1);
-          tile.frame_first = (tx == 0) && (sy == 0);
           tile.frame = 16'(frames_done[display]);
-          tile.compare_fresh = fresh || misaligned;
+          tile.compare_fresh = fresh || misaligned || (fault == 2) || (fault == 1 && sy == stripes - 1);
           tile.held = tile.compare_fresh || (dirty[sy][tx] && (tile_state[tx] != previous[sy][tx]));
           cases[0] += int'(tile.held && !tile.compare_fresh);
           cases[1] += int'(!tile.compare_fresh && dirty[sy][tx] && (tile_state[tx] == previous[sy][tx]));
@@ -373,7 +419,7 @@ module tenc_front_tb;
           cases[3] += int'(tile.compare_fresh);
           tile_expect.push_back(tile);
           compare_expect.push_back(tile);
-          hash_expect.push_back(tile);
+          hash_expect.push_back('{data: tile.hash, user: 2'b00, dest: 2'(display)});
           last_hashes[display][sy][tx] = tile_state[tx];
         end
       end
@@ -401,6 +447,7 @@ module tenc_front_tb;
     int junk_prev;
     bit sync_errors;
     int phase;
+    int fault;
   } frame_plan_t;
 
   frame_plan_t plans [$];
@@ -408,7 +455,13 @@ module tenc_front_tb;
   function automatic void plan(input int display, input int width, input int height, input bit processed,
                                input bit misaligned, input int junk_prev, input bit sync_errors, input int phase);
     frame_plan_t entry;
-    entry = '{display, width, height, processed, misaligned, junk_prev, sync_errors, phase};
+    entry = '{display, width, height, processed, misaligned, junk_prev, sync_errors, phase, 0};
+    plans.push_back(entry);
+  endfunction
+
+  function automatic void plan_fault(input int display, input int width, input int height, input int fault);
+    frame_plan_t entry;
+    entry = '{display, width, height, 1'b1, 1'b0, 0, 1'b0, 1, fault};
     plans.push_back(entry);
   endfunction
 
@@ -417,7 +470,7 @@ module tenc_front_tb;
     while (plans.size() > 0) begin
       entry = plans.pop_front();
       build_frame(entry.display, entry.width, entry.height, entry.processed, entry.misaligned,
-                  entry.junk_prev, entry.sync_errors, entry.phase);
+                  entry.junk_prev, entry.sync_errors, entry.phase, entry.fault);
     end
   endtask
 
@@ -498,15 +551,15 @@ module tenc_front_tb;
   end
 
   always @(posedge clk) begin
-    tile_expect_t want;
+    hash_word_t want;
     if (m_hash_tvalid && m_hash_tready && !rst) begin
       if (hash_expect.size() == 0) begin
         check(3, 1'b0, "unexpected hash word");
       end
       else begin
         want = hash_expect.pop_front();
-        check(3, (m_hash_tdata == want.hash) && (m_hash_tuser == want.frame_first) && (m_hash_tdest == want.display),
-              $sformatf("hash word %016h want %016h", m_hash_tdata, want.hash));
+        check(3, (m_hash_tdata == want.data) && (m_hash_tuser == want.user) && (m_hash_tdest == want.dest),
+              $sformatf("hash word %016h user %0d want %016h user %0d", m_hash_tdata, m_hash_tuser, want.data, want.user));
       end
     end
   end
@@ -547,8 +600,8 @@ module tenc_front_tb;
         want = tile_expect.pop_front();
         check(0, tile_hash == want.hash, $sformatf("tile %0d,%0d hash %016h want %016h", want.sy, want.tx, tile_hash, want.hash));
         check(0, {tile_tx, tile_sy, tile_display, tile_band} == {want.tx, want.sy, want.display, want.band}, "tile position");
-        check(0, {tile_dirty, tile_fresh, tile_band_last, tile_stripe_last, tile_frame_last, tile_frame_first}
-                 == {want.dirty, want.fresh, want.band_last, want.stripe_last, want.frame_last, want.frame_first}, "tile flags");
+        check(0, {tile_dirty, tile_fresh, tile_band_last, tile_stripe_last, tile_frame_last}
+                 == {want.dirty, want.fresh, want.band_last, want.stripe_last, want.frame_last}, "tile flags");
         check(0, tile_frame == want.frame, "tile frame");
       end
     end
@@ -562,7 +615,7 @@ module tenc_front_tb;
         check(1, row_crc == row.crc, $sformatf("row %0d band %0d crc %08h want %08h", row.y, row.band, row_crc, row.crc));
         check(1, {row_display, row_band, row_y, row_in_stripe, row_sy} == {row.display, row.band, row.y, row.y[3:0], row.y[11:4]},
               "row position");
-        check(1, {row_frame, row_fresh, row_frame_last_band_row} == {row.frame, row.fresh, row.frame_last}, "row frame fields");
+        check(1, {row_fresh, row_frame_last_band_row} == {row.fresh, row.frame_last}, "row frame fields");
       end
     end
   end
@@ -763,6 +816,14 @@ module tenc_front_tb;
     build_plans();
     drain();
 
+    // A frame sent short and a frame with a wrong row word, each followed by a good frame
+    plan_fault(0, 64, 64, 1);
+    plan(0, 64, 64, 1'b1, 1'b0, 0, 1'b0, 1);
+    plan_fault(2, 1088, 64, 2);
+    plan(2, 1088, 64, 1'b1, 1'b0, 0, 1'b0, 1);
+    build_plans();
+    drain();
+
     // Throughput across frame and display changes
     plan(0, 64, 64, 1'b1, 1'b0, 0, 1'b0, 2);
     plan(1, 128, 64, 1'b1, 1'b0, 0, 1'b0, 2);
@@ -840,6 +901,9 @@ module tenc_front_tb;
   initial begin
     #4000000;
     $display("FAIL timeout");
+    for (int g = 0; g < 10; g++) begin
+      $display("group %-10s %0d passed, %0d failed", group_name[g], group_pass[g], group_fail[g]);
+    end
     $display("0 passed, 1 failed");
     $finish;
   end

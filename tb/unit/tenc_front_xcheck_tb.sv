@@ -30,11 +30,11 @@ module tenc_front_xcheck_tb;
   reg  [63:0]  s_prev_tdata = 64'd0;
   reg          s_prev_tvalid = 1'b0;
   wire         s_prev_tready;
-  reg          s_prev_tuser = 1'b0;
+  reg  [1:0]   s_prev_tuser = 2'd0;
   reg  [1:0]   s_prev_tdest = 2'd0;
   wire [63:0]  m_hash_tdata;
   wire         m_hash_tvalid;
-  wire         m_hash_tuser;
+  wire [1:0]   m_hash_tuser;
   wire [1:0]   m_hash_tdest;
   reg          key_req_valid = 1'b0;
   wire         key_req_ready;
@@ -80,7 +80,6 @@ module tenc_front_xcheck_tb;
   wire         tile_band_last;
   wire         tile_stripe_last;
   wire         tile_frame_last;
-  wire         tile_frame_first;
   wire [15:0]  tile_frame;
   wire         row_valid;
   wire [31:0]  row_crc;
@@ -89,7 +88,6 @@ module tenc_front_xcheck_tb;
   wire [11:0]  row_y;
   wire [3:0]   row_in_stripe;
   wire [7:0]   row_sy;
-  wire [15:0]  row_frame;
   wire         row_fresh;
   wire         row_frame_last_band_row;
   wire         cmp_valid;
@@ -107,6 +105,22 @@ module tenc_front_xcheck_tb;
   wire         cmp_fresh;
   wire         key_rsp_valid;
   wire [49:0]  key_rsp_key;
+  wire [3:0]   latest_known;
+  wire [23:0]  latest_width;
+  wire [31:0]  latest_height;
+  wire         word_valid;
+  wire         open_fresh;
+  wire [31:0]  word_crc;
+  wire [11:0]  word_y;
+  wire [1:0]   word_band;
+  wire         word_parity;
+  wire         open_valid;
+  wire         open_parity;
+  wire [1:0]   open_display;
+  wire         lead_over_valid;
+  wire         drop_valid;
+  wire         end_valid;
+  wire         frame_parity;
 
   tenc_pixel_in pixel_in (
     .clk(clk), .rst(rst),
@@ -114,6 +128,7 @@ module tenc_front_xcheck_tb;
     .s_pix_tlast(s_pix_tlast), .s_pix_tuser(s_pix_tuser), .s_pix_tdest(s_pix_tdest),
     .cfg_enable(cfg_enable), .cfg_width(cfg_width), .cfg_height(cfg_height), .cfg_disp_enable(cfg_disp_enable),
     .init_busy(init_busy), .hash_hold(hash_hold), .cmp_hold(cmp_hold), .queue_hold(queue_hold),
+    .scroll_hold(1'b0), .latest_known(latest_known), .latest_width(latest_width), .latest_height(latest_height),
     .ev_err_sync(ev_err_sync), .ev_err_frame(ev_err_frame), .status_wait_sof(status_wait_sof),
     .frame_count(frame_count),
     .beat_valid(beat_valid), .beat_data(beat_data), .beat_display(beat_display), .beat_frame(beat_frame),
@@ -135,21 +150,23 @@ module tenc_front_xcheck_tb;
     .tile_valid(tile_valid), .tile_hash(tile_hash), .tile_tx(tile_tx), .tile_sy(tile_sy),
     .tile_display(tile_display), .tile_band(tile_band), .tile_dirty(tile_dirty), .tile_fresh(tile_fresh),
     .tile_band_last(tile_band_last), .tile_stripe_last(tile_stripe_last), .tile_frame_last(tile_frame_last),
-    .tile_frame_first(tile_frame_first), .tile_frame(tile_frame),
+    .tile_frame(tile_frame),
     .row_valid(row_valid), .row_crc(row_crc), .row_display(row_display), .row_band(row_band), .row_y(row_y),
-    .row_in_stripe(row_in_stripe), .row_sy(row_sy), .row_frame(row_frame), .row_fresh(row_fresh),
+    .row_in_stripe(row_in_stripe), .row_sy(row_sy), .row_fresh(row_fresh),
     .row_frame_last_band_row(row_frame_last_band_row), .hash_hold(hash_hold)
   );
 
   tenc_prev_compare prev_compare (
     .clk(clk), .rst(rst), .scan_en(scan_en), .init_busy(init_busy),
-    .beat_valid(beat_valid), .beat_frame_first(beat_frame_first), .beat_display(beat_display),
-    .beat_width_tiles(beat_width_tiles), .beat_height_stripes(beat_height_stripes),
+    .beat_valid(beat_valid), .beat_frame_first(beat_frame_first), .beat_fresh(beat_fresh), .beat_display(beat_display),
+    .beat_width_tiles(beat_width_tiles), .beat_height_stripes(beat_height_stripes), .beat_sy(beat_sy),
     .beat_row_in_stripe(beat_row_in_stripe), .beat_row_last(beat_row_last),
     .tile_valid(tile_valid), .tile_hash(tile_hash), .tile_tx(tile_tx), .tile_sy(tile_sy),
     .tile_display(tile_display), .tile_band(tile_band), .tile_dirty(tile_dirty), .tile_fresh(tile_fresh),
     .tile_band_last(tile_band_last), .tile_stripe_last(tile_stripe_last), .tile_frame_last(tile_frame_last),
-    .tile_frame_first(tile_frame_first), .tile_frame(tile_frame),
+    .tile_frame(tile_frame),
+    .row_valid(row_valid), .row_crc(row_crc), .row_display(row_display), .row_band(row_band), .row_y(row_y),
+    .latest_known(latest_known), .latest_width(latest_width), .latest_height(latest_height),
     .s_prev_tdata(s_prev_tdata), .s_prev_tvalid(s_prev_tvalid), .s_prev_tready(s_prev_tready),
     .s_prev_tuser(s_prev_tuser), .s_prev_tdest(s_prev_tdest),
     .m_hash_tdata(m_hash_tdata), .m_hash_tvalid(m_hash_tvalid), .m_hash_tready(1'b1),
@@ -161,18 +178,25 @@ module tenc_front_xcheck_tb;
     .key_req_valid(key_req_valid), .key_req_ready(key_req_ready), .key_req_buf(1'b0), .key_req_tx(8'd0),
     .key_rsp_valid(key_rsp_valid), .key_rsp_key(key_rsp_key),
     .buf_release_valid(buf_release_valid), .buf_release_buf(cmp_buf),
+    .word_valid(word_valid), .word_ready(1'b1), .word_crc(word_crc),
+    .word_y(word_y), .word_band(word_band), .word_parity(word_parity),
+    .open_valid(open_valid), .open_parity(open_parity), .open_display(open_display), .open_fresh(open_fresh),
+    .lead_over_valid(lead_over_valid), .drop_valid(drop_valid), .end_valid(end_valid),
+    .parity_free(2'b11), .background_ready(4'b1111), .frame_parity(frame_parity),
     .cmp_hold(cmp_hold), .ev_err_prev(ev_err_prev)
   );
 
   // CHECK
   // Every control output is known in every cycle after reset, and an event's flags with it.
-  wire [31:0] control = {s_pix_tready, s_prev_tready, m_hash_tvalid, key_req_ready, key_rsp_valid,
+  wire [39:0] control = {s_pix_tready, s_prev_tready, m_hash_tvalid, key_req_ready, key_rsp_valid,
                          beat_valid, tile_valid, row_valid, cmp_valid, cmp_hold, hash_hold,
                          ev_err_sync, ev_err_frame, ev_err_prev, status_wait_sof, frame_count[15:0],
-                         1'b0};
-  wire [5:0] event_flags = {tile_valid && tile_dirty, tile_valid && tile_stripe_last, cmp_valid && cmp_held,
-                            cmp_valid && cmp_stripe_last, m_hash_tvalid && m_hash_tuser,
-                            row_valid && row_frame_last_band_row};
+                         word_valid, open_valid, lead_over_valid, drop_valid, end_valid, frame_parity,
+                         latest_known, open_valid && open_fresh};
+  wire [7:0] event_flags = {tile_valid && tile_dirty, tile_valid && tile_stripe_last, cmp_valid && cmp_held,
+                            cmp_valid && cmp_stripe_last, m_hash_tvalid && m_hash_tuser[0],
+                            m_hash_tvalid && m_hash_tuser[1], row_valid && row_frame_last_band_row,
+                            word_valid && word_parity};
 
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -209,13 +233,13 @@ module tenc_front_xcheck_tb;
     repeat (4) @(negedge clk);
     init_busy = 1'b0;
 
-    // Previous hashes: 16 words of display 0
+    // Previous hashes of display 0: 64 row words, then 16 tile words
     fork
       begin
-        for (n = 0; n < 16; n = n + 1) begin
+        for (n = 0; n < 80; n = n + 1) begin
           s_prev_tvalid = 1'b1;
-          s_prev_tdata = {2{$random}};
-          s_prev_tuser = (n == 0);
+          s_prev_tdata = (n < 64) ? {18'd0, 2'd0, n[11:0], $random} : {2{$random}};
+          s_prev_tuser = {n < 64, n == 0};
           @(posedge clk);
           while (!s_prev_tready) begin
             @(posedge clk);

@@ -1,36 +1,52 @@
-// Unit testbench of the scroll detector against a reference model of the row index and the vote.
+// Unit testbench of the scroll detector: whole frames of beats, row events and row words, decisions checked.
 `timescale 1ns/1ps
 module tenc_scroll_tb #(
   parameter int CANDIDATES = 8
 );
 
-  localparam int WORDS = CANDIDATES / 4;
-  localparam int BUCKETS = 128 / WORDS;
-  localparam int LATENCY = WORDS + 3;
-  localparam int ROW_SPACING = 16;
-  localparam int MAX_ROWS = 2160;
-  localparam int REPEATED_ID = 32 * 4000;       // the only id in bucket 0
+  localparam int HEIGHT = 2160;
+  localparam int STRIPES = HEIGHT / 16;
+  localparam int RANGE = 128;
+  localparam int ROW_BEATS = 16;                // 64 pixels wide, one band
+  localparam int LEAD = 128;
+  localparam int FRAMES = 48;
+  localparam logic [1:0] DISPLAY = 2'd1;
 
   // DUT
   logic        clk = 1'b0;
   logic        rst = 1'b1;
+  logic        beat_valid = 1'b0;
+  logic        beat_frame_first = 1'b0;
+  logic        beat_fresh = 1'b0;
+  logic [9:0]  beat_x = '0;
+  logic [11:0] beat_y = '0;
+  logic        beat_band_row_last = 1'b0;
   logic        row_valid = 1'b0;
   logic [31:0] row_crc = '0;
-  logic [1:0]  row_display = '0;
-  logic [1:0]  row_band = '0;
   logic [11:0] row_y = '0;
-  logic [3:0]  row_in_stripe = '0;
-  logic [7:0]  row_sy = '0;
-  logic [15:0] row_frame = '0;
   logic        row_fresh = 1'b0;
-  logic        row_frame_last_band_row = 1'b0;
+  logic        row_last = 1'b0;
+  logic        frame_parity = 1'b1;
+  logic        word_valid = 1'b0;
+  logic        word_ready;
+  logic [31:0] word_crc = '0;
+  logic [11:0] word_y = '0;
+  logic        word_parity = 1'b0;
+  logic        open_valid = 1'b0;
+  logic        open_parity = 1'b0;
+  logic        open_fresh = 1'b0;
+  logic        lead_over_valid = 1'b0;
+  logic        drop_valid = 1'b0;
+  logic        end_valid = 1'b0;
+  logic [1:0]  parity_free;
+  logic [3:0]  background_ready;
+  logic        scroll_hold;
   logic        dec_valid;
   logic        dec_copy;
   logic [12:0] dec_offset;
   logic [1:0]  dec_display;
   logic [1:0]  dec_band;
   logic [7:0]  dec_sy;
-  logic        scroll_init_busy;
 
   always #0.5 clk = ~clk;
 
@@ -40,674 +56,533 @@ module tenc_scroll_tb #(
     .clk                     (clk),
     .rst                     (rst),
     .scan_en                 (1'b0),
+    .beat_valid              (beat_valid),
+    .beat_frame_first        (beat_frame_first),
+    .beat_display            (DISPLAY),
+    .beat_fresh              (beat_fresh),
+    .beat_x                  (beat_x),
+    .beat_y                  (beat_y),
+    .beat_band               (2'd0),
+    .beat_band_row_last      (beat_band_row_last),
+    .beat_width_tiles        (8'd4),
+    .beat_height_stripes     (8'(STRIPES)),
     .row_valid               (row_valid),
     .row_crc                 (row_crc),
-    .row_display             (row_display),
-    .row_band                (row_band),
+    .row_display             (DISPLAY),
+    .row_band                (2'd0),
     .row_y                   (row_y),
-    .row_in_stripe           (row_in_stripe),
-    .row_sy                  (row_sy),
-    .row_frame               (row_frame),
+    .row_in_stripe           (row_y[3:0]),
+    .row_sy                  (row_y[11:4]),
     .row_fresh               (row_fresh),
-    .row_frame_last_band_row (row_frame_last_band_row),
+    .row_frame_last_band_row (row_last),
+    .frame_parity            (frame_parity),
+    .word_valid              (word_valid),
+    .word_ready              (word_ready),
+    .word_crc                (word_crc),
+    .word_y                  (word_y),
+    .word_band               (2'd0),
+    .word_parity             (word_parity),
+    .open_valid              (open_valid),
+    .open_parity             (open_parity),
+    .open_display            (DISPLAY),
+    .open_fresh              (open_fresh),
+    .lead_over_valid         (lead_over_valid),
+    .drop_valid              (drop_valid),
+    .end_valid               (end_valid),
+    .parity_free             (parity_free),
+    .background_ready        (background_ready),
+    .scroll_hold             (scroll_hold),
     .dec_valid               (dec_valid),
     .dec_copy                (dec_copy),
     .dec_offset              (dec_offset),
     .dec_display             (dec_display),
     .dec_band                (dec_band),
-    .dec_sy                  (dec_sy),
-    .scroll_init_busy        (scroll_init_busy)
+    .dec_sy                  (dec_sy)
   );
 
-  int errors = 0;
   int cycle = 0;
+  int errors = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
 
-  task automatic fail(string text);
-    errors++;
-    $display("ERROR at cycle %0d: %s", cycle, text);
-  endtask
+  function automatic logic [5:0] bucket_of(input logic [31:0] crc);
+    return 6'((crc[11:0] * 60) >> 12);
+  endfunction
 
-  // BACKDOOR TO THE INDEX MACROS
-  logic [7:0][255:0][127:0] memory_image;
-  logic [7:0][7:0]          walk_address;
-  logic [7:0]               bank_init_busy;
-  logic [7:0]               poke_request = '0;
-  logic [127:0]             poke_value [8][256];
+  // FRAMES
+  // rows[k] is pixel frame k. Its row words on the stream are those of frame k - 1.
+  logic [31:0] rows [FRAMES][HEIGHT];
+  bit          frame_fresh [FRAMES];             // fresh from its start: no words, never copies
+  bit          frame_drop [FRAMES];              // preload dropped at the pixel frame start
+  bit          frame_stale [FRAMES];             // stale entries planted before its preload
+  bit          frame_gap [FRAMES];               // starts after a pause, with its preload complete
+  bit          frame_preloaded [FRAMES];         // its words opened before its first beat
+  int          frames_defined = 0;
+  int          unique_crc = 32'h1000_0000;
 
-  for (genvar m = 0; m < 8; m++) begin : g_backdoor
-    always @(*) begin
-      walk_address[m] = dut.g_bank[m].bank.walk_address;
-      bank_init_busy[m] = dut.g_bank[m].bank.init_busy;
-    end
-    always @(negedge clk) begin
-      for (int a = 0; a < 256; a++) begin
-        if (poke_request[m]) begin
-          dut.g_bank[m].bank.memory.memory.mem[a] = poke_value[m][a];
-        end
-        memory_image[m][a] = dut.g_bank[m].bank.memory.memory.mem[a];
-      end
+  // Distinct values spread over the buckets as CRCs are
+  function automatic logic [31:0] fresh_crc();
+    logic [31:0] value;
+    unique_crc = unique_crc + 1;
+    value = 32'(unique_crc) * 32'h9E37_79B1;
+    return value ^ (value >> 15);
+  endfunction
+
+  // PIXEL SIDE
+  // The ready register follows the hold a cycle late as in the pixel input, and a row event
+  // follows its band row's last beat by a cycle as in the hasher.
+  logic tready = 1'b0;
+  int   pixel_frame = -1;                        // frame whose beats are sent
+  bit   pixel_active = 1'b0;
+  int   pixel_x;
+  int   pixel_y;
+  int   frames_started = 0;
+  int   beat_frame = 0;                          // frame of the beat on the bus
+  int   stall_cycles [FRAMES];
+  int   stall_late [FRAMES];                     // stalls after the frame's first stripe
+
+  always @(posedge clk) begin
+    tready <= !rst && !scroll_hold;
+    if (pixel_active && !tready && !rst) begin
+      stall_cycles[pixel_frame] <= stall_cycles[pixel_frame] + 1;
+      if (pixel_y >= 16) stall_late[pixel_frame] <= stall_late[pixel_frame] + 1;
     end
   end
 
-  // REFERENCE MODEL
-  // Entries carry the whole frame number, so an entry two or more frames old never
-  // matches or survives a rewrite here however long it stays in the macro.
-  bit model_valid [16][512];
-  int model_frame [16][512];
-  int model_y     [16][512];
-  int model_tag   [16][512];
-  bit slot_valid  [4][CANDIDATES];
-  int slot_offset [4][CANDIDATES];
-  int slot_mask   [4][CANDIDATES];
-
-  typedef struct packed {
-    logic [31:0] due;
-    logic [1:0]  display;
-    logic [1:0]  band;
-    logic [7:0]  sy;
-    logic        copy;
-    logic [12:0] offset;
-    logic [7:0]  winner;
-    logic [15:0] frame;
-  } expect_t;
-
-  expect_t expected [$];
-
-  int rewrite_pair;
-  int rewrite_base;
-  int rewrite_frame;
-  int rewrite_checks = 0;
-
-  function automatic logic [31:0] content_crc(int id);
-    logic [31:0] mixed;
-    mixed = 32'(id) * 32'h9e3779b1;
-    mixed = mixed ^ (mixed >> 15);
-    mixed = mixed * 32'h85ebca6b;
-    mixed = mixed ^ (mixed >> 13);
-    return {mixed[31:7], 7'(id)};
-  endfunction
-
-  task automatic model_reset();
-    for (int p = 0; p < 16; p++) begin
-      for (int e = 0; e < 512; e++) begin
-        model_valid[p][e] = 1'b0;
-      end
-    end
-    for (int b = 0; b < 4; b++) begin
-      for (int s = 0; s < CANDIDATES; s++) begin
-        slot_valid[b][s] = 1'b0;
-      end
-    end
-    expected.delete();
-  endtask
-
-  task automatic model_row(int display, int band, int y, int frame, bit fresh, logic [31:0] crc, int due);
-    int pair;
-    int base;
-    int tag;
-    int row;
-    int kept;
-    bit match [CANDIDATES];
-    int match_y [CANDIDATES];
-    bit new_valid [CANDIDATES];
-    int new_frame [CANDIDATES];
-    int new_y [CANDIDATES];
-    int new_tag [CANDIDATES];
-    expect_t decision;
-
-    pair = display * 4 + band;
-    base = int'(crc % BUCKETS) * CANDIDATES;
-    tag = int'(crc >> 15);
-    row = y % 16;
-    rewrite_pair = pair;
-    rewrite_base = base;
-    rewrite_frame = frame;
-
-    // lookup
-    for (int e = 0; e < CANDIDATES; e++) begin
-      match[e] = !fresh && model_valid[pair][base+e] && model_frame[pair][base+e] == frame - 1
-                 && model_tag[pair][base+e] == tag;
-      match_y[e] = model_y[pair][base+e];
-    end
-
-    // rewrite
-    new_valid[0] = 1'b1;
-    new_frame[0] = frame;
-    new_y[0] = y;
-    new_tag[0] = tag;
-    kept = 1;
-    for (int e = 0; e < CANDIDATES; e++) begin
-      if (model_valid[pair][base+e] && kept < CANDIDATES
-          && (model_frame[pair][base+e] == frame || model_frame[pair][base+e] == frame - 1)) begin
-        new_valid[kept] = 1'b1;
-        new_frame[kept] = model_frame[pair][base+e];
-        new_y[kept] = model_y[pair][base+e];
-        new_tag[kept] = model_tag[pair][base+e];
-        kept++;
-      end
-    end
-    for (int e = 0; e < CANDIDATES; e++) begin
-      model_valid[pair][base+e] = e < kept ? new_valid[e] : 1'b0;
-      model_frame[pair][base+e] = new_frame[e];
-      model_y[pair][base+e] = new_y[e];
-      model_tag[pair][base+e] = new_tag[e];
-    end
-
-    // vote
-    if (row == 0) begin
-      for (int s = 0; s < CANDIDATES; s++) begin
-        slot_valid[band][s] = match[s] && match_y[s] != y;
-        slot_offset[band][s] = match_y[s] - y;
-        slot_mask[band][s] = 1;
-      end
-    end else begin
-      for (int s = 0; s < CANDIDATES; s++) begin
-        for (int j = 0; j < CANDIDATES; j++) begin
-          if (slot_valid[band][s] && match[j] && match_y[j] - y == slot_offset[band][s]) begin
-            slot_mask[band][s] = slot_mask[band][s] | (1 << row);
-          end
-        end
-      end
-    end
-
-    // decision
-    if (row == 15) begin
-      decision = '0;
-      decision.due = 32'(due);
-      decision.display = 2'(display);
-      decision.band = 2'(band);
-      decision.sy = 8'(y / 16);
-      decision.winner = 8'hff;
-      decision.frame = 16'(frame);
-      for (int s = CANDIDATES - 1; s >= 0; s--) begin
-        if (slot_valid[band][s] && slot_mask[band][s] == 'hffff) begin
-          decision.winner = 8'(s);
-          decision.offset = 13'(slot_offset[band][s]);
-        end
-      end
-      decision.copy = decision.winner != 8'hff && !fresh;
-      if (!decision.copy) begin
-        decision.offset = '0;
-      end
-      expected.push_back(decision);
-    end
-  endtask
-
-  // PICTURE CONTENT
-  // A row's content is an id. Ids never share bucket 0 with the repeated row of the
-  // candidate case, and consecutive ids fall into consecutive buckets.
-  int current_content  [4][4][MAX_ROWS];
-  int previous_content [4][4][MAX_ROWS];
-  int previous_height  [4];
-  bit previous_exists  [4];
-  int frame_number     [4];
-  bit display_fresh    [4];
-  int next_id = 1;
-
-  bit check_detection = 1'b0;                   // the index has room for every true source here
-  int copies = 0;
-  int decisions = 0;
-  logic [1:0] copy_seen [4][4][256];             // per display, band, stripe: 0 none, 1 no copy, 2 copy
-  int         winner_seen [4][4][256];
-
-  function automatic int new_id();
-    if (next_id % 32 == 0) begin
-      next_id++;
-    end
-    next_id++;
-    return next_id - 1;
-  endfunction
-
-  function automatic bit true_copy(int display, int band, int sy, int offset);
-    if (!previous_exists[display] || offset == 0) begin
-      return 1'b0;
-    end
-    for (int r = 0; r < 16; r++) begin
-      int y;
-      y = 16 * sy + r;
-      if (y + offset < 0 || y + offset >= previous_height[display]) begin
-        return 1'b0;
-      end
-      if (previous_content[display][band][y + offset] != current_content[display][band][y]) begin
-        return 1'b0;
-      end
-    end
-    return 1'b1;
-  endfunction
-
-  function automatic bit any_true_copy(int display, int band, int sy);
-    for (int offset = -previous_height[display]; offset < previous_height[display]; offset++) begin
-      if (true_copy(display, band, sy, offset)) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
-  // DECISION MONITOR
-  logic [CANDIDATES-1:0] rtl_full;
-
   always @(posedge clk) begin
-    if (dec_valid !== 1'b0 && !rst) begin
-      expect_t e;
-      int offset;
-      rtl_full = dut.vote.winner_full;
-      if (expected.size() == 0) begin
-        fail("decision without a row 15");
+    row_valid <= beat_valid && beat_band_row_last;
+    if (beat_valid && beat_band_row_last) begin
+      row_crc <= rows[beat_frame][beat_y];
+      row_y <= beat_y;
+      row_fresh <= frame_fresh[beat_frame];
+      row_last <= beat_y == 12'(HEIGHT - 1);
+    end
+    if (beat_valid && beat_frame_first) begin
+      frame_parity <= !frame_parity;
+      frames_started <= frames_started + 1;
+    end
+    beat_valid <= 1'b0;
+    if (pixel_active && tready) begin
+      beat_valid <= 1'b1;
+      beat_frame <= pixel_frame;
+      beat_fresh <= frame_fresh[pixel_frame];
+      beat_x <= 10'(pixel_x);
+      beat_y <= 12'(pixel_y);
+      beat_frame_first <= pixel_x == 0 && pixel_y == 0;
+      beat_band_row_last <= pixel_x == ROW_BEATS - 1;
+      if (pixel_x == ROW_BEATS - 1) begin
+        pixel_x <= 0;
+        pixel_y <= pixel_y + 1;
+        if (pixel_y == HEIGHT - 1) pixel_active <= 1'b0;
       end else begin
-        e = expected.pop_front();
-        decisions++;
-        offset = int'($signed(dec_offset));
-        if (32'(cycle) !== e.due) begin
-          fail($sformatf("decision at cycle %0d, expected %0d", cycle, e.due));
-        end
-        if (dec_display !== e.display || dec_band !== e.band || dec_sy !== e.sy
-            || dec_copy !== e.copy || dec_offset !== e.offset) begin
-          fail($sformatf("decision d%0d b%0d sy%0d copy %b offset %0d, model d%0d b%0d sy%0d copy %b offset %0d",
-                         dec_display, dec_band, dec_sy, dec_copy, offset,
-                         e.display, e.band, e.sy, e.copy, $signed(e.offset)));
-        end
-        if (dec_copy === 1'b1) begin
-          copies++;
-          if (rtl_full[e.winner[3:0]] !== 1'b1 || (rtl_full & ((CANDIDATES'(1) << e.winner[3:0]) - 1'b1)) != 0) begin
-            fail($sformatf("winning slot differs from the model's slot %0d", e.winner));
-          end
-          if (!true_copy(dec_display, dec_band, dec_sy, offset)) begin
-            fail($sformatf("copy d%0d b%0d sy%0d offset %0d does not reproduce the picture",
-                           dec_display, dec_band, dec_sy, offset));
-          end
-        end else if (check_detection && any_true_copy(dec_display, dec_band, dec_sy)) begin
-          fail($sformatf("scroll of d%0d b%0d sy%0d not detected", dec_display, dec_band, dec_sy));
-        end
-        copy_seen[dec_display][dec_band][dec_sy] = dec_copy ? 2'd2 : 2'd1;
-        winner_seen[dec_display][dec_band][dec_sy] = dec_copy ? int'(e.winner) : -1;
+        pixel_x <= pixel_x + 1;
       end
     end
   end
 
-  // ROW AND FRAME DRIVERS
-  task automatic send_row(int display, int band, int y, bit last, int spacing = ROW_SPACING);
-    logic [31:0] crc;
-    crc = content_crc(current_content[display][band][y]);
-    @(negedge clk);
-    row_valid = 1'b1;
-    row_crc = crc;
-    row_display = 2'(display);
-    row_band = 2'(band);
-    row_y = 12'(y);
-    row_in_stripe = 4'(y % 16);
-    row_sy = 8'(y / 16);
-    row_frame = 16'(frame_number[display]);
-    row_fresh = display_fresh[display];
-    row_frame_last_band_row = last;
-    model_row(display, band, y, frame_number[display], display_fresh[display], crc, cycle + LATENCY);
-    @(negedge clk);
-    row_valid = 1'b0;
-    row_crc = 'x;
-    row_y = 'x;
-    row_frame = 'x;
-    if (spacing >= 2 * WORDS + 8) begin
-      repeat (2 * WORDS + 4) @(negedge clk);
-      check_rewrite(last);
-      repeat (spacing - 2 * WORDS - 6) @(negedge clk);
-    end else begin
-      repeat (spacing - 2) @(negedge clk);
-    end
-  endtask
 
-  task automatic clear_seen(int display);
-    for (int b = 0; b < 4; b++) begin
-      for (int s = 0; s < 256; s++) begin
-        copy_seen[display][b][s] = 2'd0;
-      end
-    end
-  endtask
-
-  task automatic send_frame(int display, int bands, int height);
-    clear_seen(display);
-    check_stale(display);
-    for (int y = 0; y < height; y++) begin
-      for (int b = 0; b < bands; b++) begin
-        send_row(display, b, y, y == height - 1 && b == bands - 1);
-      end
-    end
-    repeat (2 * WORDS + 6) @(negedge clk);
-    for (int b = 0; b < bands; b++) begin
-      for (int y = 0; y < height; y++) begin
-        previous_content[display][b][y] = current_content[display][b][y];
-      end
-      for (int s = 0; s < height / 16; s++) begin
-        if (copy_seen[display][b][s] == 2'd0) begin
-          fail($sformatf("no decision for d%0d b%0d sy%0d", display, b, s));
-        end
-      end
-    end
-    previous_height[display] = height;
-    previous_exists[display] = 1'b1;
-    frame_number[display]++;
-    display_fresh[display] = 1'b0;
-    compare_index();
-  endtask
-
-  // INDEX CHECKS
-  // Between frames, every model entry of the display's last frame must sit in the macro bit
-  // for bit and in the same place. An older entry may still be there or may have been
-  // scrubbed to zero, because the next frame of the display matches only the last one.
-  task automatic compare_index();
-    for (int p = 0; p < 16; p++) begin
-      int display;
-      int last;
-      display = p / 4;
-      last = frame_number[display] - 1;
-      for (int e = 0; e < 512; e++) begin
-        logic [31:0] stored;
-        logic [31:0] model;
-        stored = memory_image[p / 2][(p % 2) * 128 + e / 4][32 * (e % 4) +: 32];
-        model = model_valid[p][e] ? {1'b1, 2'(model_frame[p][e]), 12'(model_y[p][e]), 17'(model_tag[p][e])} : 32'd0;
-        if (model_valid[p][e] && model_frame[p][e] == last) begin
-          if (stored !== model) begin
-            fail($sformatf("pair %0d entry %0d holds %h, model %h", p, e, stored, model));
-          end
-        end else if (stored !== 32'd0 && stored !== model) begin
-          fail($sformatf("pair %0d entry %0d holds %h, model %h or zero", p, e, stored, model));
-        end
-      end
-    end
-  endtask
-
-  // Right after the rewrite the bucket must equal the model's bucket. Only after the last row
-  // of a frame may the scrub already have cleared the entries of the frame before.
-  task automatic check_rewrite(bit last);
-    for (int e = 0; e < CANDIDATES; e++) begin
-      int index;
-      logic [31:0] stored;
-      logic [31:0] model;
-      index = rewrite_base + e;
-      stored = memory_image[rewrite_pair / 2][(rewrite_pair % 2) * 128 + index / 4][32 * (index % 4) +: 32];
-      model = model_valid[rewrite_pair][index]
-              ? {1'b1, 2'(model_frame[rewrite_pair][index]), 12'(model_y[rewrite_pair][index]), 17'(model_tag[rewrite_pair][index])}
-              : 32'd0;
-      if (stored !== model && !(last && stored === 32'd0 && model_frame[rewrite_pair][index] == rewrite_frame - 1)) begin
-        fail($sformatf("rewritten pair %0d entry %0d holds %h, model %h", rewrite_pair, index, stored, model));
-      end
-    end
-    rewrite_checks++;
-  endtask
-
-  // At a frame's first row no entry may carry the frame's own number mod 4 (it would alias a
-  // frame four back), and with one scrub sweep per frame none may carry the next number either.
-  int stale_checks = 0;
-
-  task automatic check_stale(int display);
-    int frame;
-    frame = frame_number[display];
-    for (int m = 2 * display; m < 2 * display + 2; m++) begin
-      for (int a = 0; a < 256; a++) begin
-        for (int i = 0; i < 4; i++) begin
-          logic [31:0] entry;
-          entry = memory_image[m][a][32*i +: 32];
-          if (entry[31] && (entry[30:29] == 2'(frame) || entry[30:29] == 2'(frame + 1))) begin
-            fail($sformatf("frame %0d of display %0d starts with entry %h at macro %0d word %0d",
-                           frame, display, entry, m, a));
-          end
-        end
-      end
-    end
-    stale_checks++;
-  endtask
-
-  // SCRUB SWEEP TIME
-  bit sweep_window = 1'b0;
-  int longest_sweep [8];
-  int last_wrap [8];
-  logic [7:0][7:0] previous_walk;
+  // DECISIONS
+  int decision_count [FRAMES];
+  bit decided_copy [FRAMES][STRIPES];
+  int decided_offset [FRAMES][STRIPES];
+  int decided_frame = 0;
+  int latency_min = 1000;
+  int latency_max = 0;
+  int event_cycle;
 
   always @(posedge clk) begin
-    for (int m = 0; m < 8; m++) begin
-      if (rst || bank_init_busy[m]) begin
-        last_wrap[m] = -1;
-      end else if (previous_walk[m] == 8'hff && walk_address[m] == 8'h00) begin
-        if (sweep_window && last_wrap[m] >= 0 && cycle - last_wrap[m] > longest_sweep[m]) begin
-          longest_sweep[m] = cycle - last_wrap[m];
-        end
-        last_wrap[m] = cycle;
-      end
+    if (row_valid && row_y[3:0] == 4'd15) begin
+      event_cycle <= cycle;
     end
-    previous_walk <= walk_address;
   end
 
-  // RESET AND INIT
-  task automatic reset_and_init(string when);
-    int busy_cycles;
+  always @(posedge clk) begin
+    if (!rst && dec_valid) begin
+      decided_copy[decided_frame][dec_sy] <= dec_copy;
+      decided_offset[decided_frame][dec_sy] <= int'($signed(dec_offset));
+      decision_count[decided_frame] <= decision_count[decided_frame] + 1;
+      if (dec_sy == 8'(STRIPES - 1)) decided_frame <= decided_frame + 1;
+      if (cycle - event_cycle < latency_min) latency_min <= cycle - event_cycle;
+      if (cycle - event_cycle > latency_max) latency_max <= cycle - event_cycle;
+      if (dec_display != DISPLAY || dec_band != 2'd0) begin
+        errors <= errors + 1;
+        $display("ERROR at cycle %0d: decision fields display %0d band %0d", cycle, dec_display, dec_band);
+      end
+    end
+  end
+
+  // STREAM SIDE
+  // Frame k's row words are frame k - 1's rows. Once a frame's words are all sent, the next
+  // frame's rows 0 to 127 go ahead of its pixels when the display's background is final and the
+  // parity is free. The rest waits for the pixel frame. A fresh frame's words never reach the
+  // detector, because the prefetcher drains them.
+  int stream_frame = 0;
+
+  // The stream side drives on the falling edge and sees each handshake at the next one.
+  bit took = 1'b0;
+
+  always @(posedge clk) took <= word_valid && word_ready;
+
+  task automatic send_word(input logic [31:0] crc, input int y, input bit parity);
     @(negedge clk);
-    rst = 1'b1;
-    row_valid = 1'b0;
-    repeat (8) @(negedge clk);
-    rst = 1'b0;
-    model_reset();
-    for (int d = 0; d < 4; d++) begin
-      frame_number[d] = 0;
-      display_fresh[d] = 1'b1;
-      previous_exists[d] = 1'b0;
-    end
-    busy_cycles = 0;
-    while (scroll_init_busy === 1'b1) begin
-      busy_cycles++;
-      @(negedge clk);
-    end
-    if (scroll_init_busy !== 1'b0 || busy_cycles != 257) begin
-      fail($sformatf("init %s busy for %0d cycles, expected 257", when, busy_cycles));
-    end
+    word_valid = 1'b1;
+    word_crc = crc;
+    word_y = 12'(y);
+    word_parity = parity;
     @(negedge clk);
-    for (int m = 0; m < 8; m++) begin
-      for (int a = 0; a < 256; a++) begin
-        if (memory_image[m][a] !== 128'd0) begin
-          fail($sformatf("init %s left macro %0d word %0d at %h", when, m, a, memory_image[m][a]));
-        end
-      end
-    end
-    $display("init %s: busy %0d cycles, 8 macros cleared", when, busy_cycles);
+    while (!took) @(negedge clk);
+    word_valid = 1'b0;
   endtask
 
-  // SCENARIOS
-  task automatic scroll_frames();
-    // display 1, four bands: scroll up 3, scroll down 5, static, scroll up one stripe
-    for (int b = 0; b < 4; b++) begin
-      for (int y = 0; y < 64; y++) begin
-        current_content[1][b][y] = new_id();
-      end
-    end
-  endtask
-
-  task automatic scroll_next();
-    for (int y = 0; y < 64; y++) begin
-      current_content[1][0][y] = y + 3 < 64 ? previous_content[1][0][y + 3] : new_id();
-      current_content[1][1][y] = y >= 5 ? previous_content[1][1][y - 5] : new_id();
-      current_content[1][2][y] = previous_content[1][2][y];
-      current_content[1][3][y] = y + 16 < 64 ? previous_content[1][3][y + 16] : new_id();
-    end
-  endtask
-
-  task automatic candidate_frames(bit second);
-    // display 0: a row repeated after its true source, so row 0 of stripe 2 matches six rows
-    for (int y = 0; y < 64; y++) begin
-      current_content[0][0][y] = new_id();
-    end
-    if (!second) begin
-      current_content[0][0][16] = REPEATED_ID;
-      for (int y = 40; y <= 56; y += 4) begin
-        current_content[0][0][y] = REPEATED_ID;
-      end
-    end else begin
-      for (int r = 0; r < 16; r++) begin
-        current_content[0][0][32 + r] = previous_content[0][0][16 + r];
-      end
-    end
-  endtask
-
-  int text [16];
-  int other_text [16];
-
-  task automatic blank_frame(int display, int height);
-    for (int y = 0; y < height; y++) begin
-      current_content[display][0][y] = 7;
-    end
-  endtask
-
-  task automatic place_text(int display, int row, bit other);
-    for (int r = 0; r < 16; r++) begin
-      current_content[display][0][row + r] = other ? other_text[r] : text[r];
-    end
+  task automatic stream_event(input int kind);
+    @(negedge clk);
+    if (kind == 0) open_valid = 1'b1;
+    if (kind == 1) lead_over_valid = 1'b1;
+    if (kind == 2) drop_valid = 1'b1;
+    @(negedge clk);
+    open_valid = 1'b0;
+    lead_over_valid = 1'b0;
+    drop_valid = 1'b0;
   endtask
 
   initial begin
-    int stripe_copies;
+    forever begin
+      int  k;
+      bit  parity;
 
-    // init over random contents
-    for (int m = 0; m < 8; m++) begin
-      for (int a = 0; a < 256; a++) begin
-        poke_value[m][a] = {$urandom, $urandom, $urandom, $urandom};
+      @(posedge clk);
+      if (rst) continue;
+      k = stream_frame;
+      if (k >= frames_defined || k >= FRAMES) continue;
+      parity = k[0];
+
+      // opened ahead of the pixels, or at their start
+      while (!(frames_started > k
+               || (!frame_fresh[k] && frames_started == k && background_ready[DISPLAY] && parity_free[parity]))) begin
+        @(posedge clk);
+      end
+      while (!parity_free[parity]) @(posedge clk);
+      frame_preloaded[k] = frames_started == k;
+      if (frame_stale[k]) plant_stale(k, parity);
+      open_parity = parity;
+      open_fresh = frame_fresh[k];
+      stream_event(0);
+      open_fresh = 1'b0;
+      if (frame_fresh[k]) begin
+        stream_event(1);
+      end else begin
+        for (int y = 0; y < LEAD; y++) begin
+          send_word(k == 0 ? 32'(y) : rows[k-1][y], y, parity);
+        end
+        stream_event(1);
+        while (frames_started <= k) @(posedge clk);
+        if (frame_drop[k]) begin
+          stream_event(2);
+        end else begin
+          for (int y = LEAD; y < HEIGHT; y++) begin
+            send_word(k == 0 ? 32'(y) : rows[k-1][y], y, parity);
+          end
+        end
+      end
+      stream_frame = k + 1;
+    end
+  end
+
+  // STALE ENTRIES
+  // Rows of stripes 10 to 13 are new in frame k, and their buckets get valid-looking entries of
+  // its parity placing each at offset +80. The frame's first write to a bucket must clear them,
+  // or those stripes are copied from rows that do not agree.
+  task automatic plant_stale(input int k, input bit parity);
+    int used [64];
+    foreach (used[a]) used[a] = 0;
+    for (int y = 160; y < 224; y++) begin
+      logic [63:0]  entry;
+      logic [5:0]   address;
+      int           slot;
+
+      address = bucket_of(rows[k][y]);
+      entry = {1'b1, rows[k][y], 12'(y + 80), 12'(y + 80), parity, 6'd0};
+      if (used[address] < 4) begin
+        slot = 12 + used[address];
+        used[address]++;
+        if (slot / 2 == 6) begin
+          if (slot % 2 == 0) dut.bank.g_macro[6].memory.memory.mem[{2'd0, address}][63:0] = entry;
+          else dut.bank.g_macro[6].memory.memory.mem[{2'd0, address}][127:64] = entry;
+        end else begin
+          if (slot % 2 == 0) dut.bank.g_macro[7].memory.memory.mem[{2'd0, address}][63:0] = entry;
+          else dut.bank.g_macro[7].memory.memory.mem[{2'd0, address}][127:64] = entry;
+        end
       end
     end
-    poke_request = '1;
-    @(negedge clk);
-    @(negedge clk);
-    poke_request = '0;
-    reset_and_init("after power-up");
+  endtask
 
-    // scroll, static picture and the candidate beyond the fourth, two displays interleaved
-    check_detection = 1'b1;
-    scroll_frames();
-    send_frame(1, 4, 64);
-    candidate_frames(1'b0);
-    send_frame(0, 1, 64);
-    scroll_next();
-    copies = 0;
-    send_frame(1, 4, 64);
-    $display("scroll frame: %0d copies", copies);
-    if (copies != 3 + 3 + 0 + 3) begin
-      fail($sformatf("scroll frame gave %0d copies, expected 9", copies));
-    end
-    for (int s = 0; s < 3; s++) begin
-      if (copy_seen[1][0][s] != 2'd2 || copy_seen[1][3][s] != 2'd2 || copy_seen[1][1][s + 1] != 2'd2) begin
-        fail($sformatf("scroll stripe %0d not copied", s));
-      end
-    end
-
-    check_detection = CANDIDATES > 4;
-    candidate_frames(1'b1);
-    copies = 0;
-    send_frame(0, 1, 64);
-    if (copy_seen[0][0][2] == 2'd2) begin
-      $display("candidate frame: %0d copies, stripe 2 copied through slot %0d", copies, winner_seen[0][0][2]);
-    end else begin
-      $display("candidate frame: %0d copies, stripe 2 not copied", copies);
-    end
-    if (CANDIDATES > 4 && (copy_seen[0][0][2] != 2'd2 || winner_seen[0][0][2] < 4)) begin
-      fail("stripe 2 of the candidate case not copied through a slot beyond the fourth");
-    end
-    if (CANDIDATES == 4 && copy_seen[0][0][2] != 2'd1) begin
-      fail("stripe 2 of the candidate case copied with four entries a bucket");
-    end
-
-    check_detection = 1'b1;
-    for (int b = 0; b < 4; b++) begin
-      for (int y = 0; y < 64; y++) begin
-        current_content[1][b][y] = previous_content[1][b][y];
-      end
-    end
-    copies = 0;
-    send_frame(1, 4, 64);
-    $display("static frame: %0d copies", copies);
-    if (copies != 0) begin
-      fail("static frame gave copies");
-    end
-
-    // text three frames back (blank frames between), and text that returns after five frames
-    check_detection = 1'b0;
+  // EXPECTATION
+  // Offsets at which all 16 rows of a stripe agree with the previous frame.
+  function automatic bit agrees(int k, int s, int offset);
+    if (offset == 0 || offset > RANGE || offset < -RANGE) return 0;
     for (int r = 0; r < 16; r++) begin
-      text[r] = new_id();
-      other_text[r] = new_id();
+      int y;
+      y = 16 * s + r;
+      if (y + offset < 0 || y + offset >= HEIGHT) return 0;
+      if (rows[k][y] != rows[k-1][y + offset]) return 0;
     end
-    blank_frame(2, 672);
-    place_text(2, 320, 1'b0);
-    place_text(2, 160, 1'b1);
-    send_frame(2, 1, 672);
-    blank_frame(2, 672);
-    send_frame(2, 1, 672);
-    send_frame(2, 1, 672);
-    place_text(2, 640, 1'b0);
-    copies = 0;
-    send_frame(2, 1, 672);
-    $display("text from frame 0 in frame 3: stripe 40 %s, %0d copies in the frame",
-             copy_seen[2][0][40] == 2'd2 ? "copied" : "not copied", copies);
-    if (copy_seen[2][0][40] != 2'd1) begin
-      fail("text from three frames back copied");
-    end
-    blank_frame(2, 672);
-    send_frame(2, 1, 672);
-    place_text(2, 480, 1'b1);
-    copies = 0;
-    send_frame(2, 1, 672);
-    $display("text from frame 0 in frame 5: stripe 30 %s, %0d copies in the frame",
-             copy_seen[2][0][30] == 2'd2 ? "copied" : "not copied", copies);
-    if (copy_seen[2][0][30] != 2'd1) begin
-      fail("text from five frames back copied");
-    end
+    return 1;
+  endfunction
 
-    // scrub under the densest row traffic: 64x64 frames of new rows back to back on display 3
-    sweep_window = 1'b1;
-    for (int f = 0; f < 10; f++) begin
-      for (int y = 0; y < 64; y++) begin
-        current_content[3][0][y] = new_id();
+  int offered;
+  int found;
+  int wrong = 0;
+  int offered_total = 0;
+  int found_total = 0;
+
+  // exact: every agreeing stripe must be copied. A copy must always agree.
+  task automatic check_frame(input int k, input string name, input bit exact, input bit no_copy);
+    offered = 0;
+    found = 0;
+    if (decision_count[k] != STRIPES) begin
+      errors++;
+      $display("ERROR %s: %0d decisions for %0d band-stripes", name, decision_count[k], STRIPES);
+    end
+    for (int s = 0; s < STRIPES; s++) begin
+      bit any;
+      any = 0;
+      for (int o = -RANGE; o <= RANGE && !no_copy && k > 0; o++) begin
+        if (agrees(k, s, o)) any = 1;
       end
-      send_frame(3, 1, 64);
+      if (any) offered++;
+      if (decided_copy[k][s]) begin
+        if (!any || !agrees(k, s, decided_offset[k][s])) begin
+          errors++;
+          wrong++;
+          $display("ERROR %s: stripe %0d copied at offset %0d, which does not agree", name, s, decided_offset[k][s]);
+        end else begin
+          found++;
+        end
+      end else if (any && exact) begin
+        errors++;
+        $display("ERROR %s: stripe %0d not copied", name, s);
+      end else if (any) begin
+        $display("note %s: stripe %0d not copied", name, s);
+      end
     end
-    sweep_window = 1'b0;
-    $display("scrub: longest sweep of macro 6 is %0d cycles, one frame is %0d", longest_sweep[6], 64 * ROW_SPACING);
-    if (longest_sweep[6] == 0 || longest_sweep[6] > 64 * ROW_SPACING) begin
-      fail("scrub sweep longer than one 64x64 frame");
+    // Once a frame's first rows are in, s_prev runs ahead and the pixels never stop.
+    if (stall_late[k] != 0) begin
+      errors++;
+      $display("ERROR %s: %0d stall cycles after the first stripe", name, stall_late[k]);
+    end
+    offered_total += offered;
+    found_total += found;
+    $display("%-34s found %4d of %4d offered, stall %4d cycles (%0d after stripe 0)%s", name, found, offered,
+             stall_cycles[k], stall_late[k], frame_preloaded[k] ? ", preloaded" : "");
+  endtask
+
+  // CONTENTS
+  task automatic distinct_page(input int k);
+    for (int y = 0; y < HEIGHT; y++) rows[k][y] = fresh_crc();
+  endtask
+
+  // row y shows row y + offset of the frame before
+  task automatic scroll_page(input int k, input int offset);
+    for (int y = 0; y < HEIGHT; y++) begin
+      if (y + offset >= 0 && y + offset < HEIGHT) rows[k][y] = rows[k-1][y + offset];
+      else rows[k][y] = fresh_crc();
+    end
+  endtask
+
+  // Text lines of `line` rows and `gap` blank rows at a pitch of line + gap, with a wider gap
+  // every `paragraph` lines. Blank rows share one CRC.
+  localparam logic [31:0] BLANK = 32'hB1A4_0000;
+
+  task automatic text_page(input int k, input int line, input int gap, input int paragraph, input int wide);
+    int y;
+    int lines;
+    y = 0;
+    lines = 0;
+    while (y < HEIGHT) begin
+      for (int r = 0; r < line && y < HEIGHT; r++) rows[k][y++] = fresh_crc();
+      lines++;
+      for (int r = 0; r < ((paragraph > 0 && lines % paragraph == 0) ? wide : gap) && y < HEIGHT; r++) begin
+        rows[k][y++] = BLANK;
+      end
+    end
+  endtask
+
+  // SEQUENCE
+  string names [FRAMES];
+  bit    exact [FRAMES];
+  bit    none [FRAMES];
+  int    frame_count = 0;
+
+  task automatic define(input string name, input bit exact_frame, input bit no_copy);
+    names[frame_count] = name;
+    exact[frame_count] = exact_frame;
+    none[frame_count] = no_copy;
+    frame_count++;
+    frames_defined = frame_count;
+  endtask
+
+  // A frame with a gap starts after a pause, so that its rows 0 to 127 are all in ahead of it.
+  task automatic run_frame(input int k);
+    while (frames_defined <= k) @(posedge clk);
+    while (pixel_active) @(posedge clk);
+    if (frame_gap[k]) repeat (700) @(posedge clk);
+    pixel_frame = k;
+    pixel_x = 0;
+    pixel_y = 0;
+    pixel_active = 1'b1;
+    @(posedge clk);
+  endtask
+
+  task automatic next_frame(input string name, input bit exact_frame, input bit gap);
+    frame_gap[frame_count] = gap;
+    define(name, exact_frame, 0);
+    run_frame(frame_count - 1);
+  endtask
+
+  int offsets [9] = '{1, 16, 48, 128, -1, -16, -48, -128, 129};
+
+  // A frame takes about 35,000 cycles, so a run far beyond that has stalled.
+  initial begin
+    repeat (3_000_000) @(posedge clk);
+    $display("FAIL candidates %0d: stalled in frame %0d, row %0d, stream frame %0d, word %0d valid %b ready %b",
+             CANDIDATES, pixel_frame, pixel_y, stream_frame, word_y, word_valid, word_ready);
+    $finish;
+  end
+
+  // V3-6: bucket b is filled ahead of rows X, Y and F. Y finds no free slot, so X's run must not
+  // count as the run above F. The stripe X, F, F... of the next frame then has no source.
+  int   trap_row = 1000;
+  int   trap_stripe;
+
+  task automatic trap_page(input int k);
+    logic [5:0]  bucket;
+    logic [31:0] crc;
+    int          placed;
+    distinct_page(k);
+    bucket = bucket_of(rows[k][trap_row - 1]);
+    placed = 0;
+    for (int y = trap_row - 24; y < trap_row - 2; y++) begin
+      do crc = fresh_crc(); while (bucket_of(crc) != bucket);
+      rows[k][y] = crc;
+    end
+    do crc = fresh_crc(); while (bucket_of(crc) == bucket);
+    rows[k][trap_row - 2] = crc;
+    for (int y = trap_row; y < trap_row + 40; y++) rows[k][y] = BLANK;
+  endtask
+
+  initial begin
+    foreach (frame_fresh[k]) begin
+      frame_fresh[k] = 0;
+      frame_drop[k] = 0;
+      frame_stale[k] = 0;
+      frame_gap[k] = 0;
+      frame_preloaded[k] = 0;
+      decision_count[k] = 0;
+      stall_cycles[k] = 0;
+      stall_late[k] = 0;
+    end
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    @(posedge clk);
+
+    // first frame, fresh: its words never reach the detector
+    distinct_page(0);
+    frame_fresh[0] = 1;
+    define("fresh frame", 1, 1);
+    run_frame(0);
+
+    // distinct rows at each offset, back to back
+    foreach (offsets[i]) begin
+      scroll_page(frame_count, offsets[i]);
+      next_frame($sformatf("distinct, offset %0d", offsets[i]), 1, i == 3);
     end
 
-    // core reset in the middle of a lookup, then a fresh frame and a scroll
-    for (int y = 0; y < 64; y++) begin
-      current_content[3][0][y] = new_id();
-    end
-    for (int y = 0; y <= 20; y++) begin
-      send_row(3, 0, y, 1'b0, y == 20 ? 3 : ROW_SPACING);
-    end
-    reset_and_init("after a reset in mid-frame");
-    check_detection = 1'b1;
-    for (int y = 0; y < 64; y++) begin
-      current_content[3][0][y] = new_id();
-    end
-    send_frame(3, 1, 64);
-    for (int y = 0; y < 64; y++) begin
-      current_content[3][0][y] = y + 7 < 64 ? previous_content[3][0][y + 7] : new_id();
-    end
-    copies = 0;
-    send_frame(3, 1, 64);
-    stripe_copies = copies;
-    $display("scroll after reset: %0d copies", stripe_copies);
-    if (stripe_copies != 3) begin
-      fail("scroll after reset not detected");
-    end
+    // unchanged page: offset 0 is never a copy
+    rows[frame_count] = rows[frame_count - 1];
+    next_frame("unchanged", 1, 0);
 
-    repeat (20) @(negedge clk);
-    if (expected.size() != 0) begin
-      fail($sformatf("%0d decisions missing", expected.size()));
-    end
-    $display("C=%0d: %0d decisions, %0d rewrite checks, %0d stale checks, latency %0d cycles after row_valid",
-             CANDIDATES, decisions, rewrite_checks, stale_checks, LATENCY);
-    if (errors == 0) begin
-      $display("PASS tenc_scroll C=%0d", CANDIDATES);
-    end else begin
-      $display("FAIL tenc_scroll C=%0d: %0d errors", CANDIDATES, errors);
-    end
+    // text page at 20-row pitch with 4 blank rows, and wider gaps between paragraphs
+    text_page(frame_count, 16, 4, 8, 30);
+    next_frame("text page, new", 1, 0);
+    scroll_page(frame_count, 1);
+    next_frame("text page, offset 1", 1, 0);
+    scroll_page(frame_count, -1);
+    next_frame("text page, offset -1", 1, 0);
+    scroll_page(frame_count, 60);
+    next_frame("text page, offset 60", 1, 1);
+    scroll_page(frame_count, 60);
+    next_frame("text page, offset 60 again", 1, 0);
+    scroll_page(frame_count, 128);
+    next_frame("text page, offset 128", 1, 0);
+    scroll_page(frame_count, -60);
+    next_frame("text page, offset -60", 1, 0);
+    scroll_page(frame_count, -128);
+    next_frame("text page, offset -128", 1, 0);
+
+    // plain text page at 20-row pitch
+    text_page(frame_count, 16, 4, 0, 0);
+    next_frame("plain text page, new", 1, 0);
+    scroll_page(frame_count, 7);
+    next_frame("plain text page, offset 7", 1, 0);
+    scroll_page(frame_count, -20);
+    next_frame("plain text page, offset -20", 1, 1);
+
+    // sparse page: short lines and wide blank areas, so band-stripes start, end or stay blank
+    text_page(frame_count, 9, 41, 0, 0);
+    next_frame("sparse page, new", 1, 0);
+    scroll_page(frame_count, 3);
+    next_frame("sparse page, offset 3", 1, 0);
+    scroll_page(frame_count, -37);
+    next_frame("sparse page, offset -37", 1, 0);
+    scroll_page(frame_count, 128);
+    next_frame("sparse page, offset 128", 1, 0);
+
+    // stale entries of an earlier frame planted in every bucket
+    distinct_page(frame_count);
+    next_frame("distinct, new", 1, 0);
+    scroll_page(frame_count, 40);
+    for (int y = 160; y < 224; y++) rows[frame_count][y] = fresh_crc();
+    frame_stale[frame_count] = 1;
+    next_frame("stale entries, offset 40", 1, 0);
+
+    // a full bucket ahead of X, Y, F
+    trap_page(frame_count);
+    next_frame("full bucket ahead of X, Y, F", 1, 0);
+    scroll_page(frame_count, 16);
+    trap_stripe = (trap_row - 40) / 16;
+    rows[frame_count][16 * trap_stripe] = rows[frame_count - 1][trap_row - 2];
+    for (int r = 1; r < 16; r++) rows[frame_count][16 * trap_stripe + r] = BLANK;
+    next_frame("stripe X, F, F... with no source", 0, 0);
+
+    // a dropped preload: the frame finds nothing
+    scroll_page(frame_count, 16);
+    frame_drop[frame_count] = 1;
+    frame_gap[frame_count] = 1;
+    define("dropped preload", 1, 1);
+    run_frame(frame_count - 1);
+
+    // and the frame after it finds everything again
+    scroll_page(frame_count, -16);
+    next_frame("after the dropped preload", 1, 0);
+
+    // a fresh frame between two scrolled ones
+    scroll_page(frame_count, 32);
+    frame_fresh[frame_count] = 1;
+    define("fresh frame again", 1, 1);
+    run_frame(frame_count - 1);
+    scroll_page(frame_count, -32);
+    next_frame("after the fresh frame", 1, 0);
+
+    while (pixel_active) @(posedge clk);
+    repeat (20) @(posedge clk);
+    for (int k = 0; k < frame_count; k++) check_frame(k, names[k], exact[k], none[k] || frame_fresh[k] || frame_drop[k]);
+    $display("all frames: found %0d of %0d offered, wrong copies %0d", found_total, offered_total, wrong);
+    $display("latency from row 15's event to dec_valid: %0d to %0d cycles", latency_min, latency_max);
+
+    if (errors == 0) $display("PASS candidates %0d", CANDIDATES);
+    else $display("FAIL candidates %0d: %0d errors", CANDIDATES, errors);
     $finish;
   end
 
