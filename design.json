@@ -41,7 +41,10 @@
       "+test=cache",
       "+test=scroll",
       "+test=geometry",
-      "+test=registers"
+      "+test=registers",
+      "+test=tall",
+      "+test=text",
+      "+test=wide +rows=160"
     ]
   },
   "spec": "doc/spec.rst",

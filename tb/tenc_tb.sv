@@ -17,20 +17,233 @@ package tenc_bench_pkg;
     bit          may_abort;         // a register reset may cut it
   endclass
 
-  // Frame content for the tests: random, copied, scrolled, patterned and steered tiles.
+  typedef class prev_job;
+
+  // A captured frame with what the bench adds to the model's record: the hash words it expects and
+  // those it receives, split by kind as the host stores them, and its own view of the scrolls.
+  class bench_frame extends frame_record;
+    logic [63:0] expect_data [$];
+    logic [1:0]  expect_user [$];
+    logic [63:0] tile_area [$];
+    logic [63:0] row_area [$];
+    int          words_seen;
+    prev_job     job;
+    int          first_bad_word;    // s_prev position of the first word that fails its check, or -1
+    int          short_words;       // the host sends only this many words, or all when -1
+    string       scroll_case;       // the figures that its band-stripes count in
+    bit          measure_streams;
+    longint      row_key [];        // [y*4 + band]
+    bit          agree [];          // [sy*4 + band], last frame's rows stand at one offset in range
+    int          agree_offset [];
+    bit          due [];            // [sy*4 + band], a changed tile is dirty
+    int          stall_cycles;      // cycles with a beat offered and s_pix_tready low
+    int          first_stall_beat;
+    int          last_stall_beat;
+    int          words_before_start;  // s_prev words of the frame taken before its first beat
+    logic [31:0] background [4];    // the background CRC that the model gives the frame
+
+    function new(int d, int w, int h);
+      super.new(d, w, h);
+      words_seen = 0;
+      job = null;
+      first_bad_word = -1;
+      short_words = -1;
+      scroll_case = "";
+      measure_streams = 0;
+      stall_cycles = 0;
+      first_stall_beat = -1;
+      last_stall_beat = -1;
+      words_before_start = 0;
+      foreach (background[b]) background[b] = '0;
+    endfunction
+
+    function string stall_text();
+      string text = $sformatf("%0d s_prev words taken before its first beat", words_before_start);
+      if (stall_cycles == 0) return {"no stall, ", text};
+      return $sformatf("%0d stall cycles between beats %0d (row %0d) and %0d (row %0d), %s", stall_cycles, first_stall_beat,
+                       first_stall_beat / (width / 4), last_stall_beat, last_stall_beat / (width / 4), text);
+    endfunction
+
+    // The band-stripe's rows as the vote sees them: initial run, background rows and the model's choice.
+    function string rows_text(int sy, int b);
+      logic [31:0] first = row_crc[16 * sy * 4 + b];
+      int m = 16;
+      int blank = 0;
+      int k = sy * 4 + b;
+      for (int r = 15; r > 0; r--) if (row_crc[(16 * sy + r) * 4 + b] != first) m = r;
+      for (int r = 0; r < 16; r++) blank += (row_crc[(16 * sy + r) * 4 + b] == background[b]);
+      return $sformatf("m %0d, row 0 %s the background CRC, %0d background rows; model copy %0d offset %0d slot %0d uniform %0d",
+                       m, (first == background[b]) ? "has" : "has not", blank, copy[k], offset[k], slot[k], uniform[k]);
+    endfunction
+
+    function int word_count();
+      return tiles() + height * bands;
+    endfunction
+
+    // A 64-bit key of each band row's pixels. Rows with equal keys are taken as equal.
+    function void make_row_keys();
+      longint key;
+      if (row_key.size() != 0) return;
+      row_key = new[height * 4];
+      for (int y = 0; y < height; y++) begin
+        for (int b = 0; b < bands; b++) begin
+          key = 64'hCBF2_9CE4_8422_2325;
+          for (int x = 1024 * b; x < 1024 * b + 4 * band_beats(b); x++) key = (key ^ longint'(pix[y * width + x])) * 64'h0000_0100_0000_01B3;
+          row_key[y * 4 + b] = key;
+        end
+      end
+    endfunction
+
+    // From the two frames' pixels alone: the band-stripes whose 16 rows stand in last frame at one
+    // offset from -128 to 128, and those with a changed dirty tile.
+    function void find_scrolls(bench_frame previous);
+      int t;
+      bit same;
+      agree = new[stripes * 4];
+      agree_offset = new[stripes * 4];
+      due = new[stripes * 4];
+      if (previous == null || previous.width != width || previous.height != height) return;
+      make_row_keys();
+      previous.make_row_keys();
+      for (int sy = 0; sy < stripes; sy++) begin
+        for (int tx = 0; tx < tiles_wide; tx++) begin
+          t = sy * tiles_wide + tx;
+          if (dirty[t] && hash[t] != previous.hash[t]) due[sy * 4 + tx / 64] = 1;
+        end
+        for (int b = 0; b < bands; b++) begin
+          for (int row_offset = -128; row_offset <= 128 && !agree[sy * 4 + b]; row_offset++) begin
+            if (row_offset == 0 || 16 * sy + row_offset < 0 || 16 * sy + 15 + row_offset >= height) continue;
+            same = 1;
+            for (int r = 0; r < 16 && same; r++) same = (row_key[(16 * sy + r) * 4 + b] == previous.row_key[(16 * sy + r + row_offset) * 4 + b]);
+            if (same) begin
+              agree[sy * 4 + b] = 1;
+              agree_offset[sy * 4 + b] = row_offset;
+            end
+          end
+        end
+      end
+    endfunction
+  endclass
+
+  // HOST STREAM ENGINE
+  // One frame's words on s_prev. The engine keeps the m_hash words of the display's previous frame
+  // in a tile area and a row area and reads them with two pointers: the first rows, then stripe by
+  // stripe its tile words and the rows 128 below it.
+  class prev_job;
+    bench_frame target;
+    bench_frame source;               // null when the frame is fresh and any values do
+    int  tdest;
+    bit  random_fields;               // row and band fields need not be right
+    int  junk_left;                   // words without tuser ahead of the frame
+    int  count;
+    int  sent;
+    int  bad_position;                // a row word with a wrong row, or -1
+    int  bands;
+    int  tiles_wide;
+    int  stripes;
+    int  height;
+    int  row_pointer;
+    int  tile_pointer;
+    int  phase;                       // 0 first rows, 1 a stripe's tile words, 2 the rows below it
+    int  left;
+    int  stripe;
+
+    function new(bench_frame f, bench_frame last);
+      target = f;
+      source = last;
+      tdest = f.display;
+      random_fields = 0;
+      junk_left = f.prev_junk_words;
+      count = f.word_count();
+      sent = 0;
+      bad_position = -1;
+      bands = f.bands;
+      tiles_wide = f.tiles_wide;
+      stripes = f.stripes;
+      height = f.height;
+      row_pointer = 0;
+      tile_pointer = 0;
+      phase = 0;
+      stripe = 0;
+      left = bands * ((height < 128) ? height : 128);
+    endfunction
+
+    function int rows_below(int sy);
+      int rows = height - 128 - 16 * sy;
+      if (rows < 0) return 0;
+      return (rows > 16) ? 16 : rows;
+    endfunction
+
+    function bit done();
+      return sent == count;
+    endfunction
+
+    function void step();
+      sent++;
+      if (phase == 1) tile_pointer++;
+      else row_pointer++;
+      left--;
+      while (left == 0 && stripe < stripes) begin
+        if (phase == 1) begin
+          phase = 2;
+          left = bands * rows_below(stripe);
+          if (left == 0) begin
+            stripe++;
+            phase = 1;
+            left = (stripe < stripes) ? tiles_wide : 0;
+          end
+        end
+        else begin
+          if (phase == 2) stripe++;
+          phase = 1;
+          left = (stripe < stripes) ? tiles_wide : 0;
+        end
+      end
+    endfunction
+
+    // The word at the pointers; ready is 0 while the source has not sent it yet.
+    function logic [63:0] word(output bit is_row, output bit ready);
+      logic [63:0] data;
+      int y = row_pointer / bands;
+      int b = row_pointer % bands;
+      is_row = (phase != 1);
+      ready = 1;
+      data = {$urandom, $urandom};
+      if (is_row) begin
+        if (source != null) begin
+          ready = row_pointer < source.row_area.size();
+          if (ready) data = source.row_area[row_pointer];
+        end
+        else if (!random_fields) data = {18'd0, 2'(b), 12'(y), data[31:0]};
+        if (sent == bad_position) data[43:32] = data[43:32] + 12'd1;
+      end
+      else if (source != null) begin
+        ready = tile_pointer < source.tile_area.size();
+        if (ready) data = source.tile_area[tile_pointer];
+      end
+      return data;
+    endfunction
+  endclass
+
+  // Frame content for the tests: random, copied, scrolled, patterned, text-like and steered tiles.
   class frame_maker;
     int unsigned patterns [16][256];
+    int unsigned rule_row [3840];
     int candidates;
+
+    localparam int unsigned BLANK = 32'hFFFF_FFFF;
+    localparam int unsigned GREY = 32'hC0C0_C0C0;
 
     function new();
       for (int p = 0; p < 16; p++) begin
         for (int i = 0; i < 256; i++) patterns[p][i] = $urandom;
       end
+      foreach (rule_row[x]) rule_row[x] = (x % 7 < 4) ? 32'h4060_8080 : BLANK;
     endfunction
 
     // FRAME CONTENT
-    function frame_record new_frame(int d, int w, int h);
-      frame_record f = new(d, w, h);
+    function bench_frame new_frame(int d, int w, int h);
+      bench_frame f = new(d, w, h);
       return f;
     endfunction
 
@@ -84,23 +297,53 @@ package tenc_bench_pkg;
       return 0;
     endfunction
 
-    // Dirty flags: every changed tile, plus some unchanged ones; then the hashes.
+    // Hashes, then dirty flags: every changed tile, plus some unchanged ones. A tile whose hash is
+    // unchanged is taken as unchanged.
     function void finish_frame(frame_record f, frame_record previous, int extra_dirty_percent = 10);
       int t;
+      hash_frame(f);
       for (int sy = 0; sy < f.stripes; sy++) begin
         for (int tx = 0; tx < f.tiles_wide; tx++) begin
           t = sy * f.tiles_wide + tx;
           if (previous == null) f.dirty[t] = 1;
           else if (previous.width != f.width || previous.height != f.height) f.dirty[t] = 1;
-          else f.dirty[t] = tile_differs(f, previous, sy, tx) || ($urandom_range(99) < extra_dirty_percent);
+          else f.dirty[t] = (f.hash[t] != previous.hash[t]) || ($urandom_range(99) < extra_dirty_percent);
           f.dirty_beat[t] = ($urandom_range(1) == 0) ? -1 : int'($urandom_range(63));
         end
       end
-      f.compute_hashes();
     endfunction
 
-    function void mark_scrolled(frame_record f, int sy, int band);
-      f.scrolled[sy * 4 + band] = 1;
+    // The record's tile hashes and band-row CRCs as compute_hashes gives them, in one pass over the
+    // pixels. A whole 3840x2160 frame takes several seconds through the record's beat function.
+    function void hash_frame(frame_record f);
+      logic [63:0] tile_crc [240];
+      logic [31:0] band_crc [4];
+      logic [31:0] pixel;
+      logic [7:0]  data;
+      int base;
+      int tx;
+      int b;
+      for (int y = 0; y < f.height; y++) begin
+        if (y % 16 == 0) foreach (tile_crc[i]) tile_crc[i] = '1;
+        foreach (band_crc[i]) band_crc[i] = '1;
+        for (int x = 0; x < f.width; x += 4) begin
+          base = y * f.width + x;
+          tx = x / 16;
+          b = x / 1024;
+          for (int k = 3; k >= 0; k--) begin
+            pixel = f.pix[base + k];
+            for (int i = 3; i >= 0; i--) begin
+              data = pixel[8 * i +: 8];
+              tile_crc[tx] = (tile_crc[tx] << 8) ^ tenc_crc::crc64_table[tile_crc[tx][63:56] ^ data];
+              band_crc[b] = (band_crc[b] << 8) ^ tenc_crc::crc32c_table[band_crc[b][31:24] ^ data];
+            end
+          end
+        end
+        for (int i = 0; i < f.bands; i++) f.row_crc[y * 4 + i] = band_crc[i];
+        if (y % 16 == 15) begin
+          for (int i = 0; i < f.tiles_wide; i++) f.hash[(y / 16) * f.tiles_wide + i] = tile_crc[i];
+        end
+      end
     endfunction
 
     function int band_x0(int band);
@@ -112,8 +355,8 @@ package tenc_bench_pkg;
     endfunction
 
     // A mixed frame: each band-stripe unchanged, scrolled, patterned, new, or mixed per tile.
-    function frame_record evolve(frame_record previous);
-      frame_record f = new_frame(previous.display, previous.width, previous.height);
+    function bench_frame evolve(bench_frame previous);
+      bench_frame f = new_frame(previous.display, previous.width, previous.height);
       int choice;
       int row_offset;
       int x0;
@@ -130,7 +373,6 @@ package tenc_bench_pkg;
           else if (choice < 50) begin
             do row_offset = int'($urandom_range(f.height - 16)) - 16 * sy; while (row_offset == 0);
             copy_rows(f, previous, 16 * sy, 16 * sy + 16, x0, x1, row_offset);
-            mark_scrolled(f, sy, b);
           end
           else if (choice < 70) begin
             for (int tx = x0 / 16; tx < x1 / 16; tx++) put_pattern(f, sy, tx, $urandom_range(15));
@@ -151,11 +393,135 @@ package tenc_bench_pkg;
       return f;
     endfunction
 
-    function frame_record fresh_content(int d, int w, int h);
-      frame_record f = new_frame(d, w, h);
+    function bench_frame fresh_content(int d, int w, int h);
+      bench_frame f = new_frame(d, w, h);
       fill_random(f, 0, h, 0, w);
       for (int n = 0; n < f.tiles() / 8; n++) put_pattern(f, $urandom_range(f.stripes - 1), $urandom_range(f.tiles_wide - 1), $urandom_range(15));
       finish_frame(f, null);
+      return f;
+    endfunction
+
+    // Random rows only, so every band row differs from every other.
+    function bench_frame distinct_page(int d, int w, int h);
+      bench_frame f = new_frame(d, w, h);
+      fill_random(f, 0, h, 0, w);
+      finish_frame(f, null);
+      return f;
+    endfunction
+
+    // TEXT PAGES
+    // Lines of 16 text rows at a pitch of 20 rows, ragged on the right, with wider blank gaps and a
+    // two-row rule now and then. Blank rows are equal across the page, and some text rows repeat the
+    // row above.
+    function void text_rows(frame_record f, int y0, int y1, int x0, int x1);
+      int y = y0;
+      int kind;
+      int rows;
+      int line_end;
+      while (y < y1) begin
+        kind = $urandom_range(99);
+        if (kind < 8) begin
+          rows = 24 + $urandom_range(48);
+          for (int n = 0; n < rows && y < y1; n++) blank_row(f, y++, x0, x1);
+        end
+        else if (kind < 12) begin
+          for (int n = 0; n < 2 && y < y1; n++) begin
+            for (int x = x0; x < x1; x++) f.pix[y * f.width + x] = rule_row[x];
+            y++;
+          end
+          for (int n = 0; n < 4 && y < y1; n++) blank_row(f, y++, x0, x1);
+        end
+        else begin
+          line_end = 16 * (1 + $urandom_range(f.width / 16 - 1));
+          if ($urandom_range(3) == 0) line_end = f.width;
+          for (int n = 0; n < 16 && y < y1; n++) begin
+            if (n > 0 && $urandom_range(9) == 0) copy_rows(f, f, y, y + 1, x0, x1, -1);
+            else begin
+              for (int x = x0; x < x1; x++) f.pix[y * f.width + x] = (x < line_end) ? $urandom : BLANK;
+            end
+            y++;
+          end
+          for (int n = 0; n < 4 && y < y1; n++) blank_row(f, y++, x0, x1);
+        end
+      end
+    endfunction
+
+    function void blank_row(frame_record f, int y, int x0, int x1);
+      for (int x = x0; x < x1; x++) f.pix[y * f.width + x] = BLANK;
+    endfunction
+
+    function bench_frame text_page(int d, int w, int h);
+      bench_frame f = new_frame(d, w, h);
+      text_rows(f, 0, h, 0, w);
+      finish_frame(f, null);
+      return f;
+    endfunction
+
+    // A document of pages of nine lines, each of 16 text rows and 4 blank rows, with 30 grey rows
+    // between pages. The grey gap is the longest run, while the blank rows repeat far more often.
+    function void document_rows(frame_record f, int y0, int y1, int x0, int x1);
+      int y = y0;
+      while (y < y1) begin
+        for (int line = 0; line < 9 && y < y1; line++) begin
+          fill_random(f, y, (y + 16 < y1) ? y + 16 : y1, x0, x1);
+          y += 16;
+          for (int n = 0; n < 4 && y < y1; n++) blank_row(f, y++, x0, x1);
+        end
+        for (int n = 0; n < 30 && y < y1; n++) begin
+          for (int x = x0; x < x1; x++) f.pix[y * f.width + x] = GREY;
+          y++;
+        end
+      end
+    endfunction
+
+    // The previous frame scrolled up by the given rows, with new document rows at the bottom
+    function bench_frame document_scroll(bench_frame previous, int rows);
+      bench_frame f = new_frame(previous.display, previous.width, previous.height);
+      copy_rows(f, previous, 0, f.height - rows, 0, f.width, rows);
+      document_rows(f, f.height - rows, f.height, 0, f.width);
+      finish_frame(f, previous);
+      return f;
+    endfunction
+
+    // SCROLLS
+    // In columns x0..x1-1 each region of rows takes last frame's rows at its own offset. Rows whose
+    // source lies outside the frame are new, of the page's kind.
+    function void scroll_columns(frame_record f, frame_record previous, int x0, int x1, int first_row [$], int row_offset [$], bit text);
+      int last;
+      int from;
+      int y;
+      int run_end;
+      foreach (first_row[i]) begin
+        last = (i + 1 < first_row.size()) ? first_row[i + 1] : f.height;
+        y = first_row[i];
+        while (y < last) begin
+          from = y + row_offset[i];
+          if (from >= 0 && from < f.height) begin
+            copy_rows(f, previous, y, y + 1, x0, x1, row_offset[i]);
+            y++;
+          end
+          else begin
+            run_end = y;
+            while (run_end < last && (run_end + row_offset[i] < 0 || run_end + row_offset[i] >= f.height)) run_end++;
+            if (text) text_rows(f, y, run_end, x0, x1);
+            else fill_random(f, y, run_end, x0, x1);
+            y = run_end;
+          end
+        end
+      end
+    endfunction
+
+    function bench_frame scroll_regions(bench_frame previous, int first_row [$], int row_offset [$], bit text);
+      bench_frame f = new_frame(previous.display, previous.width, previous.height);
+      scroll_columns(f, previous, 0, f.width, first_row, row_offset, text);
+      finish_frame(f, previous);
+      return f;
+    endfunction
+
+    function bench_frame scroll_all(bench_frame previous, int row_offset);
+      bench_frame f = new_frame(previous.display, previous.width, previous.height);
+      copy_rows(f, previous, 0, f.height, 0, f.width, row_offset);
+      finish_frame(f, previous);
       return f;
     endfunction
 
@@ -215,8 +581,8 @@ package tenc_bench_pkg;
     endfunction
 
     // A no-scroll decision that fails only on the 16th row, 64 misses, then the narrowest last band; both cache phases.
-    function frame_record late_case(frame_record previous);
-      frame_record f = new_frame(previous.display, previous.width, previous.height);
+    function bench_frame late_case(bench_frame previous);
+      bench_frame f = new_frame(previous.display, previous.width, previous.height);
       int last = f.bands - 1;
       int late = f.bands - 2;
       int row_offset [3] = '{5, -3, -7};
@@ -229,50 +595,40 @@ package tenc_bench_pkg;
       f.gap_before.push_back(16 * (f.width / 4));
       fill_random(f, 48, 64, band_x0(late), band_x1(f, late));
       copy_rows(f, previous, 48, 64, band_x0(last), band_x1(f, last), -20);
-      mark_scrolled(f, 3, last);
       if (late > 0) begin
         copy_rows(f, previous, 32, 48, 0, band_x1(f, 0), 9);
-        mark_scrolled(f, 2, 0);
       end
       finish_frame(f, previous, 0);
       return f;
     endfunction
 
     // A copy of a frame with a few changed tiles and no other dirty flag.
-    function frame_record touch_up(frame_record previous, int changes);
-      frame_record f = new_frame(previous.display, previous.width, previous.height);
+    function bench_frame touch_up(bench_frame previous, int changes);
+      bench_frame f = new_frame(previous.display, previous.width, previous.height);
       copy_all(f, previous);
       for (int n = 0; n < changes; n++) put_random_tile(f, $urandom_range(f.stripes - 1), $urandom_range(f.tiles_wide - 1));
       finish_frame(f, previous, 0);
       return f;
     endfunction
 
-    function frame_record scroll_all(frame_record previous, int row_offset);
-      frame_record f = new_frame(previous.display, previous.width, previous.height);
-      copy_rows(f, previous, 0, f.height, 0, f.width, row_offset);
-      for (int sy = 0; sy < f.stripes; sy++) begin
-        if (16 * sy + row_offset >= 0 && 16 * sy + 15 + row_offset < f.height) begin
-          for (int b = 0; b < f.bands; b++) mark_scrolled(f, sy, b);
-        end
-      end
-      finish_frame(f, previous);
-      return f;
-    endfunction
-
-    function int row_bucket(frame_record f, int y);
-      logic [31:0] crc = '1;
-      for (int k = 0; k < f.width / 4 && k < 256; k++) crc = tenc_crc::crc32c_beat(crc, f.beat(k, y));
-      return int'(crc) & (512 / candidates - 1);
-    endfunction
-
+    // INDEX BUCKETS
+    // A band row's bucket is floor(crc[11:0] x 60 / 4096) of its CRC-32C.
     function int band_bucket(frame_record f, int y, int band);
       logic [31:0] crc = '1;
       for (int k = 0; k < f.band_beats(band); k++) crc = tenc_crc::crc32c_beat(crc, f.beat(256 * band + k, y));
-      return int'(crc) & (512 / candidates - 1);
+      return (int'(crc[11:0]) * 60) / 4096;
+    endfunction
+
+    // A random row of band 0 in the given bucket.
+    function bit steer_row(frame_record f, int y, int bucket);
+      for (int tries = 0; tries < 4000; tries++) begin
+        fill_random(f, y, y + 1, 0, band_x1(f, 0));
+        if (band_bucket(f, y, 0) == bucket) return 1;
+      end
+      return 0;
     endfunction
 
     // One random row repeated at the given rows of a band, in a bucket that no other row of the band uses.
-    // Inserted oldest first, the first of them ends up behind all the others in the bucket.
     function bit shared_row(frame_record f, int band, int rows [$]);
       int others [$];
       int bucket;
@@ -288,20 +644,7 @@ package tenc_bench_pkg;
         clash = 0;
         foreach (others[i]) clash |= (others[i] == bucket);
         tries++;
-      end while (clash && tries < 200);
-      return !clash;
-    endfunction
-
-    // New rows y0..y1-1 of a band, none of them in the given bucket.
-    function bit random_rows_outside(frame_record f, int band, int y0, int y1, int bucket);
-      bit clash;
-      int tries = 0;
-      do begin
-        fill_random(f, y0, y1, band_x0(band), band_x1(f, band));
-        clash = 0;
-        for (int y = y0; y < y1; y++) clash |= (band_bucket(f, y, band) == bucket);
-        tries++;
-      end while (clash && tries < 200);
+      end while (clash && tries < 400);
       return !clash;
     endfunction
 
@@ -358,12 +701,12 @@ module tenc_tb;
   logic [63:0]   s_prev_tdata;
   logic          s_prev_tvalid;
   logic          s_prev_tready;
-  logic          s_prev_tuser;
+  logic [1:0]    s_prev_tuser;
   logic [1:0]    s_prev_tdest;
   logic [63:0]   m_hash_tdata;
   logic          m_hash_tvalid;
   logic          m_hash_tready;
-  logic          m_hash_tuser;
+  logic [1:0]    m_hash_tuser;
   logic [1:0]    m_hash_tdest;
   logic [63:0]   m_cmd_tdata;
   logic          m_cmd_tvalid;
@@ -457,11 +800,12 @@ module tenc_tb;
   frame_maker   maker;
 
   // EXPECTATION QUEUES AND HOST STATE
-  frame_record pix_queue [$];
-  frame_record prev_queue [$];
-  frame_record hash_queue [$];
-  frame_record cmd_queue [$];
-  frame_record last_record [4];
+  bench_frame  pix_queue [$];
+  prev_job     prev_queue [$];
+  bench_frame  hash_queue [$];
+  bench_frame  cmd_queue [$];
+  bench_frame  last_record [4];
+  bench_frame  sent_record [4];       // as frames are queued, for the host's plan
   bit          display_fresh [4];
   int          frame_number [4];
 
@@ -487,12 +831,25 @@ module tenc_tb;
   int      latency_count [64];
   string   late_text;
   int      prev_leftover_words;
+  string   run_problem;               // a figure out of its limit, reported once the others are printed
   longint  first_pixel_cycle;
   longint  last_pixel_cycle;
   longint  pixel_beats;
-  int      scroll_truth [4];
-  int      scroll_found [4];
-  int      scroll_modelled [4];
+  int      scroll_offered [string];
+  int      scroll_found [string];
+  string   scroll_missed [string];
+  string   scroll_cases [$];
+
+  // stream rates of one frame
+  longint  stream_first [2];
+  longint  stream_last [2];
+  int      stream_words [2];
+  int      stream_window [2];
+  longint  stream_window_start [2];
+  int      stream_peak [2];
+  longint  wide_first_cycle;
+  longint  wide_last_cycle;
+  longint  wide_beats;
 
   // STALL SETTINGS
   int      pix_idle_percent;
@@ -503,7 +860,7 @@ module tenc_tb;
   int      leftover_beats;
 
   // triggers on accepted beats
-  frame_record trigger_frame [$];
+  bench_frame  trigger_frame [$];
   int          trigger_beat [$];
   int          trigger_action [$];     // 0 event only, otherwise cycles of m_cmd_tready low
   bit          trigger_fired [$];
@@ -654,10 +1011,11 @@ module tenc_tb;
       pix_phase = PIX_IDLE;
       pix_frame = null;
     end
-    // Hashes of a frame that never started are withdrawn; those of a cut frame run on and must be skipped.
-    if (prev_job != null) begin
-      if (prev_job.started) prev_leftover = 1;
-      else prev_job = null;
+    // A frame's words that the block has begun to take run on and must be dropped by it. The host
+    // then plans every queued frame again, each display starting fresh.
+    if (prev_current != null) begin
+      if (prev_current.sent > 0) prev_leftover = 1;
+      else prev_current = null;
     end
     prev_queue.delete();
     hash_queue.delete();
@@ -667,7 +1025,9 @@ module tenc_tb;
       frame_number[d] = 0;
       frame_number_known[d] = 1;
       last_record[d] = null;
+      sent_record[d] = null;
     end
+    foreach (pix_queue[i]) plan_prev(pix_queue[i]);
     if (index != null) index.clear();
     flush_expected = 1;
     flush_first = 1;
@@ -683,18 +1043,22 @@ module tenc_tb;
 
   function automatic bit work_pending();
     return pix_phase != PIX_IDLE || pix_queue.size() != 0 || cmd_queue.size() != 0 || hash_queue.size() != 0 ||
-           prev_job != null || prev_queue.size() != 0 || flush_expected != 0;
+           prev_current != null || prev_queue.size() != 0 || flush_expected != 0;
   endfunction
 
   function automatic string pending_text();
-    return $sformatf("pixel phase %0d, %0d frames queued, %0d awaiting commands, %0d awaiting hashes, %0d hash frames to send, %0d flushes due",
-                     pix_phase, pix_queue.size(), cmd_queue.size(), hash_queue.size(), prev_queue.size() + (prev_job != null), flush_expected);
+    string text = $sformatf("pixel phase %0d at beat %0d, %0d frames queued, %0d awaiting commands, %0d awaiting hashes, %0d hash frames to send, %0d flushes due",
+                            pix_phase, pix_index, pix_queue.size(), cmd_queue.size(), hash_queue.size(), prev_queue.size() + (prev_current != null),
+                            flush_expected);
+    if (prev_current != null) text = {text, $sformatf(", %0d of %0d s_prev words taken", prev_current.sent, prev_current.count)};
+    if (hash_queue.size() != 0) text = {text, $sformatf(", %0d of %0d m_hash words seen", hash_queue[0].words_seen, hash_queue[0].expect_data.size())};
+    return text;
   endfunction
 
   // PIXEL SOURCE
   typedef enum int {PIX_IDLE, PIX_JUNK, PIX_FRAME, PIX_LEFTOVER} pix_phase_t;
   pix_phase_t   pix_phase;
-  frame_record  pix_frame;
+  bench_frame   pix_frame;
   int           pix_index;
   int           pix_junk_left;
   int           pix_leftover_left;
@@ -705,6 +1069,11 @@ module tenc_tb;
   always @(sample_point) begin
     pix_handshake = s_pix_tvalid && s_pix_tready;
     if (pix_handshake && judging && !finished) pixel_accepted();
+    if (s_pix_tvalid && !s_pix_tready && judging && rst_n && !core_quiet() && pix_phase == PIX_FRAME) begin
+      if (pix_frame.stall_cycles == 0) pix_frame.first_stall_beat = pix_index;
+      pix_frame.last_stall_beat = pix_index;
+      pix_frame.stall_cycles++;
+    end
   end
 
   function automatic void pixel_accepted();
@@ -716,9 +1085,17 @@ module tenc_tb;
     last_pixel_cycle = cycle;
     pixel_beats++;
     if (pix_phase != PIX_FRAME) return;
+    if (pix_frame.measure_streams) begin
+      if (wide_first_cycle < 0) wide_first_cycle = cycle;
+      wide_last_cycle = cycle;
+      wide_beats++;
+    end
     x = pix_index % (pix_frame.width / 4);
     y = pix_index / (pix_frame.width / 4);
-    if (pix_index == 0) pix_frame.started = 1;
+    if (pix_index == 0) begin
+      pix_frame.started = 1;
+      if (pix_frame.job != null) pix_frame.words_before_start = pix_frame.job.sent;
+    end
     if (y % 16 == 15) begin
       b = x / 256;
       if (x == 256 * b + pix_frame.band_beats(b) - 1) pix_frame.last_beat_cycle[(y / 16) * 4 + b] = cycle;
@@ -779,7 +1156,7 @@ module tenc_tb;
     int x;
     int y;
     int t;
-    frame_record f = pix_frame;
+    bench_frame f = pix_frame;
     if (pix_phase == PIX_FRAME && !pix_gap_done) begin
       foreach (f.gap_before[i]) begin
         if (f.gap_before[i] == pix_index) begin
@@ -807,8 +1184,9 @@ module tenc_tb;
   endfunction
 
   // The frame's outcome is fixed when it goes on the bus, from the state the bench holds at that time.
-  function automatic void frame_start(frame_record f);
+  function automatic void frame_start(bench_frame f);
     int d = f.display;
+    bench_frame source;
     bit geometry_ok = (f.width % 64 == 0) && f.width >= 64 && f.width <= 3840 && (f.height % 16 == 0) && f.height >= 64 && f.height <= 2160;
     f.dropped = !(cfg_enable && cfg_geom[d][31] && geometry_ok &&
                   cfg_geom[d][11:0] == 12'(f.width) && cfg_geom[d][27:16] == 12'(f.height));
@@ -823,13 +1201,22 @@ module tenc_tb;
       frame_number_known[d] = 0;
       return;
     end
+    source = last_record[d];
+    if (source != null && (source.width != f.width || source.height != f.height)) source = null;
+    if (f.job == null || f.job.source != source) begin
+      $display("ERROR bench set-up: the host planned the hashes of %s from another frame than the display's last", frame_name(f));
+      finished = 1;
+      $display("BENCH FAIL");
+      $finish;
+    end
     f.number = frame_number[d];
     frame_number[d]++;
-    f.expect_outcome(display_fresh[d] || f.prev_wrong_display, last_record[d], index);
+    for (int b = 0; b < 4; b++) f.background[b] = index.side_background[d][b];
+    f.expect_outcome(display_fresh[d] || f.prev_wrong_display, last_record[d], index, f.first_bad_word);
+    f.hash_words(f.expect_data, f.expect_user);
+    f.find_scrolls(f.fresh ? null : last_record[d]);
     display_fresh[d] = 0;
-    f.prev_source = last_record[d];
     last_record[d] = f;
-    prev_queue.push_back(f);
     hash_queue.push_back(f);
     cmd_queue.push_back(f);
     client.size(d, f.width, f.height);
@@ -838,11 +1225,30 @@ module tenc_tb;
   bit frame_number_known [4];
 
   // HOST: LAST FRAME'S HASHES ON S_PREV
-  frame_record  prev_job;
-  int           prev_index;
-  int           prev_junk_left;
+  // The host knows each frame that will be accepted when it is queued, so it offers the frame's
+  // words as soon as those of the frame before are taken, and the block may take the first rows
+  // ahead of the pixels.
+  prev_job      prev_current;
   bit           prev_leftover;
   bit           prev_handshake;
+
+  function automatic void plan_prev(bench_frame f);
+    int d = f.display;
+    bench_frame last = sent_record[d];
+    prev_job job;
+    if (f.expect_drop) return;
+    if (last != null && (last.width != f.width || last.height != f.height)) last = null;
+    job = new(f, last);
+    if (f.prev_wrong_display) job.tdest = (d + 1) % 4;
+
+    // The block checks no row or band field in a display's first frame after a core reset.
+    job.random_fields = (sent_record[d] == null) && !f.prev_wrong_display;
+    if (f.short_words >= 0) job.count = f.short_words;
+    else if (f.first_bad_word >= 0) job.bad_position = f.first_bad_word;
+    f.job = job;
+    sent_record[d] = f;
+    prev_queue.push_back(job);
+  endfunction
 
   always @(sample_point) begin
     prev_handshake = s_prev_tvalid && s_prev_tready;
@@ -853,53 +1259,66 @@ module tenc_tb;
     if (!finished && !(s_prev_tvalid && !prev_handshake && !core_quiet())) begin
       if (s_prev_tvalid && prev_handshake) prev_advance();
       s_prev_tvalid = 0;
-      s_prev_tuser = 0;
-      if (prev_job == null && prev_queue.size() != 0) begin
-        prev_job = prev_queue.pop_front();
-        prev_index = 0;
+      s_prev_tuser = '0;
+      if (prev_current == null && prev_queue.size() != 0) begin
+        prev_current = prev_queue.pop_front();
         prev_leftover = 0;
-        prev_junk_left = prev_job.prev_junk_words;
       end
-      if (prev_job != null) prev_drive();
+      if (prev_current != null) prev_drive();
     end
   end
 
   function automatic void prev_advance();
-    if (prev_job == null) return;
-    if (prev_junk_left > 0) begin
-      prev_junk_left--;
+    if (prev_current == null) return;
+    if (prev_current.junk_left > 0) begin
+      prev_current.junk_left--;
       return;
     end
-    prev_index++;
     if (prev_leftover) prev_leftover_words++;
-    if (prev_index == prev_job.tiles()) prev_job = null;
+    else if (prev_current.target.measure_streams) stream_word(1);
+    prev_current.step();
+    if (prev_current.done()) prev_current = null;
   endfunction
 
   function automatic void prev_drive();
-    frame_record source = prev_job.prev_source;
-    bit available;
+    bit is_row;
+    bit ready;
+    logic [63:0] data;
     if (prev_idle_percent > 0 && $urandom_range(99) < prev_idle_percent) return;
-    s_prev_tdest = 2'(prev_job.prev_wrong_display ? (prev_job.display + 1) % 4 : prev_job.display);
-    if (prev_junk_left > 0) begin
+    s_prev_tdest = 2'(prev_current.tdest);
+    if (prev_current.junk_left > 0) begin
       s_prev_tvalid = 1;
-      s_prev_tuser = 0;
+      s_prev_tuser = {1'($urandom), 1'b0};
       s_prev_tdata = {$urandom, $urandom};
       return;
     end
-    available = 1;
-    if (source != null) available = (source.captured_count > prev_index);
-    if (!available && !prev_leftover) return;
+    data = prev_current.word(is_row, ready);
+    if (!ready && !prev_leftover) return;
     s_prev_tvalid = 1;
-    s_prev_tuser = (prev_index == 0);
-    s_prev_tdata = {$urandom, $urandom};
-    if (source != null) begin
-      if (available) s_prev_tdata = source.captured[prev_index];
+    s_prev_tuser = {is_row, prev_current.sent == 0};
+    s_prev_tdata = data;
+  endfunction
+
+  // Words a cycle on one hash stream (0 m_hash, 1 s_prev), over the frame and at the densest
+  // 64-cycle window.
+  function automatic void stream_word(int n);
+    if (stream_first[n] < 0) begin
+      stream_first[n] = cycle;
+      stream_window_start[n] = cycle;
     end
+    if (cycle - stream_window_start[n] >= 64) begin
+      stream_window_start[n] = cycle;
+      stream_window[n] = 0;
+    end
+    stream_window[n]++;
+    if (stream_window[n] > stream_peak[n]) stream_peak[n] = stream_window[n];
+    stream_last[n] = cycle;
+    stream_words[n]++;
   endfunction
 
   // HASH MONITOR
   bit          hash_stalled;
-  logic [66:0] hash_held;
+  logic [67:0] hash_held;
 
   always @(sample_point) begin
     if (judging && !finished) hash_monitor();
@@ -909,8 +1328,15 @@ module tenc_tb;
     if (!finished) m_hash_tready = (hash_ready_percent >= 100) || ($urandom_range(99) < hash_ready_percent);
   end
 
+  function automatic string hash_word_name(bench_frame f, int i);
+    int tile = 0;
+    if (f.expect_user[i][1]) return $sformatf("row word of row %0d band %0d", f.expect_data[i][43:32], f.expect_data[i][45:44]);
+    for (int n = 0; n < i; n++) tile += !f.expect_user[n][1];
+    return $sformatf("tile word of stripe %0d tile %0d", tile / f.tiles_wide, tile % f.tiles_wide);
+  endfunction
+
   task automatic hash_monitor();
-    frame_record f;
+    bench_frame f;
     int i;
     if (hash_stalled && core_low == 0 && !core_quiet()) begin
       if (!m_hash_tvalid || {m_hash_tuser, m_hash_tdest, m_hash_tdata} != hash_held)
@@ -922,14 +1348,18 @@ module tenc_tb;
     last_progress = cycle;
     if (hash_queue.size() == 0) fail($sformatf("m_hash word %016h with no frame in progress", m_hash_tdata));
     f = hash_queue[0];
-    i = f.captured_count;
-    if (m_hash_tdest != 2'(f.display) || m_hash_tuser != (i == 0) || m_hash_tdata != f.hash[i])
-      fail($sformatf("m_hash word %0d of %s (stripe %0d tile %0d): got %016h tuser %0d tdest %0d, expected %016h tuser %0d tdest %0d",
-                     i, frame_name(f), i / f.tiles_wide, i % f.tiles_wide, m_hash_tdata, m_hash_tuser, m_hash_tdest,
-                     f.hash[i], i == 0, f.display));
-    f.captured[i] = m_hash_tdata;
-    f.captured_count++;
-    if (f.captured_count == f.tiles()) void'(hash_queue.pop_front());
+    i = f.words_seen;
+    if (m_hash_tdest != 2'(f.display) || m_hash_tuser != f.expect_user[i] || m_hash_tdata != f.expect_data[i])
+      fail($sformatf("m_hash word %0d of %s (%s): got %016h tuser %02b tdest %0d, expected %016h tuser %02b tdest %0d",
+                     i, frame_name(f), hash_word_name(f, i), m_hash_tdata, m_hash_tuser, m_hash_tdest,
+                     f.expect_data[i], f.expect_user[i], f.display));
+
+    // stored by kind, as the host keeps them
+    if (m_hash_tuser[1]) f.row_area.push_back(m_hash_tdata);
+    else f.tile_area.push_back(m_hash_tdata);
+    if (f.measure_streams) stream_word(0);
+    f.words_seen++;
+    if (f.words_seen == f.expect_data.size()) void'(hash_queue.pop_front());
   endtask
 
   // COMMAND MONITOR AND CLIENT
@@ -959,15 +1389,17 @@ module tenc_tb;
     end
   endtask
 
-  function automatic string held_text(frame_record f, int sy, int tx);
+  function automatic string held_text(bench_frame f, int sy, int tx);
     int t = sy * f.tiles_wide + tx;
     int k = sy * 4 + tx / 64;
     string compared = "differs from";
-    if (f.prev_source != null) begin
-      if (f.prev_source.hash[t] == f.hash[t]) compared = "equal to";
+    if (f.job != null && f.job.source != null) begin
+      if (f.job.source.hash[t] == f.hash[t]) compared = "equal to";
     end
-    return $sformatf("tile dirty %0d, hash %s last frame's, fresh %0d; band-stripe copy %0d with %0d held tiles",
-                     f.dirty[t], compared, f.fresh, f.copy[k], f.held_count[k]);
+    return $sformatf("tile dirty %0d, hash %s last frame's, fresh %0d; band-stripe with %0d held tiles, %s; %s",
+                     f.dirty[t], compared, f.fresh, f.held_count[k],
+                     f.agree[k] ? $sformatf("its rows stand in last frame at offset %0d", f.agree_offset[k]) : "its rows stand in last frame at no offset in range",
+                     f.rows_text(sy, tx / 64));
   endfunction
 
   task automatic command(logic [63:0] data);
@@ -982,7 +1414,7 @@ module tenc_tb;
     int t;
     string problem;
     string kind_name;
-    frame_record f;
+    bench_frame f;
 
     if (flush_first && kind != CMD_CACHE_FLUSH)
       fail($sformatf("command %016h before the CACHE_FLUSH that ends the initialization after a core reset", data));
@@ -1007,10 +1439,13 @@ module tenc_tb;
         k = sy * 4 + band;
         if (sy >= f.stripes || band >= f.bands) fail($sformatf("COPY_RECT %016h outside %s", data, frame_name(f)));
         if (!f.copy[k] || f.held_count[k] == 0)
-          fail($sformatf("COPY_RECT stripe %0d band %0d offset %0d in %s: expected %s (%0d held tiles, model slot %0d)",
-                         sy, band, row_offset, frame_name(f), f.copy[k] ? "a copy" : "no copy", f.held_count[k], f.slot[k]));
+          fail($sformatf("COPY_RECT stripe %0d band %0d offset %0d in %s: expected %s (%0d held tiles; the rows %s; %s)",
+                         sy, band, row_offset, frame_name(f), f.copy[k] ? "a copy" : "no copy", f.held_count[k],
+                         f.agree[k] ? $sformatf("stand in last frame at offset %0d", f.agree_offset[k]) : "stand in last frame at no offset in range",
+                         f.rows_text(sy, band)));
         if (row_offset != f.offset[k])
-          fail($sformatf("COPY_RECT stripe %0d band %0d in %s: offset %0d, expected %0d", sy, band, frame_name(f), row_offset, f.offset[k]));
+          fail($sformatf("COPY_RECT stripe %0d band %0d in %s: offset %0d, expected %0d (%s)", sy, band, frame_name(f), row_offset, f.offset[k],
+                         f.rows_text(sy, band)));
         if (f.copy_seen[k]) fail($sformatf("second COPY_RECT for stripe %0d band %0d in %s", sy, band, frame_name(f)));
         f.copy_seen[k] = 1;
         problem = client.copy_rect(f, sy, band, row_offset);
@@ -1040,6 +1475,7 @@ module tenc_tb;
         end
         else begin
           problem = client.cache_ref(f, sy, tx, slot);
+          if (problem == "") problem = slot_pixels(f, sy, tx, slot);
           count_ref++;
         end
         if (problem != "") fail($sformatf("stripe %0d tile %0d of %s: %s", sy, tx, frame_name(f), problem));
@@ -1063,7 +1499,21 @@ module tenc_tb;
     endcase
   endtask
 
-  function automatic string missing_commands(frame_record f);
+  // The client's slot must hold the referenced tile's own pixels.
+  function automatic string slot_pixels(bench_frame f, int sy, int tx, int slot);
+    int unsigned value;
+    for (int r = 0; r < 16; r++) begin
+      for (int c = 0; c < 16; c++) begin
+        value = f.pix[(16 * sy + r) * f.width + 16 * tx + c];
+        if (client.slot_pix[slot * 256 + 16 * r + c] != value)
+          return $sformatf("CACHE_REF slot %0d shows %08h at row %0d column %0d of the tile, captured %08h", slot,
+                           client.slot_pix[slot * 256 + 16 * r + c], r, c, value);
+      end
+    end
+    return "";
+  endfunction
+
+  function automatic string missing_commands(bench_frame f);
     for (int sy = 0; sy < f.stripes; sy++) begin
       for (int b = 0; b < f.bands; b++) begin
         if (f.copy[sy * 4 + b] && f.held_count[sy * 4 + b] > 0 && !f.copy_seen[sy * 4 + b])
@@ -1077,7 +1527,7 @@ module tenc_tb;
     return "";
   endfunction
 
-  task automatic first_command(frame_record f, int k);
+  task automatic first_command(bench_frame f, int k);
     int latency;
     if (f.first_command_cycle[k] >= 0) return;
     f.first_command_cycle[k] = cycle;
@@ -1091,15 +1541,55 @@ module tenc_tb;
     latency_count[(latency < 63) ? latency : 63]++;
   endtask
 
-  function automatic void scroll_score(frame_record f);
-    for (int k = 0; k < f.stripes * 4; k++) begin
-      if (f.scrolled[k] && f.held_count[k] > 0) begin
-        scroll_truth[f.display]++;
-        if (f.copy_seen[k]) scroll_found[f.display]++;
-        if (f.copy[k]) scroll_modelled[f.display]++;
+  // Band-stripes that agree with last frame and need a command, against those sent as copy-rects
+  function automatic void scroll_score(bench_frame f);
+    int k;
+    string name = f.scroll_case;
+    if (name == "") return;
+    if (!scroll_offered.exists(name)) begin
+      scroll_offered[name] = 0;
+      scroll_found[name] = 0;
+      scroll_missed[name] = "";
+      scroll_cases.push_back(name);
+    end
+    if (f.fresh) return;
+    for (int sy = 0; sy < f.fresh_from; sy++) begin
+      for (int b = 0; b < f.bands; b++) begin
+        k = sy * 4 + b;
+        if (f.first_bad_word >= 0) begin
+          if (f.prev_row_position((16 * sy + 143 < f.height) ? 16 * sy + 143 : f.height - 1, b) >= f.first_bad_word) continue;
+        end
+        if (f.agree[k] && f.due[k]) begin
+          scroll_offered[name]++;
+          if (f.copy_seen[k]) scroll_found[name]++;
+          else if (scroll_missed[name] == "")
+            scroll_missed[name] = $sformatf("stripe %0d band %0d of %s, whose rows stand in last frame at offset %0d (model: %s)",
+                                            sy, b, frame_name(f), f.agree_offset[k],
+                                            f.copy[k] ? $sformatf("copy at %0d", f.offset[k]) : "no copy");
+        end
       end
     end
   endfunction
+
+  // Every case fails on a missed band-stripe, but for the mixed pages of the scroll and geometry runs.
+  // Their rows are random, and the index may drop a row when 16 others share its bucket, so their
+  // figures are only printed.
+  task automatic scroll_figures();
+    string problem = "";
+    foreach (scroll_cases[i]) begin
+      $display("FIGURE scroll_found_%s %0d", scroll_cases[i], scroll_found[scroll_cases[i]]);
+      $display("FIGURE scroll_offered_%s %0d", scroll_cases[i], scroll_offered[scroll_cases[i]]);
+      if (scroll_cases[i] == "pages" || scroll_cases[i] == "edges") begin
+        if (scroll_found[scroll_cases[i]] < scroll_offered[scroll_cases[i]])
+          $display("NOTE case %s: %0d of %0d agreeing band-stripes sent as copy-rects; the first missed is %s", scroll_cases[i],
+                   scroll_found[scroll_cases[i]], scroll_offered[scroll_cases[i]], scroll_missed[scroll_cases[i]]);
+      end
+      else if (scroll_found[scroll_cases[i]] < scroll_offered[scroll_cases[i]] && problem == "")
+        problem = $sformatf("case %s: %0d of %0d agreeing band-stripes sent as copy-rects; the first missed is %s", scroll_cases[i],
+                            scroll_found[scroll_cases[i]], scroll_offered[scroll_cases[i]], scroll_missed[scroll_cases[i]]);
+    end
+    if (problem != "") fail(problem);
+  endtask
 
   // AXI4-LITE MASTER
   // The tests queue requests and one process runs them in order, checking each response as it comes.
@@ -1266,6 +1756,7 @@ module tenc_tb;
     max_cycles = cycles;
     problem = tenc_crc::crc_self_check();
     if (problem != "") fail({"model self-check: ", problem});
+    check_hash_frame();
 
     // both resets together at their minimum lengths, from whatever state the design starts in
     fork
@@ -1284,8 +1775,8 @@ module tenc_tb;
     expect_reg(REG_ID, 32'h54454E43, 32'hFFFF_FFFF, "ID");
     read_reg(REG_PARAM, data);
     candidates = int'(data[7:0]);
-    if (candidates != 4 && candidates != 8 && candidates != 16)
-      fail($sformatf("PARAM gives %0d scroll candidates; the model handles 4, 8 and 16", candidates));
+    if (candidates != 4 && candidates != 8 && candidates != 12 && candidates != 16)
+      fail($sformatf("PARAM gives %0d scroll candidates; the specification allows 4, 8, 12 and 16", candidates));
     index = new(candidates);
     maker.candidates = candidates;
     expect_reg(REG_CTRL, 32'h0, 32'h3, "CTRL after reset");
@@ -1293,6 +1784,21 @@ module tenc_tb;
     expect_reg(REG_STATUS, 32'h4, 32'h7, "STATUS idle");
     for (int d = 0; d < 4; d++) expect_reg(reg_frame(d), 32'h0, 32'hFFFF, "DISP_FRAME after reset");
     expect_reg(REG_ERR, 32'h0, 32'h7, "ERR after reset");
+
+    // The host offers a frame's hashes as soon as the frame is queued, so the checks above must be
+    // done before any stray word can set ERR_PREV.
+    reg_sync();
+  endtask
+
+  // The bench's own hash pass against the record's, on a frame of two bands
+  task automatic check_hash_frame();
+    frame_record f = new(0, 1088, 32);
+    frame_record g = new(0, 1088, 32);
+    maker.fill_random(f, 0, 32, 0, 1088);
+    g.pix = f.pix;
+    f.compute_hashes();
+    maker.hash_frame(g);
+    if (f.hash != g.hash || f.row_crc != g.row_crc) fail("bench set-up: the bench's hash pass disagrees with the model's");
   endtask
 
   // Waits until every queued frame has been sent, answered and hashed, and every flush seen.
@@ -1335,6 +1841,8 @@ module tenc_tb;
   task automatic end_run();
     wait_quiet();
     repeat (20) @(negedge clk);
+    scroll_figures();
+    if (run_problem != "") fail(run_problem);
     if (cmd_stalled || m_cmd_tvalid) fail("m_cmd holds a command after every frame has ended");
     if (m_hash_tvalid) fail("m_hash holds a word after every frame has ended");
     check_counters();
@@ -1350,11 +1858,12 @@ module tenc_tb;
     end
   endtask
 
-  function automatic void send(frame_record f);
+  function automatic void send(bench_frame f);
     pix_queue.push_back(f);
+    plan_prev(f);
   endfunction
 
-  function automatic void add_trigger(frame_record f, int beat, int hold_cycles);
+  function automatic void add_trigger(bench_frame f, int beat, int hold_cycles);
     trigger_frame.push_back(f);
     trigger_beat.push_back(beat);
     trigger_action.push_back(hold_cycles);
@@ -1379,7 +1888,8 @@ module tenc_tb;
     pix_phase = PIX_IDLE;
     pix_frame = null;
     pix_hold = 0;
-    prev_job = null;
+    prev_current = null;
+    prev_leftover = 0;
     core_low = 0;
     core_acted = 0;
     core_release_cycle = 0;
@@ -1401,14 +1911,21 @@ module tenc_tb;
     max_latency = 0;
     prev_leftover_words = 0;
     late_text = "";
+    run_problem = "";
     foreach (latency_count[n]) latency_count[n] = 0;
     first_pixel_cycle = -1;
     last_pixel_cycle = -1;
     pixel_beats = 0;
-    foreach (scroll_truth[d]) begin
-      scroll_truth[d] = 0;
-      scroll_found[d] = 0;
-      scroll_modelled[d] = 0;
+    wide_first_cycle = -1;
+    wide_last_cycle = -1;
+    wide_beats = 0;
+    foreach (stream_words[n]) begin
+      stream_first[n] = -1;
+      stream_last[n] = -1;
+      stream_words[n] = 0;
+      stream_window[n] = 0;
+      stream_window_start[n] = 0;
+      stream_peak[n] = 0;
     end
     pix_idle_percent = 0;
     prev_idle_percent = 0;
@@ -1423,6 +1940,7 @@ module tenc_tb;
     for (int d = 0; d < 4; d++) begin
       cfg_geom[d] = '0;
       last_record[d] = null;
+      sent_record[d] = null;
       display_fresh[d] = 1;
       frame_number[d] = 0;
       frame_number_known[d] = 1;
@@ -1442,14 +1960,20 @@ module tenc_tb;
       "scroll":       run_scroll();
       "geometry":     run_geometry();
       "registers":    run_registers();
+      "tall":         run_tall();
+      "text":         run_text();
+      "wide":         run_wide();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
   end
 
   // WORKLOAD
   // Four displays, one of them 3840 wide, every sink ready; the pixel rate must not drop below four a cycle.
+  // The second frames go smallest first, because a frame that follows a much smaller one may wait for
+  // the first rows of last frame's hashes, and that stall is allowed.
   task automatic run_workload();
-    frame_record f [4];
+    bench_frame f [4];
+    bench_frame sent_frames [$];
     int width [4] = '{3840, 1024, 256, 64};
     real rate;
     string text;
@@ -1459,41 +1983,55 @@ module tenc_tb;
     for (int d = 0; d < 4; d++) begin
       f[d] = maker.fresh_content(d, width[d], 64);
       send(f[d]);
+      sent_frames.push_back(f[d]);
     end
-    for (int d = 0; d < 4; d++) begin
+    for (int d = 3; d >= 0; d--) begin
       f[d] = maker.evolve(f[d]);
       send(f[d]);
+      sent_frames.push_back(f[d]);
     end
     wait_quiet();
     rate = 4.0 * real'(pixel_beats) / real'(last_pixel_cycle - first_pixel_cycle + 1);
     text = $sformatf("%.3f", rate);
     $display("FIGURE pixels_per_cycle %s", text);
     $display("FIGURE cycles %0d", last_pixel_cycle - first_pixel_cycle + 1);
-    if (text != "4.000")
+    if (text != "4.000") begin
+      foreach (sent_frames[i]) $display("NOTE %s: %s", frame_name(sent_frames[i]), sent_frames[i].stall_text());
       fail($sformatf("sustained rate %s pixels a cycle (%0d beats in %0d cycles), required 4.000", text, pixel_beats,
                      last_pixel_cycle - first_pixel_cycle + 1));
+    end
     end_run();
   endtask
 
   // LATENCY
   task automatic run_latency();
     string text;
-    frame_record f [3];
+    bench_frame f [3];
     int width [3] = '{3840, 2560, 1280};
     int display [3] = '{2, 3, 0};
-    start_run(280000);
+    bench_frame narrow;
+    start_run(290000);
     measure_latency = 1;
     for (int d = 0; d < 3; d++) configure(display[d], width[d], 64);
+    configure(1, 64, 64);
     write_reg(REG_CTRL, 32'h1);
     for (int d = 0; d < 3; d++) begin
       f[d] = maker.fresh_content(display[d], width[d], 64);
       send(f[d]);
     end
+
+    // The first 3840-wide frame that is not fresh follows two 64x64 frames of another display, so
+    // its preload has only the second of them.
+    narrow = maker.fresh_content(1, 64, 64);
+    send(narrow);
+    narrow = maker.evolve(narrow);
+    send(narrow);
     for (int d = 0; d < 3; d++) begin
       f[d] = maker.late_case(f[d]);
       send(f[d]);
     end
     wait_quiet();
+    frame_start_figure(f[0], "wide_after_small", 90);
     for (int d = 0; d < 3; d++) begin
       for (int sy = 0; sy < 3; sy++) begin
         if (f[d].copy[sy * 4 + f[d].bands - 2])
@@ -1524,10 +2062,10 @@ module tenc_tb;
   endtask
 
   task automatic run_resets();
-    frame_record a;
-    frame_record b;
-    frame_record b_kept;
-    frame_record dropped;
+    bench_frame a;
+    bench_frame b;
+    bench_frame b_kept;
+    bench_frame dropped;
     logic [31:0] data;
     logic [1:0] response;
     bit aborted;
@@ -1668,9 +2206,9 @@ module tenc_tb;
 
   // BACKPRESSURE
   task automatic run_backpressure();
-    frame_record a;
-    frame_record c;
-    frame_record previous;
+    bench_frame a;
+    bench_frame c;
+    bench_frame previous;
     int id;
     start_run(300000);
     pix_idle_percent = 15;
@@ -1700,9 +2238,9 @@ module tenc_tb;
 
   // CACHE
   task automatic run_cache();
-    frame_record f0;
-    frame_record f;
-    frame_record previous;
+    bench_frame f0;
+    bench_frame f;
+    bench_frame previous;
     int set_a;
     int set_b;
     int set_c;
@@ -1710,7 +2248,7 @@ module tenc_tb;
     int count;
     int order [16] = '{0, 1, 2, 3, 4, 0, 5, 1, 0, 0, 2, 4, 5, 3, 1, 0};
     int id;
-    start_run(160000);
+    start_run(240000);
     configure(0, 1024, 64);
     write_reg(REG_CTRL, 32'h1);
 
@@ -1778,85 +2316,146 @@ module tenc_tb;
     maker.finish_frame(f, previous);
     send(f);
     stalled_commands(1);
+    fresh_stripes_stalled(2);
     end_run();
+  endtask
+
+  // KEYS OF FRESH STRIPES
+  // The first frame after a core reset, 1024x2160, is fresh in every stripe. m_cmd stalls from the
+  // first row after stripe 2 to past the end of stripe 4, so most of stripe 2's lookup keys are
+  // still unread when stripe 4's hashes are due in the same ping-pong buffer. Stripe 4's tiles
+  // differ from stripe 2's, and stripes 5 to 7 repeat stripe 2's tiles in another order. The frame
+  // is cut by a core reset once stripes 2 to 7 have been answered, which keeps the run short.
+  task automatic fresh_stripes_stalled(input int d);
+    bench_frame f;
+    int s = 4;
+    int hold = 33 * 256 + 256;
+    int id;
+    int seen;
+    longint start;
+    configure(d, 1024, 2160);
+    wait_quiet();
+    pix_hold = 1;
+    pulse_core_reset(CORE_RESET_CYCLES);
+    f = maker.new_frame(d, 1024, 2160);
+    maker.fill_random(f, 0, 2160, 0, 1024);
+    for (int j = 1; j <= 3; j++) begin
+      for (int tx = 0; tx < 64; tx++) maker.copy_tile(f, s + j, tx, f, s - 2, (5 * tx + 17 * j) % 64);
+    end
+    maker.finish_frame(f, null);
+    send(f);
+    id = trigger_frame.size();
+    add_trigger(f, 16 * (s - 1) * 256, hold);
+    pix_hold = 0;
+    wait_trigger(id);
+    repeat (hold - 2) @(negedge clk);
+    seen = 0;
+    for (int tx = 0; tx < 64; tx++) seen += f.tile_seen[(s - 2) * 64 + tx];
+    if (seen > 32) fail($sformatf("bench set-up: %0d of stripe %0d's 64 tiles were answered before m_cmd moved again", seen, s - 2));
+    start = cycle;
+    do begin
+      @(negedge clk);
+      seen = 0;
+      for (int t = (s - 2) * 64; t < (s + 4) * 64; t++) seen += f.tile_seen[t];
+    end while (seen < 6 * 64 && cycle - start < 40000 && !finished);
+    if (seen < 6 * 64) fail($sformatf("%0d of the 384 tiles of stripes %0d to %0d answered", seen, s - 2, s + 3));
+    pix_hold = 1;
+    pulse_core_reset(CORE_RESET_CYCLES);
+    pix_hold = 0;
+    $display("NOTE stripe %0d's keys were looked up after a stall of m_cmd, and stripes %0d to %0d repeated its tiles", s - 2, s + 1, s + 3);
   endtask
 
   // SCROLL
   task automatic run_scroll();
-    frame_record s;
-    frame_record r0;
-    frame_record r1;
-    frame_record r2;
-    frame_record q0;
-    frame_record q1;
-    frame_record q2;
-    frame_record q3;
-    int bucket;
+    bench_frame s;
+    bench_frame r0;
+    bench_frame r1;
+    bench_frame r2;
+    bench_frame q0;
+    bench_frame q1;
+    bench_frame q2;
+    bench_frame q3;
+    int pair_rows [$];
+    int first_rows [$];
+    int second_rows [$];
+    int others [$];
+    int first_bucket;
+    int second_bucket;
+    int true_row;
     bit clash;
     int tries;
-    int repeats;
-    frame_record tall [2];
-    start_run(160000);
+    start_run(400000);
     configure(0, 256, 256);
     configure(1, 256, 64);
     configure(2, 64, 64);
     configure(3, 64, 1024);
     write_reg(REG_CTRL, 32'h1);
 
-    // scroll workload, and a tall narrow display that overfills the row index
+    // whole-page scrolls on a square display and a tall narrow one
     s = maker.fresh_content(0, 256, 256);
-    tall[0] = s;
     send(s);
     s = maker.scroll_all(s, 21);
+    s.scroll_case = "pages";
     send(s);
     s = maker.scroll_all(s, -37);
+    s.scroll_case = "pages";
     send(s);
     s = maker.fresh_content(3, 64, 1024);
-    tall[1] = s;
     send(s);
     s = maker.scroll_all(s, 19);
+    s.scroll_case = "pages";
     send(s);
 
-    // Row 30 of last frame recurs at rows 60, 58 and down; the true source is row 30, the oldest entry, so it sits
-    // in the last candidate loaded: the sixth at 8 candidates, the fourteenth at 16.
-    repeats = (candidates >= 16) ? 14 : candidates - 2;
+    // Rows A and B follow each other at as many places of last frame as there are candidates, so row 1
+    // of stripe 1 loads every slot. The true source, rows 47 to 62, is the last pair inserted and so the
+    // last candidate. A and B each have a bucket that no other row uses, so no entry of theirs is lost.
+    true_row = 47;
+    for (int i = 0; i < candidates - 1; i++) pair_rows.push_back(2 + 3 * i);
+    pair_rows.push_back(true_row);
+    foreach (pair_rows[i]) begin
+      first_rows.push_back(pair_rows[i]);
+      second_rows.push_back(pair_rows[i] + 1);
+    end
+    r0 = maker.new_frame(1, 256, 64);
     tries = 0;
     do begin
-      r0 = maker.new_frame(1, 256, 64);
       maker.fill_random(r0, 0, 64, 0, 256);
-      for (int i = 1; i < repeats; i++) maker.copy_rows(r0, r0, 62 - 2 * i, 63 - 2 * i, 0, 256, 30 - (62 - 2 * i));
-      r1 = maker.new_frame(1, 256, 64);
-      maker.copy_all(r1, r0);
-      maker.fill_random(r1, 0, 16, 0, 256);
-      maker.copy_rows(r1, r0, 16, 32, 0, 256, 14);
-      bucket = maker.row_bucket(r0, 30);
-      clash = 0;
-      for (int y = 31; y < 64; y++) if (y < 64 - 2 * repeats || y % 2 == 1) clash |= (maker.row_bucket(r0, y) == bucket);
-      for (int y = 0; y < 16; y++) clash |= (maker.row_bucket(r1, y) == bucket);
+      for (int i = 1; i < first_rows.size(); i++) begin
+        maker.copy_rows(r0, r0, first_rows[i], first_rows[i] + 1, 0, 256, first_rows[0] - first_rows[i]);
+        maker.copy_rows(r0, r0, second_rows[i], second_rows[i] + 1, 0, 256, second_rows[0] - second_rows[i]);
+      end
+      first_bucket = maker.band_bucket(r0, first_rows[0], 0);
+      second_bucket = maker.band_bucket(r0, second_rows[0], 0);
+      clash = (first_bucket == second_bucket);
+      for (int y = 0; y < 64; y++) begin
+        if (!(y inside {first_rows}) && !(y inside {second_rows})) begin
+          others.push_back(maker.band_bucket(r0, y, 0));
+          clash |= (others[$] == first_bucket || others[$] == second_bucket);
+        end
+      end
+      others.delete();
       tries++;
-    end while (clash && tries < 100);
+    end while (clash && tries < 2000);
+    if (clash) fail("bench set-up: no rows found for the repeated pair whose buckets no other row uses");
     maker.finish_frame(r0, null);
     send(r0);
-    maker.mark_scrolled(r1, 1, 0);
+    r1 = maker.new_frame(1, 256, 64);
+    maker.copy_all(r1, r0);
+    maker.fill_random(r1, 0, 16, 0, 256);
+    maker.copy_rows(r1, r0, 16, 32, 0, 256, true_row - 16);
     maker.finish_frame(r1, r0);
+    r1.scroll_case = "pages";
     send(r1);
     r2 = maker.scroll_all(r1, 11);
+    r2.scroll_case = "pages";
     send(r2);
     r2 = maker.scroll_all(r2, -9);
+    r2.scroll_case = "pages";
     send(r2);
 
-    // rows from two frames back must not give a copy; their buckets differ, so no earlier row of the case drops them
+    // Rows from two frames back give no copy, in the other parity (q2) or in their own (q3), where
+    // they lie in macro words that were written before the parity's flags were cleared.
     q0 = maker.fresh_content(2, 64, 64);
-    tries = 0;
-    do begin
-      maker.fill_random(q0, 20, 36, 0, 64);
-      clash = 0;
-      for (int y = 20; y < 36; y++) begin
-        for (int z = 20; z < y; z++) clash |= (maker.row_bucket(q0, y) == maker.row_bucket(q0, z));
-      end
-      tries++;
-    end while (clash && tries < 1000);
-    maker.finish_frame(q0, null);
     send(q0);
     q1 = maker.new_frame(2, 64, 64);
     maker.fill_random(q1, 0, 64, 0, 64);
@@ -1866,36 +2465,187 @@ module tenc_tb;
     maker.copy_all(q2, q1);
     maker.copy_rows(q2, q0, 0, 16, 0, 64, 20);
     maker.copy_rows(q2, q1, 32, 48, 0, 64, 5);
-    maker.mark_scrolled(q2, 2, 0);
     maker.finish_frame(q2, q1);
+    q2.scroll_case = "pages";
     send(q2);
     q3 = maker.new_frame(2, 64, 64);
     maker.copy_all(q3, q2);
+    maker.copy_rows(q3, q0, 16, 32, 0, 64, 24);
     maker.copy_rows(q3, q2, 32, 48, 0, 64, -13);
-    maker.mark_scrolled(q3, 2, 0);
     maker.finish_frame(q3, q2);
+    q3.scroll_case = "pages";
     send(q3);
     wait_quiet();
 
-    if (!(r1.copy[4] && r1.slot[4] == repeats - 1 && r1.slot[4] >= 4))
-      fail($sformatf("bench set-up: the repeated-row case is modelled as copy %0d from slot %0d, meant a copy from slot %0d",
-                     r1.copy[4], r1.slot[4], repeats - 1));
-    if (q2.copy[0]) fail("bench set-up: rows from two frames back are modelled as a copy");
-    foreach (tall[d]) begin
-      $display("scroll detection rate at %0d rows: %0d of %0d scrolled band-stripes sent as copy-rects (%.1f%%), the model expects %0d",
-               tall[d].height, scroll_found[tall[d].display], scroll_truth[tall[d].display],
-               100.0 * real'(scroll_found[tall[d].display]) / real'(scroll_truth[tall[d].display]), scroll_modelled[tall[d].display]);
-    end
+    if (!(r1.copy[4] && r1.offset[4] == true_row - 16 && r1.slot[4] == candidates - 1))
+      fail($sformatf("bench set-up: the repeated-pair case is modelled as copy %0d at offset %0d from slot %0d, meant a copy at %0d from slot %0d",
+                     r1.copy[4], r1.offset[4], r1.slot[4], true_row - 16, candidates - 1));
+    if (q2.copy[0] || q3.copy[4]) fail("bench set-up: rows from two frames back are modelled as a copy");
+    if (!(q2.copy[8] && q3.copy[8])) fail("bench set-up: the scrolls beside the rows from two frames back are not modelled as copies");
+    row_not_kept(2);
+    full_buckets(2);
+    last_band_tail(1);
     end_run();
+  endtask
+
+  // ROW NOT KEPT
+  // On a 64x256 display, sixteen rows of distinct CRCs in one bucket lie at rows 64 to 94. Rows X, Y
+  // and the blank row follow at 98 to 100, and X2, Y2, X2 at 148 to 150, where Y and Y2 fall in the
+  // full bucket and are not kept. The blank rows at 100 to 129 are the frame's longest run, so they
+  // are the next frame's background rows. The next frame has X and fifteen blank rows at 96, and X2
+  // three times and then rows 151 on at 144. Neither band-stripe stands in the first frame at any
+  // offset, and a run of X or X2 still open after the row that was not kept would copy one.
+  task automatic row_not_kept(input int d);
+    bench_frame a;
+    bench_frame b;
+    int full;
+    int tries;
+    int kept;
+    configure(d, 64, 256);
+    a = maker.distinct_page(d, 64, 256);
+    for (int y = 100; y < 130; y++) maker.blank_row(a, y, 0, 64);
+    full = maker.band_bucket(a, 99, 0);
+    for (int y = 64; y < 96; y += 2) begin
+      if (!maker.steer_row(a, y, full)) fail("bench set-up: no row found for the full bucket");
+    end
+    if (!maker.steer_row(a, 149, full)) fail("bench set-up: no row found for the full bucket");
+    tries = 0;
+    while (maker.band_bucket(a, 98, 0) == full || maker.band_bucket(a, 148, 0) == full) begin
+      maker.fill_random(a, 98, 99, 0, 64);
+      maker.fill_random(a, 148, 149, 0, 64);
+      tries++;
+      if (tries > 100) fail("bench set-up: rows X and X2 fall in the full bucket");
+    end
+    maker.copy_rows(a, a, 150, 151, 0, 64, -2);
+    maker.finish_frame(a, null);
+    send(a);
+
+    b = maker.new_frame(d, 64, 256);
+    maker.copy_all(b, a);
+    maker.copy_rows(b, a, 96, 97, 0, 64, 2);
+    for (int y = 97; y < 112; y++) maker.blank_row(b, y, 0, 64);
+    for (int y = 144; y < 147; y++) maker.copy_rows(b, a, y, y + 1, 0, 64, 148 - y);
+    maker.copy_rows(b, a, 147, 160, 0, 64, 4);
+    maker.finish_frame(b, a, 0);
+    b.scroll_case = "pages";
+    send(b);
+    wait_quiet();
+    kept = 0;
+    for (int e = 0; e < 16; e++) begin
+      if (index.entry_valid[0][full][e] && (index.entry_crc[0][full][e] == a.row_crc[99 * 4] || index.entry_crc[0][full][e] == a.row_crc[149 * 4]))
+        kept++;
+    end
+    if (kept != 0 || b.background[0] != a.row_crc[100 * 4])
+      fail("bench set-up: rows Y and Y2 are kept, or the blank row is not the background CRC, in the model of the second frame");
+    if (b.copy[24] || b.copy[36] || b.agree[24] || b.agree[36] || b.held_count[24] == 0 || b.held_count[36] == 0)
+      fail($sformatf("bench set-up: the band-stripes after a row not kept are modelled as copy %0d and %0d, agreeing %0d and %0d, with %0d and %0d held tiles",
+                     b.copy[24], b.copy[36], b.agree[24], b.agree[36], b.held_count[24], b.held_count[36]));
+  endtask
+
+  // FULL BUCKETS
+  // Four buckets of a 64x256 frame take rows from 128 on only, so the next frame's first write to
+  // each clears every older entry, and no other row of the frame falls in them. Bucket P holds fifteen rows from 130 to
+  // 158 and then row 224, bucket Q fifteen rows from 160 to 174 and then row 225, so the band-stripe
+  // copied from rows 224 to 239 joins the last entry of one bucket to the last entry of the other,
+  // while the earlier runs of P end above its row 1. Bucket S has row 176 first, and bucket R has
+  // twelve rows from 129 to 151 and then row 177, so the band-stripe copied from rows 176 to 191
+  // joins entry 0 to entry 12.
+  task automatic full_buckets(input int d);
+    bench_frame a;
+    bench_frame b;
+    int target [4] = '{224, 225, 176, 177};
+    int bucket [4];
+    int steered [4][$];
+    int tries;
+    bit clash;
+    configure(d, 64, 256);
+    a = maker.distinct_page(d, 64, 256);
+    for (int i = 0; i < 15; i++) steered[0].push_back(130 + 2 * i);
+    for (int i = 0; i < 15; i++) steered[1].push_back(160 + i);
+    for (int i = 0; i < 12; i++) steered[3].push_back(129 + 2 * i);
+
+    // target rows in four buckets of their own
+    tries = 0;
+    do begin
+      foreach (target[i]) maker.fill_random(a, target[i], target[i] + 1, 0, 64);
+      foreach (target[i]) bucket[i] = maker.band_bucket(a, target[i], 0);
+      clash = 0;
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < i; j++) clash |= (bucket[i] == bucket[j]);
+      end
+      tries++;
+    end while (clash && tries < 1000);
+    if (clash) fail("bench set-up: no four target rows in distinct buckets");
+
+    // steered rows, and every other row out of the four buckets
+    for (int i = 0; i < 4; i++) begin
+      foreach (steered[i][n]) begin
+        if (!maker.steer_row(a, steered[i][n], bucket[i])) fail("bench set-up: no row found for a full bucket");
+      end
+    end
+    for (int y = 1; y < 256; y++) begin
+      if (y inside {target} || y inside {steered[0]} || y inside {steered[1]} || y inside {steered[3]}) continue;
+      tries = 0;
+      while (maker.band_bucket(a, y, 0) inside {bucket} && tries < 100) begin
+        maker.fill_random(a, y, y + 1, 0, 64);
+        tries++;
+      end
+    end
+    maker.finish_frame(a, null);
+    send(a);
+
+    b = maker.new_frame(d, 64, 256);
+    maker.copy_all(b, a);
+    maker.copy_rows(b, a, 208, 224, 0, 64, 16);
+    maker.copy_rows(b, a, 144, 160, 0, 64, 32);
+    maker.finish_frame(b, a, 0);
+    send(b);
+
+    wait_quiet();
+    if (!(index.entry_valid[0][bucket[0]][15] && index.entry_start[0][bucket[0]][15] == 224
+          && index.entry_valid[0][bucket[1]][15] && index.entry_start[0][bucket[1]][15] == 225
+          && index.entry_valid[0][bucket[2]][0] && index.entry_start[0][bucket[2]][0] == 176
+          && index.entry_valid[0][bucket[3]][12] && index.entry_start[0][bucket[3]][12] == 177))
+      fail("bench set-up: the target rows of the full buckets are not modelled in their entries");
+    if (!(b.copy[52] && b.offset[52] == 16 && b.copy[36] && b.offset[36] == 32))
+      fail($sformatf("bench set-up: the band-stripes from the full buckets are modelled as copy %0d offset %0d and copy %0d offset %0d",
+                     b.copy[52], b.offset[52], b.copy[36], b.offset[36]));
+  endtask
+
+  // LAST BAND AT THE FRAME END
+  // Back-to-back 3136x64 frames whose fourth band copies its last two band-stripes. The next
+  // frame's rows start to come in while these are decided, in one frame of each parity.
+  task automatic last_band_tail(input int d);
+    bench_frame f;
+    bench_frame next;
+    bench_frame copied [$];
+    configure(d, 3136, 64);
+    f = maker.fresh_content(d, 3136, 64);
+    send(f);
+    for (int n = 0; n < 3; n++) begin
+      next = maker.new_frame(d, 3136, 64);
+      maker.copy_all(next, f);
+      if (n < 2) maker.copy_rows(next, f, 32, 64, 3072, 3136, -20 - n);
+      else maker.fill_random(next, 0, 16, 3072, 3136);
+      maker.finish_frame(next, f, 0);
+      send(next);
+      if (n < 2) copied.push_back(next);
+      f = next;
+    end
+    wait_quiet();
+    foreach (copied[i]) begin
+      if (!(copied[i].copy[11] && copied[i].copy[15] && copied[i].held_count[11] > 0 && copied[i].held_count[15] > 0))
+        fail($sformatf("bench set-up: the last band-stripes of band 3 in %s are not modelled as copies with held tiles", frame_name(copied[i])));
+    end
   endtask
 
   // GEOMETRY
   task automatic run_geometry();
-    frame_record g;
-    frame_record previous;
-    frame_record h;
-    frame_record k;
-    frame_record z;
+    bench_frame g;
+    bench_frame previous;
+    bench_frame h;
+    bench_frame k;
+    bench_frame z;
     start_run(300000);
     configure(0, 1792, 64);
     configure(1, 64, 64);
@@ -1917,12 +2667,9 @@ module tenc_tb;
     maker.copy_rows(g, previous, 48, 64, 1024, 1792, -40);
     maker.copy_rows(g, previous, 0, 16, 0, 1024, 48);
     maker.copy_rows(g, previous, 48, 64, 0, 1024, -48);
-    maker.mark_scrolled(g, 0, 0);
-    maker.mark_scrolled(g, 0, 1);
-    maker.mark_scrolled(g, 3, 0);
-    maker.mark_scrolled(g, 3, 1);
     maker.fill_random(g, 16, 32, 1024, 1792);
     maker.finish_frame(g, previous);
+    g.scroll_case = "edges";
     send(g);
 
     // smallest display, scrolled at both ends
@@ -1934,9 +2681,8 @@ module tenc_tb;
     maker.copy_rows(h, previous, 0, 16, 0, 64, 48);
     maker.copy_rows(h, previous, 48, 64, 0, 64, -48);
     maker.fill_random(h, 16, 48, 0, 64);
-    maker.mark_scrolled(h, 0, 0);
-    maker.mark_scrolled(h, 3, 0);
     maker.finish_frame(h, previous);
+    h.scroll_case = "edges";
     send(h);
 
     // hashes under the wrong display make a fresh frame
@@ -1965,24 +2711,63 @@ module tenc_tb;
     k = maker.evolve(k);
     send(k);
     narrow_last_band(3);
+    misaligned_row(1);
     end_run();
   endtask
 
+  // MISALIGNED HASH STREAM
+  // A 64x256 display whose host sends row 202 where row 201 is due. Stripes 0 to 3 are decided from
+  // the words ahead of it, stripe 4 needs rows up to 207 and gets no copy, and stripe 5 on is fresh.
+  // Then a frame is sent short, so the next frame's first word stands where stripe 10's tile words
+  // are due, and stripes 10 on are fresh. The frame after each is aligned again.
+  task automatic misaligned_row(input int d);
+    bench_frame m;
+    configure(d, 64, 256);
+    m = maker.distinct_page(d, 64, 256);
+    send(m);
+    m = maker.scroll_all(m, 5);
+    m.first_bad_word = m.prev_row_position(201, 0);
+    m.scroll_case = "edges";
+    send(m);
+    wait_quiet();
+    expect_reg(REG_ERR, 32'h4, 32'h4, "ERR_PREV after a misaligned row word");
+    if (!(m.fresh_from == 5 && m.copy[0] && m.copy[12] && !m.copy[16]))
+      fail("bench set-up: the misaligned row word is not modelled as the case means it");
+    write_reg(REG_ERR, 32'h4);
+    m = maker.scroll_all(m, -7);
+    m.scroll_case = "edges";
+    send(m);
+    wait_quiet();
+    expect_reg(REG_ERR, 32'h0, 32'h4, "ERR_PREV after an aligned frame");
+
+    m = maker.scroll_all(m, 3);
+    m.short_words = m.prev_tile_position(10, 0);
+    m.first_bad_word = m.short_words;
+    m.scroll_case = "edges";
+    send(m);
+    m = maker.scroll_all(m, -2);
+    m.scroll_case = "edges";
+    send(m);
+    wait_quiet();
+    expect_reg(REG_ERR, 32'h4, 32'h4, "ERR_PREV after a frame sent short");
+    if (m.fresh || m.fresh_from != 16) fail("bench set-up: the frame after a short one is not modelled as aligned");
+    write_reg(REG_ERR, 32'h4);
+  endtask
+
   // NARROW LAST BAND
-  // A 3136-pixel display, whose band 3 is 64 pixels wide. Last frame's index entries meet the scrub walker,
-  // and band 2's vote runs beside band 3's rows.
+  // A 3136-pixel display, whose band 3 is 64 pixels wide. The run that a copy needs is the last of
+  // its bucket's 16 entries in bands 0 and 2, and the fourth in band 3, and band 2's vote runs beside
+  // band 3's rows.
   task automatic narrow_last_band(input int d);
-    frame_record w0;
-    frame_record w1;
+    bench_frame w0;
+    bench_frame w1;
     int deep [$];
-    int fourth [$] = '{16, 36, 40, 44};
+    int fourth [$] = '{40, 4, 8, 12};
     configure(d, 3136, 64);
 
-    // Row 18 of the first frame recurs at seven later rows of bands 0 and 2 (three at four candidates), so in
-    // the next frame it is found in its bucket's last entry, 16 rows after the frame change. Row 16 of band 3
-    // recurs at three later rows and is found in the fourth entry.
-    deep.push_back(18);
-    for (int i = 1; i < ((candidates >= 8) ? 8 : 4); i++) deep.push_back(31 + 4 * i);
+    // Row 40 of the first frame recurs at 15 rows above it in bands 0 and 2, and at three in band 3.
+    deep.push_back(40);
+    for (int i = 0; i < 15; i++) deep.push_back(2 + 2 * i);
     w0 = maker.new_frame(d, 3136, 64);
     maker.fill_random(w0, 0, 64, 0, 3136);
     if (!maker.shared_row(w0, 0, deep) || !maker.shared_row(w0, 2, deep) || !maker.shared_row(w0, 3, fourth))
@@ -1990,25 +2775,23 @@ module tenc_tb;
     maker.finish_frame(w0, null);
     send(w0);
 
-    // Stripe 1 of bands 0 and 2 is rows 18 to 33 of the first frame, and band 3 beside it is new. In stripe 2
-    // band 3 is rows 16 to 31 beside a new band 2.
+    // Stripe 1 of bands 0 and 2 is rows 40 to 55 of the first frame, and band 3 beside it is new. In
+    // stripe 2 band 3 is rows 40 to 55 beside a new band 2.
     w1 = maker.new_frame(d, 3136, 64);
     maker.copy_all(w1, w0);
     for (int band = 0; band <= 2; band += 2) begin
-      maker.copy_rows(w1, w0, 16, 32, maker.band_x0(band), maker.band_x1(w1, band), deep[0] - 16);
-      maker.mark_scrolled(w1, 1, band);
+      maker.copy_rows(w1, w0, 16, 32, maker.band_x0(band), maker.band_x1(w1, band), 24);
     end
-    if (!maker.random_rows_outside(w1, 3, 16, 32, maker.band_bucket(w0, fourth[0], 3)))
-      fail("bench set-up: no new rows found outside the bucket of the repeated row");
+    maker.fill_random(w1, 16, 32, maker.band_x0(3), maker.band_x1(w1, 3));
     maker.fill_random(w1, 32, 48, maker.band_x0(2), maker.band_x1(w1, 2));
-    maker.copy_rows(w1, w0, 32, 48, maker.band_x0(3), maker.band_x1(w1, 3), fourth[0] - 32);
-    maker.mark_scrolled(w1, 2, 3);
+    maker.copy_rows(w1, w0, 32, 48, maker.band_x0(3), maker.band_x1(w1, 3), 8);
     maker.finish_frame(w1, w0, 0);
+    w1.scroll_case = "edges";
     send(w1);
     wait_quiet();
 
-    if (!(w1.copy[4] && w1.slot[4] == deep.size() - 1 && w1.copy[6] && w1.slot[6] == deep.size() - 1 && !w1.copy[7]
-          && w1.copy[11] && w1.slot[11] == 3 && !w1.copy[10]))
+    if (!(w1.copy[4] && w1.offset[4] == 24 && w1.copy[6] && w1.offset[6] == 24 && !w1.copy[7]
+          && w1.copy[11] && w1.offset[11] == 8 && !w1.copy[10]))
       fail("bench set-up: the copy-rects of the narrow last band case are not modelled as the case means them");
   endtask
 
@@ -2016,10 +2799,10 @@ module tenc_tb;
   // Copy-rects that wait for the previous frame's FRAME_END, and a flush notice that waits with
   // copy-rects at a full command FIFO, on a 256-pixel display.
   task automatic stalled_commands(input int d);
-    frame_record a;
-    frame_record b;
-    frame_record c;
-    frame_record previous;
+    bench_frame a;
+    bench_frame b;
+    bench_frame c;
+    bench_frame previous;
     int id;
     configure(d, 256, 64);
 
@@ -2036,7 +2819,6 @@ module tenc_tb;
     b = maker.new_frame(d, 256, 64);
     maker.copy_all(b, a);
     maker.copy_rows(b, a, 0, 16, 0, 256, 16);
-    maker.mark_scrolled(b, 0, 0);
     maker.finish_frame(b, a, 0);
     send(b);
 
@@ -2048,8 +2830,6 @@ module tenc_tb;
     maker.fill_random(c, 0, 16, 0, 256);
     maker.copy_rows(c, b, 32, 48, 0, 256, 4);
     maker.copy_rows(c, b, 48, 64, 0, 256, -15);
-    maker.mark_scrolled(c, 2, 0);
-    maker.mark_scrolled(c, 3, 0);
     maker.finish_frame(c, b, 0);
     send(c);
     add_trigger(c, band_end_beat(c, 0, 0) - 40, 4000);
@@ -2063,6 +2843,270 @@ module tenc_tb;
       fail("bench set-up: the copy-rects of the stalled command case are not modelled as the case means them");
   endtask
 
+  // TALL DISPLAYS
+  // A 64x2160 display, whose scrolls need every row of the frame. Each frame scrolls regions of rows,
+  // the first of them at the top of the display and the last at its bottom, by their own offsets.
+  function automatic bench_frame scroll_step(bench_frame previous, int first_row [$], int row_offset [$], bit text, string name);
+    bench_frame f = maker.scroll_regions(previous, first_row, row_offset, text);
+    f.scroll_case = name;
+    send(f);
+    return f;
+  endfunction
+
+  // Every region's rows come from last frame's rows below those of the regions above, or are new, so
+  // a page of distinct rows stays distinct.
+  localparam int FILL = 4096;
+
+  task automatic offset_scrolls(inout bench_frame f, input bit text, input string name, output bench_frame first, output bench_frame second);
+    int ends_rows [$] = '{0, 1072, 1344};
+    int ends [$] = '{128, FILL, -128};
+    int halves [$] = '{0, 1072};
+    int far_ends [$] = '{-128, 128};
+    int down_rows [$] = '{0, 352, 720, 1072, 1184, 1440, 1792};
+    int down [$] = '{1, 16, 48, FILL, -48, -16, -1};
+    int sixths [$] = '{0, 352, 720, 1072, 1440, 1792};
+    int up [$] = '{-48, -16, -1, 1, 16, 48};
+    f = scroll_step(f, ends_rows, ends, text, name);
+    first = f;
+    f = scroll_step(f, halves, far_ends, text, name);
+    second = f;
+    f = scroll_step(f, down_rows, down, text, name);
+    f = scroll_step(f, sixths, up, text, name);
+  endtask
+
+  // FRAME START STALLS
+  // Frames of one display back to back, the first of them fresh or not: the preload of the second can
+  // start only once the first has passed row H-33, so a frame start may wait for the rest of its
+  // first rows. The specification gives about 80 cycles for a 64x2160 frame after another 64-wide
+  // frame and about 90 for a 3840-wide frame after a 64x64 frame. A stall more than a quarter above
+  // that fails.
+  task automatic frame_start_figure(input bench_frame f, input string name, input int stated);
+    $display("FIGURE %s_stall_cycles %0d", name, f.stall_cycles);
+    $display("NOTE %s: %s", frame_name(f), f.stall_text());
+    if (stated > 0 && 4 * f.stall_cycles > 5 * stated && run_problem == "")
+      run_problem = $sformatf("%s: %s stalled %0d cycles, the specification gives about %0d (%s)", name, frame_name(f), f.stall_cycles,
+                              stated, f.stall_text());
+  endtask
+
+  // The frame before has ended and the block has taken this frame's first rows before its pixels
+  // start. 2,000 cycles cover the inserts of 128 row words at four insert pairs each.
+  task automatic send_after_preload(input bench_frame f, input string name);
+    int lead = f.bands * ((f.height < 128) ? f.height : 128);
+    longint start;
+    wait_quiet();
+    pix_hold = 1;
+    send(f);
+    start = cycle;
+    while (f.job.sent < lead && cycle - start < 5000) @(negedge clk);
+    if (f.job.sent < lead && run_problem == "")
+      run_problem = $sformatf("%s: the block took %0d of the %0d preload words of %s in 5000 cycles after the frame before had ended",
+                              name, f.job.sent, lead, frame_name(f));
+    repeat (2000) @(negedge clk);
+    pix_hold = 0;
+    wait_quiet();
+    $display("FIGURE %s_stall_cycles %0d", name, f.stall_cycles);
+    if (f.stall_cycles != 0 && run_problem == "")
+      run_problem = $sformatf("%s: s_pix_tready was low in %0d cycles of %s, whose preload was in before its pixels started (%s)",
+                              name, f.stall_cycles, frame_name(f), f.stall_text());
+  endtask
+
+  task automatic run_tall();
+    bench_frame f;
+    bench_frame beyond;
+    bench_frame other;
+    bench_frame cut;
+    bench_frame last;
+    bench_frame first;
+    bench_frame second;
+    int whole [$] = '{0};
+    int one_offset [$];
+    int halves [$] = '{0, 1024};
+    int mixed [$] = '{-16, 48};
+    int far_ends [$] = '{-128, 128};
+    int id;
+    start_run(700000);
+    configure(0, 64, 2160);
+    configure(1, 64, 64);
+    write_reg(REG_CTRL, 32'h1);
+
+    // distinct rows, scrolled across the range and one row beyond it
+    f = maker.distinct_page(0, 64, 2160);
+    send(f);
+    offset_scrolls(f, 0, "distinct", first, second);
+    one_offset = '{129};
+    beyond = scroll_step(f, whole, one_offset, 0, "beyond");
+    f = beyond;
+    wait_quiet();
+    frame_start_figure(first, "after_fresh", 80);
+    frame_start_figure(second, "back_to_back", 80);
+
+    // a scroll by 16 rows with every row word ahead, then a core reset in mid-frame, with scrolls
+    // before and after it
+    one_offset = '{16};
+    f = maker.scroll_regions(f, whole, one_offset, 0);
+    f.scroll_case = "reset";
+    send_after_preload(f, "distinct_scroll16");
+    expect_reg(REG_ERR, 32'h0, 32'h7, "ERR after the scrolls");
+    one_offset = '{-48};
+    cut = scroll_step(f, whole, one_offset, 0, "reset");
+    id = trigger_frame.size();
+    add_trigger(cut, 16 * 1000 + $urandom_range(15), 0);
+    wait_trigger(id);
+    pix_hold = 1;
+    pulse_core_reset(CORE_RESET_CYCLES);
+    pix_hold = 0;
+    f = maker.scroll_regions(f, whole, one_offset, 0);
+    send(f);
+    f = scroll_step(f, halves, mixed, 0, "reset");
+
+    // The display's geometry changes in mid-frame, and a frame of another display comes between.
+    id = trigger_frame.size();
+    add_trigger(f, 16 * 700, 0);
+    wait_trigger(id);
+    configure(0, 64, 2048);
+    other = maker.fresh_content(1, 64, 64);
+    send(other);
+    last = f;
+    f = maker.new_frame(0, 64, 2048);
+    maker.copy_rows(f, last, 0, 2048, 0, 64, 0);
+    maker.finish_frame(f, null);
+    send(f);
+    f = scroll_step(f, halves, far_ends, 0, "reset");
+    other = maker.scroll_all(other, 5);
+    other.scroll_case = "reset";
+    send(other);
+    wait_quiet();
+
+    foreach (beyond.copy_seen[k]) if (beyond.copy_seen[k]) fail($sformatf("COPY_RECT for stripe %0d band %0d of a scroll by 129 rows", k / 4, k % 4));
+    end_run();
+  endtask
+
+  task automatic run_text();
+    bench_frame f;
+    bench_frame first;
+    bench_frame second;
+    int whole [$] = '{0};
+    int one_offset [$];
+    start_run(500000);
+    configure(0, 64, 2160);
+    write_reg(REG_CTRL, 32'h1);
+    f = maker.text_page(0, 64, 2160);
+    send(f);
+    offset_scrolls(f, 1, "text", first, second);
+    wait_quiet();
+    frame_start_figure(first, "text_after_fresh", 0);
+    frame_start_figure(second, "text_back_to_back", 0);
+    one_offset = '{16};
+    f = maker.scroll_regions(f, whole, one_offset, 1);
+    f.scroll_case = "text";
+    send_after_preload(f, "text_scroll16");
+    crowded_background(1);
+    expect_reg(REG_ERR, 32'h0, 32'h7, "ERR after the scrolls");
+    end_run();
+  endtask
+
+  // CROWDED BACKGROUND
+  // A 64x1024 document scrolled by 45 rows a frame. Its first frame gives the grey gap, the longest
+  // run, as the second frame's background CRC, and there the blank runs crowd their bucket and some
+  // are not kept. Their bucket makes the blank row the crowded CRC and so the third frame's
+  // background CRC, and the third frame must copy every band-stripe that agrees.
+  task automatic crowded_background(input int d);
+    bench_frame a;
+    bench_frame b;
+    bench_frame c;
+    logic [31:0] blank;
+    logic [31:0] grey;
+    int lost;
+    configure(d, 64, 1024);
+    a = maker.new_frame(d, 64, 1024);
+    maker.document_rows(a, 0, 1024, 0, 64);
+    maker.finish_frame(a, null);
+    send(a);
+    b = maker.document_scroll(a, 45);
+    send(b);
+    c = maker.document_scroll(b, 45);
+    c.scroll_case = "crowded";
+    send(c);
+    wait_quiet();
+    blank = a.row_crc[16 * 4];
+    grey = a.row_crc[180 * 4];
+    lost = 0;
+    for (int sy = 0; sy < b.stripes; sy++) lost += (b.agree[sy * 4] && b.due[sy * 4] && !b.copy[sy * 4]);
+    $display("NOTE crowded background: %0d agreeing band-stripes of the second frame not copied", lost);
+    if (b.background[0] != grey || c.background[0] != blank || lost == 0)
+      fail($sformatf("bench set-up: the document is modelled with background CRCs %08h and %08h (grey %08h, blank %08h) and %0d band-stripes lost",
+                     b.background[0], c.background[0], grey, blank, lost));
+  endtask
+
+  // FULL WIDTH
+  // One pair of 3840-wide frames, 2160 rows high unless +rows says otherwise. The first is a text page
+  // with a picture in band 2, and in the second each band scrolls on its own, band 3 also with a few
+  // new tiles. Both hash streams are measured over the second frame.
+  task automatic run_wide();
+    bench_frame page;
+    bench_frame f;
+    int rows;
+    int middle;
+    int whole [$] = '{0};
+    int regions [$];
+    int band_offset [$];
+    real rate;
+    string text;
+    if (!$value$plusargs("rows=%d", rows)) rows = 2160;
+    start_run(2 * 960 * rows + 400000);
+    configure(0, 3840, rows);
+    write_reg(REG_CTRL, 32'h1);
+    page = maker.new_frame(0, 3840, rows);
+    maker.text_rows(page, 0, rows, 0, 3840);
+    maker.fill_random(page, rows / 5, rows * 7 / 10, 2048, 3072);
+    maker.finish_frame(page, null);
+    send(page);
+
+    // Band 2 takes both ends of the range, apart by new rows where the page is tall enough.
+    f = maker.new_frame(0, 3840, rows);
+    band_offset = '{48};
+    maker.scroll_columns(f, page, 0, 1024, whole, band_offset, 1);
+    band_offset = '{-16};
+    maker.scroll_columns(f, page, 1024, 2048, whole, band_offset, 1);
+    middle = 16 * (rows / 32);
+    if (rows > 2 * middle + 272) begin
+      regions = '{0, middle, middle + 272};
+      band_offset = '{128, FILL, -128};
+    end
+    else begin
+      regions = '{0, middle};
+      band_offset = '{128, -128};
+    end
+    maker.scroll_columns(f, page, 2048, 3072, regions, band_offset, 1);
+    regions = '{0, 16 * (rows / 48), 32 * (rows / 48)};
+    band_offset = '{-1, 0, 1};
+    maker.scroll_columns(f, page, 3072, 3840, regions, band_offset, 1);
+    for (int n = 0; n < 40; n++) maker.put_random_tile(f, $urandom_range(f.stripes - 1), 192 + $urandom_range(47));
+    maker.finish_frame(f, page);
+    f.scroll_case = "wide";
+    f.measure_streams = 1;
+    send(f);
+    wait_quiet();
+
+    rate = 4.0 * real'(wide_beats) / real'(wide_last_cycle - wide_first_cycle + 1);
+    text = $sformatf("%.3f", rate);
+    $display("FIGURE wide_pixels_per_cycle %s", text);
+    for (int n = 0; n < 2; n++) begin
+      rate = real'(stream_words[n]) / real'(stream_last[n] - stream_first[n] + 1);
+      $display("FIGURE wide_%s_words_per_cycle %.4f", (n == 0) ? "hash" : "prev", rate);
+      $display("FIGURE wide_%s_peak_words_per_cycle %.4f", (n == 0) ? "hash" : "prev", real'(stream_peak[n]) / 64.0);
+      if (stream_words[n] != f.word_count())
+        fail($sformatf("%0d words of the second frame counted on %s, expected %0d", stream_words[n], (n == 0) ? "m_hash" : "s_prev",
+                       f.word_count()));
+      if (stream_peak[n] > 64) fail($sformatf("%s carried more than one word a cycle", (n == 0) ? "m_hash" : "s_prev"));
+    end
+    if (text != "4.000")
+      run_problem = $sformatf("the second 3840x%0d frame took %0d cycles for %0d beats, %s pixels a cycle, required 4.000 (%s)", rows,
+                              wide_last_cycle - wide_first_cycle + 1, wide_beats, text, f.stall_text());
+    expect_reg(REG_ERR, 32'h0, 32'h7, "ERR after two whole frames");
+    end_run();
+  endtask
+
   // REGISTERS
   task automatic run_registers();
     logic [31:0] data;
@@ -2072,7 +3116,7 @@ module tenc_tb;
     logic [7:0] unmapped [6] = '{8'h44, 8'h48, 8'h7C, 8'h80, 8'hC0, 8'hFC};
     logic [7:0] read_only [10] = '{REG_ID, REG_STATUS, REG_PARAM, 8'h14, 8'h1C, 8'h24, REG_CNT_NEW, REG_CNT_REF, REG_CNT_COPY, REG_CNT_FRAME};
     logic [31:0] saved [10];
-    frame_record f;
+    bench_frame f;
     start_run(60000);
 
     // unmapped addresses
