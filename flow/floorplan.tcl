@@ -19,6 +19,7 @@ set utilization [setting TENC_UTILIZATION 0.52]
 set aspect      [setting TENC_ASPECT 1.10]
 set margin      [setting TENC_CORE_MARGIN 2.16]
 set keepout     [setting TENC_CORNER_KEEPOUT 100]
+set die_limit   [setting TENC_DIE_LIMIT 67600]
 set halo        [setting TENC_MACRO_HALO 2]
 set tag_channel      [setting TENC_TAG_CHANNEL 12]
 set scroll_channel   [setting TENC_SCROLL_CHANNEL 12]
@@ -82,6 +83,19 @@ if {$height < $minimum_height} {
 }
 set width  [snap_up $width $grid_x]
 set height [snap_up $height $grid_y]
+
+# DIE CEILING
+# The die may not pass the ceiling of the locked limits. A cell area that asks for more takes
+# the narrowest core and the tallest height within the ceiling, and starts above 52%.
+set capped 0
+if {($width + 2 * $margin) * ($height + 2 * $margin) > $die_limit} {
+  set width [snap_up $minimum_width $grid_x]
+  set height [expr {floor(($die_limit / ($width + 2 * $margin) - 2 * $margin) / $grid_y + 1e-9) * $grid_y}]
+  if {$height < $minimum_height} {
+    error [format "no core within the die ceiling of %.0f um2 holds the macros" $die_limit]
+  }
+  set capped 1
+}
 set final_aspect [expr {$height / $width}]
 if {$final_aspect < 1.0 || $final_aspect > 1.25} {
   error [format "outline %.3f x %.3f has aspect %.3f, outside 1.0 to 1.25" $width $height $final_aspect]
@@ -105,6 +119,8 @@ switch -- [lindex $argv 0] {
     puts [format "utilization        %10.1f %%" [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
     puts [format "aspect             %10.3f" $final_aspect]
     puts [format "minimum            %10.3f x %.3f um" $minimum_width $minimum_height]
+    puts [format "die                %10.3f x %.3f um (%.1f um2, ceiling %.0f%s)" [lindex $die 2] [lindex $die 3] \
+      [expr {[lindex $die 2] * [lindex $die 3]}] $die_limit [expr {$capped ? ", binding" : ""}]]
   }
   default {
     puts stderr "usage: tclsh flow/floorplan.tcl core|die|report"
