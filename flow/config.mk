@@ -46,7 +46,7 @@ export TENC_UNITS = tenc_pixel_in tenc_hasher tenc_prev_compare tenc_scroll tenc
 # FLOORPLAN
 # The outline comes from the synthesized cell area (before scan), with the macros, at 52%, and
 # stays within the die ceiling of the locked limits (flow/floorplan.tcl).
-export TENC_CELL_AREA = 7390
+export TENC_CELL_AREA = 7620
 export CORE_AREA := $(shell TENC_CELL_AREA=$(TENC_CELL_AREA) PLATFORM_DIR=$(PLATFORM_DIR) tclsh $(TENC_ROOT)/flow/floorplan.tcl core)
 export DIE_AREA := $(shell TENC_CELL_AREA=$(TENC_CELL_AREA) PLATFORM_DIR=$(PLATFORM_DIR) tclsh $(TENC_ROOT)/flow/floorplan.tcl die)
 export MIN_ROUTING_LAYER = M2

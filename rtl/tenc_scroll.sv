@@ -475,14 +475,20 @@ module tenc_scroll #(
   // The number of cycles before the next band row's last beat can reach the bus, at most 15, from
   // the beat bus. Insert pairs and the precompute start only where they end before its reads.
   logic [9:0] width_beats;
-  logic [9:0] band_row_end;
+  logic       width_end;                 // the band row ends at the display's right edge
   logic [3:0] distance;
   logic [3:0] distance_held;
   logic [9:0] beats_left;
 
+  // Both differences are taken beside the choice of the end, because the grant waits on them.
+  logic [9:0] left_to_width;
+  logic [9:0] left_to_band;
+
   assign width_beats = {beat_width_tiles, 2'b00};
-  assign band_row_end = (width_beats - 10'd1 <= {beat_band, 8'hFF}) ? width_beats - 10'd1 : {beat_band, 8'hFF};
-  assign beats_left = band_row_end - beat_x;
+  assign width_end = width_beats - 10'd1 <= {beat_band, 8'hFF};
+  assign left_to_width = width_beats - 10'd1 - beat_x;
+  assign left_to_band = {beat_band, 8'hFF} - beat_x;
+  assign beats_left = width_end ? left_to_width : left_to_band;
   assign distance = !beat_valid ? distance_held
                   : (beats_left > 10'd15) ? 4'd15
                   : beats_left[3:0];
@@ -572,9 +578,15 @@ module tenc_scroll #(
                       : side_issue ? {4'd0, side_all ? 4'hF : side_pending}
                       : 8'd0;
 
+  // The side word is put on the write data whenever one is waiting outside a pair. Its write
+  // enable still waits for the lookups, and a cycle without a write ignores the data.
+  logic side_data;
+
+  assign side_data = side_any && pair_phase == 2'd0;
+
   for (genvar m = 0; m < 8; m++) begin : g_write
     if (m < 4) begin : g_side_word
-      assign write_data[m] = {pair_data[m][127:32], side_issue ? side_value[m] : pair_data[m][31:0]};
+      assign write_data[m] = {pair_data[m][127:32], side_data ? side_value[m] : pair_data[m][31:0]};
     end else begin : g_bucket_word
       assign write_data[m] = pair_data[m];
     end
@@ -670,9 +682,18 @@ module tenc_scroll #(
     end
   end
 
-  // Live entries with the row's CRC, summed over the words that a row reads. They are counted
-  // in the write cycle, from the word that the macros still hold, to keep the count off the read.
-  logic [4:0] crowd_count;
+  // Live entries with the row's CRC, summed over the words that a row reads. They are found as
+  // the word arrives and counted in the write cycle, to keep the count off the read. Only entries
+  // of the row's own parity count, so the other parity's limit, which a frame start can change
+  // between the two cycles, never enters.
+  logic [ENTRIES-1:0] pick_same;
+  logic [4:0]         crowd_count;
+
+  always_ff @(posedge clk) begin
+    if (pair_phase == 2'd1) begin
+      pick_same <= same_crc;
+    end
+  end
 
   always_comb begin
     logic [1:0] pairs [8];
@@ -680,7 +701,7 @@ module tenc_scroll #(
     logic [3:0] octets [2];
 
     for (int i = 0; i < 8; i++) begin
-      pairs[i] = {1'b0, same_crc[2*i]} + {1'b0, same_crc[2*i+1]};
+      pairs[i] = {1'b0, pick_same[2*i]} + {1'b0, pick_same[2*i+1]};
     end
     for (int i = 0; i < 4; i++) begin
       quads[i] = {1'b0, pairs[2*i]} + {1'b0, pairs[2*i+1]};
@@ -850,13 +871,13 @@ module tenc_scroll #(
   // VOTE
   logic [3:0][31:0] frame_background;
   logic [3:0][11:0] band_next;
-  logic [3:0][11:0] band_rows;
-  logic             rows_parity;
+  logic [1:0][3:0][11:0] parity_rows;
 
   for (genvar b = 0; b < 4; b++) begin : g_band
     assign frame_background[b] = background[frame_parity][b];
     assign band_next[b] = next_lookup[b];
-    assign band_rows[b] = done_rows[rows_parity][b];
+    assign parity_rows[0][b] = done_rows[0][b];
+    assign parity_rows[1][b] = done_rows[1][b];
   end
 
   tenc_scroll_vote #(
@@ -886,9 +907,8 @@ module tenc_scroll #(
     .background         (frame_background),
     .background_loaded  (background_loaded[frame_parity]),
     .band_next          (band_next),
-    .rows_parity        (rows_parity),
-    .band_rows          (band_rows),
-    .rows_ended         (ended_idle[rows_parity]),
+    .parity_rows        (parity_rows),
+    .parity_ended       (ended_idle),
     .lookup_read        (lookup_read),
     .lookup_address     (lookup_address),
     .read_data          (read_data),

@@ -17,27 +17,49 @@ module tenc_scroll_bank (
   // WRITTEN FLAGS
   // A bucket whose flag is 0 reads as empty, so clearing a parity takes one cycle and the
   // macros are never swept.
+  // The flags take their updates a cycle late and are read from the registered address in the
+  // next cycle, beside the macro read. The late port choice then drives only the macro pins and
+  // these few registers, and every read still sees the flags as they stood in its own cycle.
   logic [255:0] written [2];
+  logic [7:0]   flag_address;
+  logic         flag_parity;
+  logic         flag_read;
+  logic         flag_set;
+  logic [1:0]   flag_clear;
+  logic [1:0]   held_written;
+
+  always_ff @(posedge clk) begin
+    flag_address <= address;
+    flag_parity <= write_parity;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flag_read <= 1'b0;
+      flag_set <= 1'b0;
+      flag_clear <= '0;
+    end else begin
+      flag_read <= read;
+      flag_set <= write_bucket;
+      flag_clear <= clear;
+    end
+  end
 
   for (genvar p = 0; p < 2; p++) begin : g_parity
     always_ff @(posedge clk) begin
-      if (rst || clear[p]) begin
+      if (rst || flag_clear[p]) begin
         written[p] <= '0;
-      end else if (write_bucket && write_parity == 1'(p)) begin
-        written[p][address] <= 1'b1;
+      end else if (flag_set && flag_parity == 1'(p)) begin
+        written[p][flag_address] <= 1'b1;
       end
     end
   end
 
-  logic [1:0] address_written;
+  assign read_written = flag_read ? {written[1][flag_address], written[0][flag_address]} : held_written;
 
   always_ff @(posedge clk) begin
-    if (read) begin
-      address_written <= {written[1][address], written[0][address]};
-    end
+    held_written <= read_written;
   end
-
-  assign read_written = address_written;
 
   // MACROS
   // The wrapper gates each macro clock with its enable, so read data holds until the macro's

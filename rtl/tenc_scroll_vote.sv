@@ -32,9 +32,8 @@ module tenc_scroll_vote #(
   input  logic [3:0][31:0]      background,        // background CRC of each band, frame in progress
   input  logic                  background_loaded,
   input  logic [3:0][11:0]      band_next,         // next row of each band to be looked up
-  output logic                  rows_parity,       // parity of the frame looked up
-  input  logic [3:0][11:0]      band_rows,         // rows of each band that are in, that frame
-  input  logic                  rows_ended,        // no more rows come for that frame
+  input  logic [1:0][3:0][11:0] parity_rows,       // rows of each band that are in, each parity
+  input  logic [1:0]            parity_ended,      // no more rows come for that parity's frame
 
   // BANK
   output logic                  lookup_read,
@@ -191,7 +190,12 @@ module tenc_scroll_vote #(
     end
   end
 
-  assign rows_parity = event_parity;
+  // Rows of the frame looked up
+  logic [3:0][11:0] band_rows;
+  logic             rows_ended;
+
+  assign band_rows = parity_rows[event_parity];
+  assign rows_ended = parity_ended[event_parity];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -243,18 +247,25 @@ module tenc_scroll_vote #(
   logic [2:0] sweep_step;
   logic [1:0] sweep_band;
   logic       sweep_read;
-  logic [1:0] sweep_word;
   logic [3:0] sweep_ready;
   logic [1:0] sweep_pick;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       logic [12:0] below;
-      logic [11:0] need;
+      logic        past_end;
+      logic [1:0]  row_in;
 
+      // The compares run side by side for both parities, because the grant and the bank address
+      // wait on them. With the needed row clamped to H - 1, need < rows is H <= rows for a height
+      // other than 0.
       below = {1'b0, band_next[b]} + 13'd128;
-      need = (below >= {1'b0, frame_height}) ? frame_height - 12'd1 : below[11:0];
-      sweep_ready[b] = pending[b] && (need < band_rows[b] || rows_ended);
+      past_end = below >= {1'b0, frame_height};
+      row_in[0] = past_end ? frame_height != 12'd0 && frame_height <= parity_rows[0][b]
+                           : below[11:0] < parity_rows[0][b];
+      row_in[1] = past_end ? frame_height != 12'd0 && frame_height <= parity_rows[1][b]
+                           : below[11:0] < parity_rows[1][b];
+      sweep_ready[b] = pending[b] && (row_in[event_parity] || parity_ended[event_parity]);
     end
     sweep_pick = 2'd0;
     for (int b = 3; b >= 0; b--) begin
@@ -286,27 +297,31 @@ module tenc_scroll_vote #(
     end
   end
 
-  assign sweep_read = precompute_grant || (sweep_active && (sweep_step == 3'd2 || sweep_step == 3'd4));
-  assign sweep_word = precompute_grant ? 2'd0 : sweep_step[2:1];
+  assign sweep_read = sweep_active && (sweep_step == 3'd2 || sweep_step == 3'd4);
 
   // BANK READS
   // The c_0 bucket a cycle ahead of the event, the row's own bucket in the event cycle, and the
   // background words of the precompute. The row's read is made for every row that looks up, and
   // its data is used only when the row needs it, to keep the CRC compares off the enable.
-  logic main_read;
+  // The grant is the latest input here, so the precompute's first read is chosen last. A grant
+  // never comes with a row event, and a pre-read keeps the address.
+  logic       main_read;
+  logic [7:0] step_address;
 
   assign main_read = row_valid && active && !first;
-  assign lookup_read = pre_read || main_read || sweep_read;
+  assign lookup_read = pre_read || main_read || sweep_read || precompute_grant;
 
   always_comb begin
     if (pre_read) begin
-      lookup_address = {beat_band, first_index[beat_band]};
+      step_address = {beat_band, first_index[beat_band]};
     end else if (main_read) begin
-      lookup_address = {band, bucket_index(row_crc)};
+      step_address = {band, bucket_index(row_crc)};
     end else begin
-      lookup_address = {precompute_grant ? sweep_pick : sweep_band, 4'hF, sweep_word};
+      step_address = {sweep_band, 4'hF, sweep_step[2:1]};
     end
   end
+
+  assign lookup_address = (precompute_grant && !pre_read) ? {sweep_pick, 4'hF, 2'd0} : step_address;
 
   // STAGE A
   // Runs on the macro outputs in the cycle the data arrives: the pre-read's in the event cycle,
@@ -416,8 +431,19 @@ module tenc_scroll_vote #(
   logic [HALF-1:0]      array_hit;
 
   assign array_sweep = sweep_active && sweep_step >= 3'd2;
-  assign array_band  = array_sweep ? sweep_band : event_band;
   assign array_half  = array_sweep ? sweep_step[0] : stage[3];
+
+  // The band is chosen a cycle ahead, from the step and the row event, so the precompute's band
+  // does not drive the slot multiplexers. A sweep is at steps 2 to 7 after steps 1 to 6.
+  always_ff @(posedge clk) begin
+    if (!rst && sweep_active && sweep_step != 3'd7) begin
+      array_band <= sweep_band;
+    end else if (row_valid) begin
+      array_band <= band;
+    end else begin
+      array_band <= event_band;
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < HALF; s++) begin
@@ -478,12 +504,14 @@ module tenc_scroll_vote #(
   // one nearest 0 is taken, ties negative.
   logic [ENTRIES-1:0] clamp_ok;
   logic [8:0]         clamp_choice [ENTRIES];
+  logic [9:0]         leaf_key [ENTRIES];       // distance of the choice from 0, ties negative
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_clamp
     logic [9:0] low;
     logic [9:0] high;
     logic [9:0] low_clamped;
     logic [9:0] high_clamped;
+    logic [8:0] high_negated;
 
     assign low = {entry_low[e][8], entry_low[e]} + 10'd15;
     assign high = {entry_high[e][8], entry_high[e]};
@@ -496,6 +524,15 @@ module tenc_scroll_vote #(
                            : $signed(low_clamped) > 0 ? low_clamped[8:0]
                            : $signed(low_clamped) < 0 ? 9'h1FF
                            : 9'd1;
+
+    // The key is taken from the clamped bounds, beside the choice, to keep a negation off the
+    // comparisons. A missing choice carries the largest key, so they need no found flags.
+    assign high_negated = -entry_high[e];
+    assign leaf_key[e] = !clamp_ok[e] ? 10'h3FF
+                       : $signed(high) < 0 ? {high_negated, 1'b0}
+                       : $signed(low_clamped) > 0 ? {low_clamped[8:0], 1'b1}
+                       : $signed(low_clamped) < 0 ? {9'd1, 1'b0}
+                       : {9'd1, 1'b1};
   end
 
   // First run with a choice, for c_0 other than F
@@ -515,30 +552,20 @@ module tenc_scroll_vote #(
 
   // Nearest choice over the background words, for c_0 = F. Each word takes its two array steps:
   // the clamp units and two levels of comparison leave four choices in the first, and those four
-  // meet the choice of the words before in the second.
-  function automatic logic [9:0] distance(input logic [8:0] offset);
-    logic [8:0] magnitude;
-    magnitude = offset[8] ? -offset : offset;
-    return {magnitude, !offset[8]};
-  endfunction
-
-  logic [9:0] leaf_key [ENTRIES];
-  logic [3:0] quarter_found;
+  // meet the choice of the words before in the second. Keys are registered with their choices.
+  logic [9:0] quarter_key [4];
   logic [8:0] quarter_choice [4];
-  logic [3:0] partial_found;
+  logic [9:0] partial_key [4];
   logic [8:0] partial_choice [4];
+  logic [9:0] sweep_key;                  // key of the sweep's choice so far
+  logic [9:0] best_key;
   logic       best_found;
   logic [8:0] best_choice;
 
-  // A missing choice carries the largest key, so the comparisons need no found flags.
   always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      leaf_key[e] = clamp_ok[e] ? distance(clamp_choice[e]) : 10'h3FF;
-    end
     for (int g = 0; g < 4; g++) begin
       logic [9:0] pair_key [2];
       logic [8:0] pair_choice [2];
-      logic [9:0] quarter_key;
 
       for (int h = 0; h < 2; h++) begin
         if (leaf_key[4*g+2*h+1] < leaf_key[4*g+2*h]) begin
@@ -550,20 +577,19 @@ module tenc_scroll_vote #(
         end
       end
       if (pair_key[1] < pair_key[0]) begin
-        quarter_key = pair_key[1];
+        quarter_key[g] = pair_key[1];
         quarter_choice[g] = pair_choice[1];
       end else begin
-        quarter_key = pair_key[0];
+        quarter_key[g] = pair_key[0];
         quarter_choice[g] = pair_choice[0];
       end
-      quarter_found[g] = quarter_key != 10'h3FF;
     end
   end
 
   always_ff @(posedge clk) begin
     if (array_sweep && !sweep_step[0]) begin
-      partial_found <= quarter_found;
       for (int g = 0; g < 4; g++) begin
+        partial_key[g] <= quarter_key[g];
         partial_choice[g] <= quarter_choice[g];
       end
     end
@@ -578,10 +604,10 @@ module tenc_scroll_vote #(
     logic [8:0] whole_choice;
 
     for (int g = 0; g < 4; g++) begin
-      key[g] = partial_found[g] ? distance(partial_choice[g]) : 10'h3FF;
+      key[g] = partial_key[g];
       choice[g] = partial_choice[g];
     end
-    key[4] = uniform_found[sweep_band] ? distance(uniform_offset[sweep_band]) : 10'h3FF;
+    key[4] = sweep_key;
     choice[4] = uniform_offset[sweep_band];
     for (int h = 0; h < 2; h++) begin
       if (key[2*h+1] < key[2*h]) begin
@@ -600,9 +626,11 @@ module tenc_scroll_vote #(
       whole_choice = half_choice[0];
     end
     if (whole_key < key[4]) begin
+      best_key = whole_key;
       best_found = 1'b1;
       best_choice = whole_choice;
     end else begin
+      best_key = key[4];
       best_found = uniform_found[sweep_band];
       best_choice = uniform_offset[sweep_band];
     end
@@ -714,11 +742,16 @@ module tenc_scroll_vote #(
   // Row m loads the slots with its candidates in entry order. Each candidate moves down by the
   // number of non-candidates ahead of it, one bit of that count per layer, lowest bit first, so
   // no two ever meet.
+  // The count is registered and the moves made a cycle later. The slots are next read by the
+  // precompute's array at its step 2, no earlier than the cycle after the load, and the entry
+  // registers that give the offsets hold until the precompute's step 1.
   localparam int LAYERS = 4;
 
   logic [ENTRIES-1:0]    load_candidate;
   logic                  load_valid;
+  logic                  load_move;
   logic [3:0]            gap [ENTRIES];
+  logic [3:0]            load_gap [ENTRIES];
   logic [3:0]            ahead [LAYERS+1][ENTRIES];     // non-candidates ahead, summed in a prefix tree
   logic [13:0]           pack [LAYERS+1][ENTRIES];      // {valid, gap, offset}
   logic [CANDIDATES-1:0] load_alive;
@@ -727,8 +760,10 @@ module tenc_scroll_vote #(
   always_ff @(posedge clk) begin
     if (rst) begin
       load_valid <= 1'b0;
+      load_move <= 1'b0;
     end else begin
       load_valid <= stage[3] && (event_op == OP_JOIN || event_op == OP_ABOVE || event_op == OP_BELOW);
+      load_move <= load_valid;
     end
   end
 
@@ -752,9 +787,17 @@ module tenc_scroll_vote #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (load_valid) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        load_gap[e] <= gap[e];
+      end
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      pack[0][e] = {load_candidate[e], gap[e], candidate_offset[e]};
+      pack[0][e] = {load_candidate[e], load_gap[e], candidate_offset[e]};
     end
     for (int k = 0; k < LAYERS; k++) begin
       for (int e = 0; e < ENTRIES; e++) begin
@@ -781,7 +824,7 @@ module tenc_scroll_vote #(
       end
     end else if (row_valid && first) begin
       alive[band] <= '0;
-    end else if (load_valid) begin
+    end else if (load_move) begin
       alive[event_band] <= load_alive;
     end else if (stage[3] && (event_op == OP_COVER || event_op == OP_HIT)) begin
       alive[event_band] <= alive_next;
@@ -789,7 +832,7 @@ module tenc_scroll_vote #(
   end
 
   always_ff @(posedge clk) begin
-    if (load_valid) begin
+    if (load_move) begin
       for (int s = 0; s < CANDIDATES; s++) begin
         slot_offset[event_band][s] <= load_offset[s];
       end
@@ -838,10 +881,12 @@ module tenc_scroll_vote #(
     if (precompute_grant) begin
       hit[sweep_pick] <= '0;
       uniform_found[sweep_pick] <= 1'b0;
+      sweep_key <= 10'h3FF;
     end else if (array_sweep) begin
       if (sweep_step[0]) begin
         hit[sweep_band][CANDIDATES-1:HALF] <= hit[sweep_band][CANDIDATES-1:HALF] | array_hit;
         uniform_found[sweep_band] <= best_found;
+        sweep_key <= best_key;
         uniform_offset[sweep_band] <= best_choice;
       end else begin
         hit[sweep_band][HALF-1:0] <= hit[sweep_band][HALF-1:0] | array_hit;
