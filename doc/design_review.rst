@@ -177,8 +177,8 @@ Findings
        words are read one after another and 16 candidates took 11 to 12 cycles.
      - medium
      - Partly closed. The reworked index reads a bucket in one cycle on all eight macros, and the
-       latency run gives 9 cycles at 8 and at 16 candidates. The size now binds instead: 58,627
-       cells and 7,390 um2 synthesized at 8, over what the die ceiling leaves at 52%, so
+       latency run gives 9 cycles at 8 and at 16 candidates. The size now binds instead: 60,694
+       cells and 7,620 um2 synthesized at 8, over what the die ceiling leaves at 52%, so
        ``SCROLL_CANDIDATES`` stays at 8 and the planned size is corrected (Size).
      - synthesis and bench run ``test=latency``, run 017
    * - RV-3
@@ -228,7 +228,7 @@ Findings
      - medium
      - Open. The outline is derived again from the new synthesis, and the corner keep-out no
        longer binds. At 52% the die would pass the locked ceiling, so the outline keeps the die
-       within it and starts at 53.0% (specification, Floorplan).
+       within it and starts at 53.4% (specification, Floorplan).
      - ``make check-floorplan`` on the new RTL's placement, run 017 (start_utilization in the
        pending list)
    * - RV-8

@@ -356,7 +356,7 @@ flow yet. The figures of the last layouts (runs 013 and 014, first index, ``sign
 - ``clk`` reaches its latest register at 468.6 ps at SS against 350, and its registers spread
   over 145.6 ps against 80 (run 014). A chip clock that is balanced to this block must take its
   insertion from the Liberty views, not from the plan.
-- The outline of the new RTL starts at 53.0%, not 52%, since the die keeps to the locked
+- The outline of the new RTL starts at 53.4%, not 52%, since the die keeps to the locked
   ceiling of 67,600 um2 (specification, section Floorplan).
 - Static IR drop passed at sign-off: 16.4 mV (2.34%) at the M7 feed points on the sustained
   workload's activity, 70.8 mW (run 013). The whole of it is this level's; the chip grid's own

@@ -258,18 +258,22 @@ floorplan counts them, and the unit rows the units' own cells):
      - flops
      - um2
    * - flat, 8 candidates
+     - 60,694
+     - 8,617
+     - 7,620
+   * - flat, 8 candidates, before the timing restructure
      - 58,627
      - 8,486
      - 7,390
-   * - flat, 16 candidates
+   * - flat, 16 candidates, before the timing restructure
      - 63,852
      - 8,842
      - 7,995
-   * - units kept, 8 candidates: scroll detector
+   * - units kept, 8 candidates, before the timing restructure: scroll detector
      - 33,866
      - 2,636
      - 3,979
-   * - units kept, 8 candidates: the other units
+   * - units kept, 8 candidates, before the timing restructure: the other units
      - 26,315
      - 5,938
      - 3,985
@@ -281,7 +285,9 @@ The other units match their share of the budget, and the whole overrun lies in t
 slot compaction and the crowd count gave back about 170 um2 of the savings made in the RTL. The
 flops come to 2,636 against 2,576 estimated, with a height per parity for the free rule and the
 lookup event registers beyond the table. Closing the rest needs a change of scheme, not of RTL
-(Open points).
+(Open points). Its first placement missed setup by 434.9 ps, and the restructure that followed
+(registered written-flag reads, port choice and row-m compaction a cycle later, the uniform
+choice on registered keys) cost 230 um2 (run 017).
 
 ``SCROLL_CANDIDATES`` is 8. The plan set it at trial synthesis to come nearest 50,000 placed
 cells, and the first trial gave 34,920 cells at 8 and 45,778 at 16 (f6f787c), so it was set to
@@ -294,10 +300,11 @@ placed cells, and every outline and power figure in this specification is for 8 
 
 With the third index the decision's latency no longer depends on the candidates: the latency
 run gives 9 cycles at 8 and at 16. The size now binds instead. At 8 the flat synthesis already
-takes 7,390 um2 of the 6,707 um2 that the die ceiling leaves the standard cells at 52%, and 16
-adds another 605 um2, so ``SCROLL_CANDIDATES`` stays at 8. The planned 50,000 placed cells no
-longer describe the block: it synthesizes to 58,627 cells at 8, before scan, the tree and hold
-buffers. The placed count follows from the first flow run on this RTL.
+takes 7,620 um2 of the 6,707 um2 that the die ceiling leaves the standard cells at 52%, and 16
+added another 605 um2 before the timing restructure, so ``SCROLL_CANDIDATES`` stays at 8. The planned 50,000 placed cells no
+longer describe the block: it synthesizes to 60,694 cells at 8, before scan, the tree and hold
+buffers, and its first placement (before the timing restructure) had 63,123 cells before the
+clock tree (run 017).
 
 Pixel input
 ~~~~~~~~~~~
@@ -1298,13 +1305,13 @@ ceiling of the locked limits (67,600 um2). ``flow/floorplan.tcl`` computes it fr
 ``TENC_CELL_AREA`` in ``flow/config.mk`` and the macro sizes read from their LEF views, and the
 flow takes ``CORE_AREA`` and ``DIE_AREA`` from it.
 
-- Area: (7,390 um2 of cells + 27,252 um2 of macros) / 0.52 = 66,619 um2 requested. The cell
+- Area: (7,620 um2 of cells + 27,252 um2 of macros) / 0.52 = 67,061 um2 requested. The cell
   area is the flat synthesis of the third scroll index at 8 candidates, before scan.
 - Width: the north macro row holds the ping-pong pair, the scroll block and the tag macros with
   their five 12 um channels, 2 x 16.72 + 4 x 16.72 + 4 x 20.33 + 5 x 12 = 241.64 um, and 2 um
   halos at the ends make 245.64 um. On the 0.432 um grid (whole sites and M4 and M5 tracks)
   the core is at least 245.808 um wide.
-- Height: the requested area at the minimum width asks for 271.0 um, and a die of 2.16 um
+- Height: the requested area at the minimum width asks for 272.8 um, and a die of 2.16 um
   margins around it would pass the ceiling. The script then keeps the minimum width and takes
   the tallest height on the 2.16 um grid (eight rows) whose die stays within the ceiling,
   265.68 um. The corner keep-out of the macro plan (every macro group 100 um from the core's
@@ -1323,9 +1330,9 @@ flow takes ``CORE_AREA`` and ``DIE_AREA`` from it.
    * - north-south side over width
      - 1.081
    * - starting utilization (synthesized cells and macros)
-     - 53.0%
+     - 53.4%
 
-The die ceiling, not the 52% rule, sets this outline, because the block's cells are 683 um2 over
+The die ceiling, not the 52% rule, sets this outline, because the block's cells are 913 um2 over
 what the ceiling leaves them at 52%, all of it in the detector (Size). The outline of the first index (4,619 um2 of cells) was 245.808 x 259.2 um at
 50.0%, set by the corner keep-out, with the figures of runs 004 to 016.
 
@@ -1341,7 +1348,8 @@ RTL freeze
 The RTL was first frozen at 97a8ad0, with the 4,619 um2 outline above (die 250.128 x 263.52 um,
 50.0% at the start). The scroll index change (design review RV-1 and RV-2, with IX-1 to IX-9 and
 V3-1 to V3-6) reopened it. The new RTL passes the testbench and is not frozen yet: it has not
-been through the flow, and its outline (Floorplan) starts above 52%. The freeze is declared here,
+been through the flow beyond a first placement, it misses setup, and its outline (Floorplan)
+starts above 52%. The freeze is declared here,
 with the commit, once the first full run on it has been read.
 
 The first full pass to GDS (run 009) called for no RTL change: its misses lie in the clock
@@ -1485,7 +1493,9 @@ between the domains did not converge (run 002_clock_tree).
   below the taps in run 013's extraction (28.7 ohm/um and 0.148 fF/um against routed length).
   The M6 and M7 model used before (12.2 ohm/um) put the whole tree about 14 ps early and its
   latest branches 60 to 90 ps early. Neither model singles out the registers that routing makes
-  late (Open points).
+  late (Open points). Its first placement missed setup by 434.9 ps, and the restructure that followed
+(registered written-flag reads, port choice and row-m compaction a cycle later, the uniform
+choice on registered keys) cost 230 um2 (run 017).
 
 The lanes come from the power grid (Power grid), which leaves them free of straps.
 
@@ -1935,8 +1945,10 @@ Open points
   than about 12 times in 290 rows, more than 48 background runs in 290 rows, the stall of a
   large frame that follows a very small one, and 94 cycles at the start of a 64 x 2160 frame
   that follows another 64-wide frame (116 on a text page).
-- The third version synthesizes to 7,390 um2 of standard cells against the 6,707 um2 that the
-  die ceiling leaves at 52% (Size), so its outline starts at 53.0% (Floorplan). A scheme that
+- The third version synthesizes to 7,620 um2 of standard cells against the 6,707 um2 that the
+  die ceiling leaves at 52% (Size), so its outline starts at 53.4% (Floorplan). Its first
+  placement missed setup by 434.9 ps in the detector's new logic; after a restructure the
+  synthesized netlist still misses by 140.0 ps (run 017). A scheme that
   brings the detector to its 2,800 um2 is open.
 - Keys with tag 0 and tag 1 alias (Tile cache).
 - Clock insertion and skew miss their targets on the final layout: ``clk`` reaches its latest
