@@ -1493,9 +1493,7 @@ between the domains did not converge (run 002_clock_tree).
   below the taps in run 013's extraction (28.7 ohm/um and 0.148 fF/um against routed length).
   The M6 and M7 model used before (12.2 ohm/um) put the whole tree about 14 ps early and its
   latest branches 60 to 90 ps early. Neither model singles out the registers that routing makes
-  late (Open points). Its first placement missed setup by 434.9 ps, and the restructure that followed
-(registered written-flag reads, port choice and row-m compaction a cycle later, the uniform
-choice on registered keys) cost 230 um2 (run 017).
+  late (Open points).
 
 The lanes come from the power grid (Power grid), which leaves them free of straps.
 

@@ -1,5 +1,5 @@
 Long tree nets split after the tree (tried and dropped), and the final report's fault
-====================================================================================
+=====================================================================================
 
 Run 014's latest ``clk`` registers hang on tree nets that cross a macro column. On the extracted
 base layout of run 014 (one corner loaded, SS) the arrivals split as follows:

@@ -1,5 +1,5 @@
 Scroll index rebuilt on last frame's rows: bench, synthesis and first placement
-==============================================================================
+===============================================================================
 
 The first scroll index kept 512 entries a display-band pair and found no scroll on a display of
 product height (RV-1). The new index takes last frame's band-row CRCs back from the host on
