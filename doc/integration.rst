@@ -237,6 +237,42 @@ output. In scan shift every port has 3 ns.
      - ``clk``
      - 470 ps
 
+Registers
+---------
+
+The AXI4-Lite slave (``s_axil_*``) runs on ``clk_reg``, half the core clock, with 32-bit
+registers at word addresses from 0x00 to 0x40. The map, fields and reset values are in the
+interface specification (section Registers). ``PARAM`` gives ``SCROLL_CANDIDATES`` (8), each
+display's ``DISP_GEOM`` is set before its first frame, and ``CTRL.enable`` is sampled at each
+frame start. ``STATUS[0]`` (init busy) is 1 through the 2,048-cycle cache clear after a core
+reset.
+
+Scan
+----
+
+Every flop is a muxed-D scan flop, stitched into 24 chains after placement, ``scan_in[k]`` to
+``scan_out[k]`` for k = 0 to 23 on the south edge. Chains hold at most 450 flops by the flow's
+rule: the new RTL's placement has 8,486 flops in chains of at most 361 (run 017). The ASAP7
+scan flop's output is QN, so every chain inverts between neighbours, and the pattern generator
+must follow the chain order that the build writes (``tenc_scan_chains.txt``), since the chains
+are reordered by clock net after the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - mode
+     - settings
+   * - functional (``func``)
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``clk`` at 943 ps
+   * - scan shift (``shift``)
+     - ``test_mode`` = 1, ``scan_en`` = 1, ``clk`` at 10 ns (100 MHz). The register clock's gate
+       has ``test_mode`` as its test enable, so both domains shift on every edge of ``clk``,
+       and the synthesized clock gates have ``scan_en`` as theirs.
+
+Each mode has its own constraints (``tenc_func.sdc``, ``tenc_shift.sdc`` in the hand-off
+views), and sign-off times both. The register-clock flops have a chain of their own.
+
 Hash streams
 ------------
 
