@@ -44,6 +44,8 @@ command and the project's own checks. Nothing in ``build/`` is committed.
      - the pin order table (Pins)
    * - ``tenc_scan_chains.txt``
      - the order of every scan chain after the clock tree
+   * - ``tenc_macro_power.csv``
+     - the power figure of each macro type that the IR analysis counts at full access (Power)
 
 Notes on the views:
 

@@ -204,7 +204,8 @@ check-clock-bad: $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.spef
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, netlist and SPEF of the final layout, Liberty written in one session for each
-# corner, both modes' constraints as written on the built tree, the pin order and the scan chains.
+# corner, both modes' constraints as written on the built tree, the pin order, the scan chains
+# and the macro power figures that IR analysis counts (from the locked limits).
 # ASAP7 has one set of extraction rules, so one SPEF serves every corner.
 HANDOFF_RUN = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/handoff.tcl) HANDOFF_DIR=$(HANDOFF)
 
@@ -217,6 +218,9 @@ handoff: $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.spef
 	cp $(FINAL_RESULTS)/6_final.spef $(HANDOFF)/tenc.spef
 	cp flow/pin_order.csv $(HANDOFF)/tenc_pin_order.csv
 	cp $(FINAL_RESULTS)/scan_chains.txt $(HANDOFF)/tenc_scan_chains.txt
+	$(PYTHON) -c 'import tomllib, sys; power = tomllib.load(open("signoff/tenc.limits.toml", "rb"))["power"]; \
+	  print("macro,mw"); [print(f"{name},{mw}") for name, mw in power["macro_mw"].items()]' \
+	  > $(HANDOFF)/tenc_macro_power.csv
 	for corner in slow typical fast; do \
 	  $(HANDOFF_RUN) HANDOFF_CORNER=$$corner HANDOFF_MODE=func RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
 	done
