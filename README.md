@@ -85,10 +85,10 @@ and scan targets (`make check-floorplan`).
 | `make finish` | the flow to the routed, filled and streamed layout (flow variant base) |
 | `make eco` | the ECO stage on that routed layout (flow variant eco), which gives the final layout |
 | `make signoff` | rebuilds the level from a clean checkout to GDS, runs the ECO stage, writes the hand-off views and the feed points, then runs the sign-off command and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and both modes' SDC of the final layout under build/handoff |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, both modes' SDC, pin order, scan chains and macro power figures of the final layout under build/handoff |
 | `make check-clock`, `check-scan`, `check-slvt`, `check-gds`, `check-reset-x`, `check-floorplan` | the project's own checks, each with a `-bad` target that must see it fail on a spoiled input. `check-clock-bad` joined `make signoff` after run 013; it was run by hand on run 013's final layout (clk_reg 398.9 to 518.5 ps at SS with the spoil, FAIL insertion over 420) |
 | `make layout-picture` | runs/layout.png from the final report's routing image (ImageMagick) |
-| `make model` | the two Murphi models (outside CI, needs the Debian package rumur) |
+| `make model` | the three Murphi models: command protocol, lookup pipeline, stream pacing (outside CI, needs the Debian package rumur) |
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with
 OpenROAD and Yosys (read_slang), Verilator, Icarus Verilog, KLayout, Tcl and, for the layout
