@@ -303,8 +303,7 @@ run gives 9 cycles at 8 and at 16. The size now binds instead. At 8 the flat syn
 takes 7,620 um2 of the 6,707 um2 that the die ceiling leaves the standard cells at 52%, and 16
 added another 605 um2 before the timing restructure, so ``SCROLL_CANDIDATES`` stays at 8. The planned 50,000 placed cells no
 longer describe the block: it synthesizes to 60,694 cells at 8, before scan, the tree and hold
-buffers, and its first placement (before the timing restructure) had 63,123 cells before the
-clock tree (run 017).
+buffers, and its placement has 65,597 cells before the clock tree (run 017).
 
 Pixel input
 ~~~~~~~~~~~
@@ -1945,8 +1944,8 @@ Open points
   that follows another 64-wide frame (116 on a text page).
 - The third version synthesizes to 7,620 um2 of standard cells against the 6,707 um2 that the
   die ceiling leaves at 52% (Size), so its outline starts at 53.4% (Floorplan). Its first
-  placement missed setup by 434.9 ps in the detector's new logic; after a restructure the
-  synthesized netlist still misses by 140.0 ps (run 017). A scheme that
+  placement missed setup by 434.9 ps in the detector's new logic; after a restructure its
+  placement still misses by 307.3 ps (run 017). A scheme that
   brings the detector to its 2,800 um2 is open.
 - Keys with tag 0 and tag 1 alias (Tile cache).
 - Clock insertion and skew miss their targets on the final layout: ``clk`` reaches its latest

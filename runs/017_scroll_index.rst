@@ -160,8 +160,17 @@ crowd count registers its matches. Static timing of the flat synthesis at SS, no
 Still failing at synthesis: the bank address and enable behind the beat width and frame height
 (-140 ps, 92 endpoints), where the port owner should be decided a cycle ahead, which changes
 the port schedule; stage A's run-length subtract and the insert pick's age compare on the macro
-outputs (-128 to -94 ps); smaller groups within 40 ps. Placement adds buffers and wires, so
-the restructured RTL will miss setup at placement too; it has not been placed.
+outputs (-128 to -94 ps); smaller groups within 40 ps.
+
+The restructured RTL was then placed in a clean clone (``make place early check-floorplan``, the
+CI's placement half): the early sign-off's four checks and 13 of 13 floorplan items pass (53.4%
+at the start, 56.2% as placed, 24 chains of 8,617 flops, longest 367), with 65,597 cells placed
+before the tree. Setup at SS with ideal clocks:
+
+::
+
+   detailed place report_worst_slack: worst slack max -307.32
+   tns max -132938.53 (1,198 endpoints)
 
 Not run on the new RTL: clock tree, routing, the ECO stage and sign-off beyond the bench and
 placement checks above, and the gate-level bench.
