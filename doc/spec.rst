@@ -707,6 +707,10 @@ uniform choice from 16 clamp units and a running best across the three reads. Th
 with the band until its next row (V3-5). The three reads come ahead of any new insert pair, so
 a row word that arrives at the hold point, eight beats before that row's end, starts them
 within three cycles, and they are done before that row's own pre-read (V3-1).
+The row needed, min(y + 128, H - 1), is registered together with the band's next row and the
+frame height that it was formed from, so that the request waits only on the compare with the
+rows in. A band whose next row or frame height changed in the cycle before makes no request in
+that cycle.
 
 A decision that finds its precompute not done takes no F-hit bits and no uniform choice, which
 can only lose a copy. With the schedule above it never happens, so no decision depends on
@@ -870,6 +874,13 @@ The insert engine sees E two cycles ahead, from the beat at the port, so no pair
 reserved cycle, and a stall only adds cycles. Row events are at least 16 cycles apart at every
 width, so one set of stages, one coverage array and one background precompute serve all bands
 in turn.
+
+Every choice of the port except the lookup's is made from flops. Each beat on the bus sets up
+the number of cycles to the end of the band row for the beat that follows it, and the address of
+an insert pair, a side-word write or a background load is formed before the lookup's read is
+known. The lookup's read then takes the port over them. The written flags are read in the
+cycle after the access from its registered address, a row of 16 flags first and then one flag
+of that row.
 
 .. list-table::
    :header-rows: 1

@@ -88,16 +88,19 @@ module tenc_pixel_in (
   assign in_dest  = s_pix_tdest;
 
   // FRAME STATE
+  // The frame's display, number, fresh flag and tile counts stay on the beat bus registers
+  // through the frame, and its row length and height are taken from the display's latest
+  // geometry a cycle after the start.
   frame_state_t state;
   logic [1:0]   display;
-  logic [15:0]  frame_number;
-  logic         fresh;
   logic [9:0]   beats_per_row;
   logic [11:0]  rows;
-  logic [7:0]   width_tiles;
-  logic [7:0]   height_stripes;
+  logic         geometry_load;
   logic [9:0]   x;                      // position of the next beat
   logic [11:0]  y;
+  logic         x_last;                 // the next beat ends its row
+  logic         y_last;                 // the row in progress is the frame's last
+  logic [15:0]  frame_following;        // count of the display once the frame is taken
   logic [3:0]   fresh_pending;          // no frame of the display accepted since core reset
 
   // DISPLAY SNAPSHOT
@@ -123,7 +126,17 @@ module tenc_pixel_in (
         && (height[3:0] == 4'd0) && (height >= 12'd64) && (height <= 12'd2160);
   endfunction
 
+  // Fresh flag of each display's next frame, from flops only
+  logic [3:0] display_fresh;
+
+  for (genvar d = 0; d < 4; d++) begin : g_fresh
+    assign display_fresh[d] = fresh_pending[d]
+                              || latest_width[d] != display_width[d]
+                              || latest_height[d] != display_height[d];
+  end
+
   // START OF FRAME
+  // tdest arrives late from the port, so it only selects among values decoded from flops.
   logic start;
   logic start_accept;
 
@@ -145,24 +158,23 @@ module tenc_pixel_in (
   logic        row_end;
   logic        frame_end;
 
+  assign display    = beat_display;
   assign processing = in_valid && ((state == IN_FRAME) || (start && start_accept));
 
   always_comb begin
     if (state == IN_FRAME) begin
-      current_display        = display;
-      current_frame          = frame_number;
-      current_fresh          = fresh;
+      current_display        = beat_display;
+      current_frame          = beat_frame;
+      current_fresh          = beat_fresh;
       current_x              = x;
       current_y              = y;
-      current_width_tiles    = width_tiles;
-      current_height_stripes = height_stripes;
+      current_width_tiles    = beat_width_tiles;
+      current_height_stripes = beat_height_stripes;
     end
     else begin
       current_display        = in_dest;
       current_frame          = frame_count[in_dest];
-      current_fresh          = fresh_pending[in_dest]
-                               || latest_width[in_dest] != display_width[in_dest]
-                               || latest_height[in_dest] != display_height[in_dest];
+      current_fresh          = display_fresh[in_dest];
       current_x              = '0;
       current_y              = '0;
       current_width_tiles    = {display_width[in_dest], 2'b00};
@@ -172,8 +184,8 @@ module tenc_pixel_in (
 
   assign next_x    = x + 10'd1;
   assign next_y    = y + 12'd1;
-  assign row_end   = (state == IN_FRAME) && (next_x == beats_per_row);
-  assign frame_end = row_end && (next_y == rows);
+  assign row_end   = (state == IN_FRAME) && x_last;
+  assign frame_end = row_end && y_last;
 
   // SEQUENCING
   always_ff @(posedge clk) begin
@@ -181,6 +193,8 @@ module tenc_pixel_in (
       state         <= WAIT_START;
       x             <= '0;
       y             <= '0;
+      x_last        <= 1'b0;
+      y_last        <= 1'b0;
       frame_count   <= '0;
     end
     else if (in_valid) begin
@@ -194,29 +208,42 @@ module tenc_pixel_in (
         state <= WAIT_START;
       end
 
-      // The counters and frame registers load on every start, accepted or not, so that the
-      // late tdest only reaches the accept decision. A dropped frame never reads them.
+      // The counters load on every start, accepted or not, so that the late tdest only reaches
+      // the accept decision. A dropped frame never reads them.
+      // The row and frame ends are compared a beat ahead. A row holds at least 16 beats and a
+      // frame 64 rows, so neither is due while the row length and height still load.
       if (start) begin
-        x <= 10'd1;
-        y <= '0;
+        x      <= 10'd1;
+        y      <= '0;
+        x_last <= 1'b0;
+        y_last <= 1'b0;
       end
       else if (state == IN_FRAME) begin
-        x <= row_end ? '0 : next_x;
-        y <= row_end ? next_y : y;
+        x      <= row_end ? '0 : next_x;
+        y      <= row_end ? next_y : y;
+        x_last <= !row_end && (next_x + 10'd1 == beats_per_row);
+        y_last <= row_end ? (next_y + 12'd1 == rows) : y_last;
       end
 
       if (frame_end) begin
-        frame_count[display] <= frame_count[display] + 16'd1;
+        frame_count[display] <= frame_following;
       end
     end
   end
 
+  // The display and its count hold still through a frame, so the step is added ahead.
+  always_ff @(posedge clk) begin
+    frame_following <= frame_count[display] + 16'd1;
+  end
+
   // A display is known from its first accepted frame start, so its next frame's first rows can
   // go in while that frame passes.
-  always_ff @(posedge clk) begin
-    if (start && start_accept) begin
-      latest_width[in_dest]  <= display_width[in_dest];
-      latest_height[in_dest] <= display_height[in_dest];
+  for (genvar d = 0; d < 4; d++) begin : g_latest
+    always_ff @(posedge clk) begin
+      if (start && start_accept && in_dest == 2'(d)) begin
+        latest_width[d]  <= display_width[d];
+        latest_height[d] <= display_height[d];
+      end
     end
   end
 
@@ -229,15 +256,20 @@ module tenc_pixel_in (
     end
   end
 
+  // A dropped frame never reads the row length or the height. Both are reset so that the
+  // compare in the cycle after a start, before they load, never sees an unknown value.
   always_ff @(posedge clk) begin
-    if (start) begin
-      display        <= in_dest;
-      frame_number   <= frame_count[in_dest];
-      fresh          <= current_fresh;
-      beats_per_row  <= {display_width[in_dest], 4'd0};
-      rows           <= {display_height[in_dest], 4'd0};
-      width_tiles    <= current_width_tiles;
-      height_stripes <= current_height_stripes;
+    if (rst) begin
+      geometry_load <= 1'b0;
+      beats_per_row <= '0;
+      rows          <= '0;
+    end
+    else begin
+      geometry_load <= start;
+      if (geometry_load) begin
+        beats_per_row <= {latest_width[display], 4'd0};
+        rows          <= {latest_height[display], 4'd0};
+      end
     end
   end
 

@@ -267,7 +267,6 @@ module tenc_prev_compare (
                       && (start_pending || (latest_known[prev_head_display] && background_ready[prev_head_display]));
   assign seek_drop     = stream_state == STREAM_SEEK && prev_head_valid && !prev_head_first;
   assign stream_open   = stream_state == STREAM_SEEK && prev_head_valid && prev_head_first && open_ready;
-  assign lead_done     = expected_y >= stream_lead_rows;
 
   // Pairing of a preload with the pixel frame
   assign pair_now      = !stream_paired && start_pending
@@ -425,6 +424,29 @@ module tenc_prev_compare (
   end
 
   // Expected position
+  // The end of the lead rows is kept in a register, formed from the next position and lead
+  // height, so that the row compare stays off the word checks.
+  logic [11:0] expected_y_step;
+  logic        expected_y_steps;
+  logic [11:0] lead_rows_next;
+
+  assign expected_y_step  = expected_y + 12'd1;
+  assign expected_y_steps = row_take && (expected_band == stream_last_band);
+  assign lead_rows_next   = pair_now ? ((start_height_stripes > 8'd8) ? 12'd128 : {start_height_stripes, 4'd0})
+                                     : stream_lead_rows;
+
+  always_ff @(posedge clk) begin
+    if (stream_open) begin
+      lead_done <= (open_height == 8'd0);
+    end
+    else if (expected_y_steps) begin
+      lead_done <= (expected_y_step >= lead_rows_next);
+    end
+    else begin
+      lead_done <= (expected_y >= lead_rows_next);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (stream_open) begin
       expected_y <= '0;
@@ -432,7 +454,7 @@ module tenc_prev_compare (
     end
     else if (row_take) begin
       expected_band <= (expected_band == stream_last_band) ? 2'd0 : expected_band + 2'd1;
-      expected_y <= (expected_band == stream_last_band) ? expected_y + 12'd1 : expected_y;
+      expected_y <= expected_y_steps ? expected_y_step : expected_y;
     end
   end
 
@@ -610,7 +632,12 @@ module tenc_prev_compare (
         else if (buf_release_valid && (buf_release_buf == 1'(b)) && (buffer_state[b] == BUFFER_HELD)) begin
           buffer_state[b] <= BUFFER_FREE;
         end
-        owed[b] <= owed[b] + 8'(owe && prefetch_buf == 1'(b)) - 8'(owed_grant[b]);
+        if (owe && (prefetch_buf == 1'(b)) && !owed_grant[b]) begin
+          owed[b] <= owed[b] + 8'd1;
+        end
+        else if (owed_grant[b] && !(owe && (prefetch_buf == 1'(b)))) begin
+          owed[b] <= owed[b] - 8'd1;
+        end
       end
     end
   end

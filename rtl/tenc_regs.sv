@@ -235,18 +235,41 @@ module tenc_regs #(
   end
 
   // COMMAND COUNTERS ON CLK
+  // Each byte counts on its own and carries into the next through a registered flag that
+  // marks it full (8'hff), so that no carry runs through all 32 bits in one cycle.
   logic [3:0][31:0] command_count;                 // NEW, REF, COPY, FRAME
   logic [3:0]       command_event;
 
   assign command_event = {ev_cmd_frame, ev_cmd_copy, ev_cmd_ref, ev_cmd_new};
 
-  always_ff @(posedge clk) begin
-    for (int counter = 0; counter < 4; counter++) begin
-      if (reg_rst) begin
-        command_count[counter] <= '0;
+  for (genvar counter = 0; counter < 4; counter++) begin : count_word
+    logic [2:0] byte_full;
+    logic [3:0] byte_carry;
+
+    assign byte_carry[0] = command_event[counter];
+    for (genvar index = 1; index < 4; index++) begin : carry
+      assign byte_carry[index] = byte_carry[index - 1] && byte_full[index - 1];
+    end
+
+    for (genvar index = 0; index < 4; index++) begin : count_byte
+      always_ff @(posedge clk) begin
+        if (reg_rst) begin
+          command_count[counter][8 * index +: 8] <= '0;
+        end
+        else if (byte_carry[index]) begin
+          command_count[counter][8 * index +: 8] <= command_count[counter][8 * index +: 8] + 8'd1;
+        end
       end
-      else if (command_event[counter]) begin
-        command_count[counter] <= command_count[counter] + 32'd1;
+    end
+
+    for (genvar index = 0; index < 3; index++) begin : full_flag
+      always_ff @(posedge clk) begin
+        if (reg_rst) begin
+          byte_full[index] <= 1'b0;
+        end
+        else if (byte_carry[index]) begin
+          byte_full[index] <= (command_count[counter][8 * index +: 8] == 8'hfe);
+        end
       end
     end
   end

@@ -79,6 +79,19 @@ module tenc_scroll #(
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Row below a limit, compared in groups of three bits to keep the compare a short tree
+  function automatic logic row_below(input logic [11:0] row, input logic [11:0] limit);
+    logic [3:0] less;
+    logic [3:1] equal;
+    for (int g = 0; g < 4; g++) begin
+      less[g] = row[3*g +: 3] < limit[3*g +: 3];
+    end
+    for (int g = 1; g < 4; g++) begin
+      equal[g] = row[3*g +: 3] == limit[3*g +: 3];
+    end
+    return less[3] || (equal[3] && (less[2] || (equal[2] && (less[1] || (equal[1] && less[0])))));
+  endfunction
+
   // PIXEL FRAME
   logic [11:0] frame_height;
   logic [1:0]  frame_display;
@@ -86,9 +99,8 @@ module tenc_scroll #(
   logic        frame_passed;              // past row H - 33, background tracking frozen
   logic [11:0] next_lookup [4];           // each band's next row to be looked up
   logic        tracked;
+  logic [3:0]  event_band;                // one-hot band of the row event
   logic        unopened_start;            // a pixel frame starts before its words open
-
-  assign tracked = {1'b0, row_y} + 13'd33 <= {1'b0, frame_height};
 
   always_ff @(posedge clk) begin
     if (beat_valid && beat_frame_first) begin
@@ -112,7 +124,7 @@ module tenc_scroll #(
     for (int b = 0; b < 4; b++) begin
       if (rst || (beat_valid && beat_frame_first)) begin
         next_lookup[b] <= '0;
-      end else if (row_valid && row_band == 2'(b)) begin
+      end else if (row_valid && event_band[b]) begin
         next_lookup[b] <= row_y + 12'd1;
       end
     end
@@ -175,10 +187,14 @@ module tenc_scroll #(
 
   logic [7:0][127:0] read_data;
 
+  logic [3:0][31:0] side_read;             // side words as read
+
   for (genvar b = 0; b < 4; b++) begin : g_background
+    assign side_read[b] = read_data[b][31:0];
+
     always_ff @(posedge clk) begin
       if (load_capture) begin
-        background[load_parity][b] <= read_data[b][31:0];
+        background[load_parity][b] <= side_read[b];
       end
     end
   end
@@ -195,23 +211,72 @@ module tenc_scroll #(
   logic [31:0] crowded_crc [4];
   logic        row_same;
   logic        row_background;
+  logic        row_continues;
+  logic        row_longer;                // the run with this row beats the best
   logic [11:0] run_next;
 
-  assign row_same = row_crc == previous_crc[row_band];
-  assign row_background = row_crc == background[frame_parity][row_band];
-  assign run_next = (row_y != 12'd0 && row_same) ? run_length[row_band] + 12'd1 : 12'd1;
+  // BAND STATE OF THE NEXT ROW EVENT
+  // Selected from the band row's last beat on the bus, a cycle ahead of the event. Row events
+  // are at least 16 cycles apart, so none of these changes in between. Only the background CRC
+  // can load in that cycle, and it is taken from the read data then.
+  logic [3:0]  run_longer;                // the run with one more row beats the best
+  logic [3:0]  one_longer;                // a new run of one row beats it
+  logic [31:0] event_previous;
+  logic [11:0] event_run_plus;            // run length with one more row
+  logic        event_run_longer;
+  logic        event_one_longer;
+  logic        event_run_best;
+  logic [31:0] event_background [2];
+  logic        event_first;               // row 0 of the frame
+  logic        event_tracked;             // row at most H - 33
+
+  for (genvar b = 0; b < 4; b++) begin : g_longer
+    assign run_longer[b] = !row_below(run_length[b], best_length[b]);
+    assign one_longer[b] = best_length[b] == 12'd0;
+  end
 
   always_ff @(posedge clk) begin
-    if (row_valid) begin
-      previous_crc[row_band] <= row_crc;
+    if (beat_valid && beat_band_row_last) begin
+      for (int b = 0; b < 4; b++) begin
+        event_band[b] <= beat_band == 2'(b);
+      end
+      event_previous <= previous_crc[beat_band];
+      event_run_plus <= run_length[beat_band] + 12'd1;
+      event_run_longer <= run_longer[beat_band];
+      event_one_longer <= one_longer[beat_band];
+      event_run_best <= run_best[beat_band];
+      event_first <= beat_y == 12'd0;
+      event_tracked <= {1'b0, beat_y} + 13'd33 <= {1'b0, frame_height};
+      for (int q = 0; q < 2; q++) begin
+        if (load_capture && load_parity == 1'(q)) begin
+          event_background[q] <= side_read[beat_band];
+        end else begin
+          event_background[q] <= background[q][beat_band];
+        end
+      end
     end
-    if (row_valid && tracked) begin
-      run_length[row_band] <= run_next;
-      if (row_y == 12'd0 || run_next > best_length[row_band]) begin
-        best_length[row_band] <= run_next;
-        run_best[row_band] <= 1'b1;
-      end else if (!row_same) begin
-        run_best[row_band] <= 1'b0;
+  end
+
+  assign tracked = event_tracked;
+  assign row_same = row_crc == event_previous;
+  assign row_background = row_crc == event_background[frame_parity];
+  assign row_continues = !event_first && row_same;
+  assign run_next = row_continues ? event_run_plus : 12'd1;
+  assign row_longer = row_continues ? event_run_longer : event_one_longer;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (row_valid && event_band[b]) begin
+        previous_crc[b] <= row_crc;
+      end
+      if (row_valid && tracked && event_band[b]) begin
+        run_length[b] <= run_next;
+        if (event_first || row_longer) begin
+          best_length[b] <= run_next;
+          run_best[b] <= 1'b1;
+        end else if (!row_same) begin
+          run_best[b] <= 1'b0;
+        end
       end
     end
   end
@@ -230,8 +295,8 @@ module tenc_scroll #(
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      side_request[b] = (row_valid && tracked && row_band == 2'(b)
-                         && (row_y == 12'd0 || (run_next > best_length[b] && !(row_same && run_best[b]))))
+      side_request[b] = (row_valid && tracked && event_band[b]
+                         && (event_first || (row_longer && !(row_same && event_run_best))))
                      || (insert_crowded && insert_band == 2'(b));
     end
   end
@@ -245,7 +310,7 @@ module tenc_scroll #(
       crowded <= '0;
     end else begin
       side_pending <= (side_issue ? 4'd0 : side_pending) | side_request;
-      if (row_valid && tracked && row_y == 12'd0 && row_band == 2'd0) begin
+      if (row_valid && tracked && event_first && event_band[0]) begin
         side_all <= 1'b1;
       end else if (side_issue) begin
         side_all <= 1'b0;
@@ -472,26 +537,50 @@ module tenc_scroll #(
   end
 
   // NEXT ROW EVENT
-  // The number of cycles before the next band row's last beat can reach the bus, at most 15, from
-  // the beat bus. Insert pairs and the precompute start only where they end before its reads.
+  // The number of cycles before the next band row's last beat can reach the bus, at most 15.
+  // Insert pairs and the precompute start only where they end before its reads. Each beat sets
+  // up the count of the beat that follows it, so the port choice reads flops only. A frame's
+  // first beat is at least 15 beats from the end of its band row.
   logic [9:0] width_beats;
   logic       width_end;                 // the band row ends at the display's right edge
+  logic [9:0] follow_x;                  // position of the beat that follows
+  logic [1:0] follow_band;
+  logic       follow_width_end;
+  logic [9:0] follow_left;
+  logic [3:0] follow_distance;
+  logic       follow_near;
   logic [3:0] distance;
   logic [3:0] distance_held;
-  logic [9:0] beats_left;
-
-  // Both differences are taken beside the choice of the end, because the grant waits on them.
-  logic [9:0] left_to_width;
-  logic [9:0] left_to_band;
+  logic       near_end;
 
   assign width_beats = {beat_width_tiles, 2'b00};
   assign width_end = width_beats - 10'd1 <= {beat_band, 8'hFF};
-  assign left_to_width = width_beats - 10'd1 - beat_x;
-  assign left_to_band = {beat_band, 8'hFF} - beat_x;
-  assign beats_left = width_end ? left_to_width : left_to_band;
+
+  always_comb begin
+    if (!beat_band_row_last) begin
+      follow_x = beat_x + 10'd1;
+    end else if (width_end) begin
+      follow_x = 10'd0;
+    end else begin
+      follow_x = {beat_band + 2'd1, 8'h00};
+    end
+  end
+
+  assign follow_band = follow_x[9:8];
+  assign follow_width_end = width_beats - 10'd1 <= {follow_band, 8'hFF};
+  assign follow_left = follow_width_end ? width_beats - 10'd1 - follow_x : {follow_band, 8'hFF} - follow_x;
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      follow_distance <= (follow_left > 10'd15) ? 4'd15 : follow_left[3:0];
+      follow_near <= follow_left <= 10'd8;
+    end
+  end
+
   assign distance = !beat_valid ? distance_held
-                  : (beats_left > 10'd15) ? 4'd15
-                  : beats_left[3:0];
+                  : beat_frame_first ? 4'd15
+                  : follow_distance;
+  assign near_end = !beat_frame_first && follow_near;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -516,12 +605,21 @@ module tenc_scroll #(
   logic [5:0] pair_address;
   logic [5:0] start_address;
 
+  // Every choice but the lookup's is made from flops. The lookup's read takes the port over
+  // them at the end.
+  logic       pair_ready;
+  logic       load_ready;
+  logic       side_ready;
+
+  assign pair_ready = issue_valid && pair_phase == 2'd0 && !row_valid && distance >= 4'd3
+                   && !load_pending && !side_any && !precompute_busy;
+  assign load_ready = load_pending && pair_phase == 2'd0;
+  assign side_ready = side_any && !load_pending && pair_phase == 2'd0;
+
   assign precompute_grant = precompute_request && distance >= 4'd7 && pair_phase == 2'd0;
-  assign load_issue = load_pending && !lookup_read && pair_phase == 2'd0;
-  assign side_issue = side_any && !load_issue && !lookup_read && pair_phase == 2'd0;
-  assign pair_start = issue_valid && pair_phase == 2'd0 && !lookup_read && !row_valid && distance >= 4'd3
-                   && !load_pending && !side_any && !precompute_busy
-                   && !(precompute_request && distance >= 4'd7);
+  assign load_issue = load_ready && !lookup_read;
+  assign side_issue = side_ready && !lookup_read;
+  assign pair_start = pair_ready && !lookup_read && !(precompute_request && distance >= 4'd7);
 
   always_comb begin
     case (issue_step)
@@ -558,24 +656,29 @@ module tenc_scroll #(
   logic [7:0]        pair_select;
   logic [1:0]        read_written;
 
-  assign bank_read = lookup_read || pair_start || load_issue;
+  // A granted precompute reads, so the pair's read needs no term for it.
+  logic [7:0] other_address;
+  logic [7:0] side_select;
+
+  assign bank_read = lookup_read || pair_ready || load_ready;
 
   always_comb begin
-    if (lookup_read) begin
-      bank_address = lookup_address;
-    end else if (pair_start) begin
-      bank_address = {issue_band, start_address};
-    end else if (pair_phase == 2'd2) begin
-      bank_address = {issue_band, pair_address};
-    end else if (load_issue) begin
-      bank_address = {load_display, 6'd63};
+    if (pair_phase == 2'd2) begin
+      other_address = {issue_band, pair_address};
+    end else if (issue_valid && !load_pending && !side_any) begin
+      other_address = {issue_band, start_address};
+    end else if (load_pending) begin
+      other_address = {load_display, 6'd63};
     end else begin
-      bank_address = {frame_display, 6'd63};
+      other_address = {frame_display, 6'd63};
     end
   end
 
+  assign bank_address = lookup_read ? lookup_address : other_address;
+
+  assign side_select = {4'd0, side_all ? 4'hF : side_pending};
   assign write_select = pair_write ? pair_select
-                      : side_issue ? {4'd0, side_all ? 4'hF : side_pending}
+                      : side_issue ? side_select
                       : 8'd0;
 
   // The side word is put on the write data whenever one is waiting outside a pair. Its write
@@ -626,19 +729,22 @@ module tenc_scroll #(
   logic [ENTRIES-1:0] entry_valid;
   logic [11:0]        entry_last   [ENTRIES];
   logic [ENTRIES-1:0] entry_parity;
-  logic [3:0]         slot;
 
   // An entry of the frame being filled is out of reach 289 rows above the row inserted. One of the
   // other frame is out of reach 162 rows above that frame's last row, because its lookups still to
   // come are of rows H - 32 on, as no preload starts before then.
   logic signed [12:0] own_limit;
   logic signed [12:0] other_limit;
+  logic              own_reach;          // the limit is above row 0
+  logic              other_reach;
   logic [31:0]       compare_crc;
   logic [31:0]       lookup_crc;
   logic [ENTRIES-1:0] crc_equal;
 
   assign own_limit = $signed({1'b0, issue_y}) - 13'sd289;
   assign other_limit = $signed({1'b0, parity_height[!issue_parity], 4'd0}) - 13'sd162;
+  assign own_reach = own_limit > 13'sd0;
+  assign other_reach = other_limit > 13'sd0;
 
   // One set of CRC comparators serves the pick and the lookups' stage A, whose words never
   // arrive in the same cycle.
@@ -647,6 +753,8 @@ module tenc_scroll #(
   for (genvar e = 0; e < ENTRIES; e++) begin : g_pick
     logic flag;
     logic own;
+    logic own_old;
+    logic other_old;
     logic old_entry;
     logic live_entry;
 
@@ -657,18 +765,55 @@ module tenc_scroll #(
     assign crc_equal[e] = entry_word[e][62:31] == compare_crc;
     assign flag = entry_parity[e] ? read_written[1] : read_written[0];
     assign own = entry_parity[e] == issue_parity;
-    assign old_entry = $signed({1'b0, entry_last[e]}) < (own ? own_limit : other_limit);
+
+    // Both limits are compared, and the entry's parity picks a result rather than a limit.
+    assign own_old = own_reach && row_below(entry_last[e], own_limit[11:0]);
+    assign other_old = other_reach && row_below(entry_last[e], other_limit[11:0]);
+    assign old_entry = own ? own_old : other_old;
     assign live_entry = entry_valid[e] && flag && !old_entry;
     assign free[e] = !live_entry;
     assign keep[e] = entry_valid[e] && flag && !own;
     assign same_crc[e] = live_entry && own && crc_equal[e];
   end
 
-  assign slot = open_slot[issue_band];
-  assign open_ok = open_run[issue_band] && read_written[issue_parity]
-                && entry_valid[slot] && entry_parity[slot] == issue_parity
-                && entry_last[slot] + 12'd1 == issue_y
-                && (issue_step == STEP_MARK || crc_equal[slot]);
+  // OPEN RUN OF THE PAIR
+  // Taken when the pair starts, from flops that hold still until its write. A frame that opens
+  // in that cycle clears the open runs first.
+  logic [ENTRIES-1:0] open_select;        // the open run's slot, one bit a slot
+  logic [3:0]         open_slot_held;
+  logic               open_here;          // an open run that this row can extend or mark here
+  logic [11:0]        issue_above;        // the row above the inserted one
+  logic               step_index;
+  logic               step_scan;
+  logic               step_mark;
+  logic               crowded_same;       // the band's crowded CRC is already this row's
+
+  always_ff @(posedge clk) begin
+    if (pair_start) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        open_select[e] <= open_slot[issue_band] == 4'(e);
+      end
+      open_slot_held <= open_slot[issue_band];
+      open_here <= !open_valid && open_run[issue_band]
+                && (issue_step != STEP_INDEX
+                    || (!open_background[issue_band] && open_address[issue_band] == start_address));
+      issue_above <= issue_y - 12'd1;
+      step_index <= issue_step == STEP_INDEX;
+      step_scan <= issue_step == STEP_SCAN;
+      step_mark <= issue_step == STEP_MARK;
+    end
+  end
+
+  // Every entry is checked as the open run's in parallel, and the slot then picks one result.
+  logic [ENTRIES-1:0] slot_ok;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_open
+    assign slot_ok[e] = entry_valid[e] && entry_parity[e] == issue_parity
+                     && entry_last[e] == issue_above
+                     && (step_mark || crc_equal[e]);
+  end
+
+  assign open_ok = open_here && read_written[issue_parity] && |(slot_ok & open_select);
   assign first_write = !read_written[issue_parity];
 
   always_comb begin
@@ -687,7 +832,7 @@ module tenc_scroll #(
   // of the row's own parity count, so the other parity's limit, which a frame start can change
   // between the two cycles, never enters.
   logic [ENTRIES-1:0] pick_same;
-  logic [4:0]         crowd_count;
+  logic [2:0]         crowd_count;        // up to four
 
   always_ff @(posedge clk) begin
     if (pair_phase == 2'd1) begin
@@ -695,23 +840,22 @@ module tenc_scroll #(
     end
   end
 
+  // The count saturates at four, its only threshold, so every sum in the tree stays small.
   always_comb begin
-    logic [1:0] pairs [8];
     logic [2:0] quads [4];
-    logic [3:0] octets [2];
+    logic [2:0] halves [2];
+    logic [3:0] sum;
 
-    for (int i = 0; i < 8; i++) begin
-      pairs[i] = {1'b0, pick_same[2*i]} + {1'b0, pick_same[2*i+1]};
-    end
     for (int i = 0; i < 4; i++) begin
-      quads[i] = {1'b0, pairs[2*i]} + {1'b0, pairs[2*i+1]};
+      quads[i] = 3'(pick_same[4*i]) + 3'(pick_same[4*i+1]) + 3'(pick_same[4*i+2]) + 3'(pick_same[4*i+3]);
     end
     for (int i = 0; i < 2; i++) begin
-      octets[i] = {1'b0, quads[2*i]} + {1'b0, quads[2*i+1]};
+      sum = {1'b0, quads[2*i]} + {1'b0, quads[2*i+1]};
+      halves[i] = sum[3:2] != 2'd0 ? 3'd4 : sum[2:0];
     end
-    crowd_count = {1'b0, octets[0]} + {1'b0, octets[1]};
-    crowd_total = ((crowd_count >= 5'd4) ? 4'd4 : crowd_count[3:0])
-                + ((issue_step == STEP_SCAN) ? {1'b0, crowd_sum} : 4'd0);
+    sum = {1'b0, halves[0]} + {1'b0, halves[1]};
+    crowd_count = sum[3:2] != 2'd0 ? 3'd4 : sum[2:0];
+    crowd_total = {1'b0, crowd_count} + ((issue_step == STEP_SCAN) ? {1'b0, crowd_sum} : 4'd0);
     crowd = crowd_total >= 4'd4;
   end
 
@@ -721,27 +865,20 @@ module tenc_scroll #(
   logic [3:0]  pick_slot;
   logic [ENTRIES-1:0] pick_keep;
   logic        pick_store;
-  logic        extend_here;
+  logic        use_free;
 
-  assign extend_here = issue_step == STEP_INDEX ? (!open_background[issue_band] && open_address[issue_band] == pair_address && open_ok)
-                                                 : open_ok;
-
-  always_comb begin
-    case (issue_step)
-      STEP_INDEX: pick_store = extend_here || found;
-      STEP_SCAN:  pick_store = found;
-      default:    pick_store = extend_here;
-    endcase
-  end
+  assign use_free = step_scan || (step_index && !open_ok);
+  assign pick_store = use_free ? found : open_ok;
 
   always_ff @(posedge clk) begin
     if (pair_phase == 2'd1) begin
-      pick_extend <= issue_step != STEP_SCAN && extend_here;
+      pick_extend <= !step_scan && open_ok;
       pick_write <= pick_store;
       pick_first <= first_write;
-      pick_slot <= (issue_step == STEP_SCAN || (issue_step == STEP_INDEX && !extend_here)) ? free_slot
-                 : open_slot[issue_band];
+      pick_slot <= use_free ? free_slot : open_slot_held;
       pick_keep <= keep;
+      crowded_same <= crowded[issue_band] && crowded_crc[issue_band] == issue_crc
+                   && !(beat_valid && beat_frame_first);
     end
   end
 
@@ -831,7 +968,7 @@ module tenc_scroll #(
   // preload changes nothing. Rows 128 on come only after their pixel frame has started.
   assign insert_crowded = insert_done && issue_y >= 12'd128 && crowd
                        && (issue_step == STEP_SCAN || (issue_step == STEP_INDEX && !pick_extend))
-                       && !(crowded[issue_band] && crowded_crc[issue_band] == issue_crc);
+                       && !crowded_same;
   assign insert_band = issue_band;
   assign insert_crc = issue_crc;
 
@@ -839,13 +976,12 @@ module tenc_scroll #(
   // Raised while a band row other than a band-stripe's first is within eight beats of its end
   // and the row word 128 rows below it (or the frame's last row) is not in. The beats already in
   // flight then stop short of the band row's last beat, whose row event is the lookup.
-  logic        near_end;
   logic        hold_armed;
   logic [11:0] hold_y;
-  logic [1:0]  hold_band;
+  logic [3:0]  hold_band;                 // one bit a band
   logic [11:0] needed_y;
+  logic [1:0]  hold_met;                  // of each parity, the row is in or none will come
 
-  assign near_end = beats_left <= 10'd8;
   assign needed_y = (beat_y + 12'd128 >= frame_height) ? frame_height - 12'd1 : beat_y + 12'd128;
 
   always_ff @(posedge clk) begin
@@ -857,14 +993,29 @@ module tenc_scroll #(
         hold_armed <= near_end && !beat_band_row_last && !beat_frame_first && !beat_fresh
                       && beat_y[3:0] != 4'd0;
       end
-      scroll_hold <= hold_armed && !(hold_y < done_rows[frame_parity][hold_band]) && !ended_idle[frame_parity];
+      scroll_hold <= hold_armed && !hold_met[frame_parity];
     end
+  end
+
+  for (genvar q = 0; q < 2; q++) begin : g_hold
+    logic [11:0] hold_done;
+
+    always_comb begin
+      hold_done = '0;
+      for (int b = 0; b < 4; b++) begin
+        hold_done = hold_done | (done_rows[q][b] & {12{hold_band[b]}});
+      end
+    end
+
+    assign hold_met[q] = row_below(hold_y, hold_done) || ended_idle[q];
   end
 
   always_ff @(posedge clk) begin
     if (beat_valid) begin
       hold_y <= needed_y;
-      hold_band <= beat_band;
+      for (int b = 0; b < 4; b++) begin
+        hold_band[b] <= beat_band == 2'(b);
+      end
     end
   end
 
@@ -892,7 +1043,7 @@ module tenc_scroll #(
     .beat_row           (beat_y[3:0]),
     .row_valid          (row_valid),
     .row_crc            (row_crc),
-    .row_previous_crc   (previous_crc[row_band]),
+    .row_previous_crc   (event_previous),
     .row_same           (row_same),
     .row_background     (row_background),
     .row_display        (row_display),

@@ -20,17 +20,28 @@ module tenc_scroll_bank (
   // The flags take their updates a cycle late and are read from the registered address in the
   // next cycle, beside the macro read. The late port choice then drives only the macro pins and
   // these few registers, and every read still sees the flags as they stood in its own cycle.
+  // The read selects one of 16 rows of flags and then one of its 16 columns.
   logic [255:0] written [2];
   logic [7:0]   flag_address;
+  logic [15:0]  flag_row;
+  logic [15:0]  flag_column;
   logic         flag_parity;
   logic         flag_read;
   logic         flag_set;
   logic [1:0]   flag_clear;
+  logic [1:0]   flag_value;
   logic [1:0]   held_written;
 
   always_ff @(posedge clk) begin
     flag_address <= address;
     flag_parity <= write_parity;
+  end
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      flag_row[i] = flag_address[7:4] == 4'(i);
+      flag_column[i] = flag_address[3:0] == 4'(i);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -46,6 +57,8 @@ module tenc_scroll_bank (
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_parity
+    logic [15:0] row_flags;                // flags of the registered row, one a column
+
     always_ff @(posedge clk) begin
       if (rst || flag_clear[p]) begin
         written[p] <= '0;
@@ -53,9 +66,18 @@ module tenc_scroll_bank (
         written[p][flag_address] <= 1'b1;
       end
     end
+
+    always_comb begin
+      row_flags = '0;
+      for (int i = 0; i < 16; i++) begin
+        row_flags = row_flags | (written[p][16*i +: 16] & {16{flag_row[i]}});
+      end
+    end
+
+    assign flag_value[p] = |(row_flags & flag_column);
   end
 
-  assign read_written = flag_read ? {written[1][flag_address], written[0][flag_address]} : held_written;
+  assign read_written = flag_read ? flag_value : held_written;
 
   always_ff @(posedge clk) begin
     held_written <= read_written;

@@ -82,17 +82,57 @@ module tenc_scroll_vote #(
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  function automatic logic [8:0] saturate(input logic [12:0] value);
-    if ($signed(value) > 13'sd255) begin
+  // Offset of a row from y, saturated to 9 bits. Bits 12 to 9 of the difference are formed for
+  // both borrows out of the lower nine bits, so only a nine-bit subtract follows the read.
+  function automatic logic [8:0] offset_of(input logic [11:0] row, input logic [11:0] y);
+    logic [9:0] low;                      // {borrow, difference}
+    logic [3:0] high [2];
+    logic [1:0] over;
+    logic [1:0] under;
+
+    low = {1'b0, row[8:0]} - {1'b0, y[8:0]};
+    high[0] = {1'b0, row[11:9]} - {1'b0, y[11:9]};
+    high[1] = high[0] - 4'd1;
+    for (int b = 0; b < 2; b++) begin
+      over[b] = !high[b][3] && (high[b][2:0] != 3'd0 || low[8]);
+      under[b] = high[b][3] && (high[b][2:0] != 3'd7 || !low[8]);
+    end
+    if (over[low[9]]) begin
       return 9'h0FF;
-    end else if ($signed(value) < -13'sd256) begin
+    end else if (under[low[9]]) begin
       return 9'h100;
     end
-    return value[8:0];
+    return low[8:0];
   endfunction
 
+  // -128 to 128 and not 0
   function automatic logic in_range(input logic [9:0] offset);
-    return $signed(offset) >= -10'sd128 && $signed(offset) <= 10'sd128 && offset != 10'd0;
+    if (offset[9]) begin
+      return offset[8:7] == 2'b11;
+    end
+    return !offset[8] && (!offset[7] || offset[6:0] == 7'd0) && offset != 10'd0;
+  endfunction
+
+  // The row after a run at offset hi is in range, tested on hi itself
+  function automatic logic after_in_range(input logic [8:0] high);
+    if (high[8]) begin
+      return (high[7] || high[6:0] == 7'h7F) && high != 9'h1FF;
+    end
+    return !high[7];
+  endfunction
+
+  // x + 1 == y, tested bit by bit without a carry chain
+  function automatic logic follows(input logic [8:0] x, input logic [8:0] y);
+    logic carry;
+    logic equal;
+
+    equal = x[0] != y[0];
+    carry = x[0] || !y[0];
+    for (int i = 1; i < 9; i++) begin
+      equal = equal && (x[i] ^ y[i]) == carry;
+      carry = x[i] && !y[i];
+    end
+    return equal;
   endfunction
 
   // BAND STATE
@@ -112,17 +152,12 @@ module tenc_scroll_vote #(
   logic [1:0] band;
   logic [3:0] row;
   logic       first;
-  logic       continues;
-  logic       row_m;
   logic       active;
   logic       pre_read;
-  op_t        op;
 
   assign band      = row_band;
   assign row       = row_in_stripe;
   assign first     = row == 4'd0;
-  assign continues = !first && initial_open[band] && row_same;
-  assign row_m     = !first && initial_open[band] && !row_same;
   assign active    = !row_fresh;
 
   // The bucket of c_0 is read while the row's last beat is on the bus, a cycle ahead of the
@@ -130,32 +165,6 @@ module tenc_scroll_vote #(
   // of a uniform band-stripe takes its offset from them.
   assign pre_read  = beat_valid && beat_band_row_last && !beat_fresh && beat_row != 4'd0
                   && initial_open[beat_band] && !first_background[beat_band];
-
-  always_comb begin
-    if (!active || first) begin
-      op = OP_NONE;
-    end else if (continues) begin
-      if (row != 4'd15) begin
-        op = OP_NONE;
-      end else if (first_background[band]) begin
-        op = OP_UNIFORM_BACKGROUND;
-      end else begin
-        op = OP_UNIFORM_RUN;
-      end
-    end else if (row_m) begin
-      if (first_background[band]) begin
-        op = OP_ABOVE;
-      end else if (row_background) begin
-        op = OP_BELOW;
-      end else begin
-        op = OP_JOIN;
-      end
-    end else if (row_background) begin
-      op = OP_HIT;
-    end else begin
-      op = OP_COVER;
-    end
-  end
 
   // EVENT REGISTERS
   // Row events of any band are at least 16 cycles apart and a lookup takes four, so one set of
@@ -170,11 +179,55 @@ module tenc_scroll_vote #(
   logic        event_fresh;
   logic        event_last;
   logic        event_parity;
+  logic        event_same;                // row_same of the event
+  logic        event_background;          // row_background of the event
+  logic        event_loaded;              // background_loaded at the event
+  logic        event_lookup;              // an active row other than row 0
+  logic        event_open;                // the band-stripe was in its initial run
   logic        pre_pending;               // the c_0 bucket read for this event arrives now
-  logic        event_main;                // the row's own bucket is used
+  logic        pre_fill;                  // and it is row 15's, which also fills the entry register
   logic [31:0] event_crc;
   logic [11:0] event_height;
   logic [2:0]  event_age;                 // cycles since the last row event, up to 7
+
+  // The row's comparisons arrive late, so the band state is read and written a cycle after the
+  // event, at stage 1. Nothing reads it in between.
+  logic event_first;
+  logic continues;
+  logic row_m;
+  logic event_main;                       // the row's own bucket is used
+  op_t  op;
+
+  assign event_first = event_row == 4'd0;
+  assign continues   = !event_first && event_open && event_same;
+  assign row_m       = !event_first && event_open && !event_same;
+  assign event_main  = event_lookup && !event_background && !(event_open && event_same);
+
+  always_comb begin
+    if (event_fresh || event_first) begin
+      op = OP_NONE;
+    end else if (continues) begin
+      if (event_row != 4'd15) begin
+        op = OP_NONE;
+      end else if (first_background[event_band]) begin
+        op = OP_UNIFORM_BACKGROUND;
+      end else begin
+        op = OP_UNIFORM_RUN;
+      end
+    end else if (row_m) begin
+      if (first_background[event_band]) begin
+        op = OP_ABOVE;
+      end else if (event_background) begin
+        op = OP_BELOW;
+      end else begin
+        op = OP_JOIN;
+      end
+    end else if (event_background) begin
+      op = OP_HIT;
+    end else begin
+      op = OP_COVER;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -200,14 +253,15 @@ module tenc_scroll_vote #(
   always_ff @(posedge clk) begin
     if (rst) begin
       pre_pending <= 1'b0;
+      pre_fill <= 1'b0;
     end else begin
       pre_pending <= pre_read;
+      pre_fill <= pre_read && beat_row == 4'd15;
     end
   end
 
   always_ff @(posedge clk) begin
     if (row_valid) begin
-      event_op <= op;
       event_band <= band;
       event_row <= row;
       event_y <= row_y;
@@ -216,27 +270,37 @@ module tenc_scroll_vote #(
       event_fresh <= row_fresh;
       event_last <= row_last;
       event_parity <= row_parity;
-      event_main <= active && !first && !row_background && !continues;
+      event_same <= row_same;
+      event_background <= row_background;
+      event_loaded <= background_loaded;
+      event_lookup <= active && !first;
+      event_open <= initial_open[band];
       event_crc <= row_crc;
       event_height <= frame_height;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      initial_open <= '0;
-    end else if (row_valid && first) begin
-      initial_open[band] <= 1'b1;
-    end else if (row_valid && row_m) begin
-      initial_open[band] <= 1'b0;
+    if (stage[1]) begin
+      event_op <= op;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (row_valid && first) begin
-      first_background[band] <= row_background;
-      first_index[band] <= bucket_index(row_crc);
-      spoiled[band] <= !background_loaded;
+    if (rst) begin
+      initial_open <= '0;
+    end else if (stage[1] && event_first) begin
+      initial_open[event_band] <= 1'b1;
+    end else if (stage[1] && row_m) begin
+      initial_open[event_band] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[1] && event_first) begin
+      first_background[event_band] <= event_background;
+      first_index[event_band] <= bucket_index(event_crc);
+      spoiled[event_band] <= !event_loaded;
     end
   end
 
@@ -250,22 +314,41 @@ module tenc_scroll_vote #(
   logic [3:0] sweep_ready;
   logic [1:0] sweep_pick;
 
-  always_comb begin
+  // ROWS NEEDED FOR A PRECOMPUTE
+  // The band's next row plus 128, clamped to the frame height, is registered with the row and
+  // height it came from, so that the grant and the bank address wait only on the compare with the
+  // rows in. A band whose next row or height changed in the cycle before is not ready yet.
+  logic [11:0] need_rows [4];
+  logic [3:0]  need_never;                 // clamped to a height of 0
+  logic [11:0] need_from [4];
+  logic [11:0] need_height;
+
+  always_ff @(posedge clk) begin
+    need_height <= frame_height;
     for (int b = 0; b < 4; b++) begin
       logic [12:0] below;
-      logic        past_end;
-      logic [1:0]  row_in;
 
-      // The compares run side by side for both parities, because the grant and the bank address
-      // wait on them. With the needed row clamped to H - 1, need < rows is H <= rows for a height
-      // other than 0.
       below = {1'b0, band_next[b]} + 13'd128;
-      past_end = below >= {1'b0, frame_height};
-      row_in[0] = past_end ? frame_height != 12'd0 && frame_height <= parity_rows[0][b]
-                           : below[11:0] < parity_rows[0][b];
-      row_in[1] = past_end ? frame_height != 12'd0 && frame_height <= parity_rows[1][b]
-                           : below[11:0] < parity_rows[1][b];
-      sweep_ready[b] = pending[b] && (row_in[event_parity] || parity_ended[event_parity]);
+      need_from[b] <= band_next[b];
+      if (below >= {1'b0, frame_height}) begin
+        need_rows[b] <= frame_height;
+        need_never[b] <= frame_height == 12'd0;
+      end else begin
+        need_rows[b] <= below[11:0] + 12'd1;
+        need_never[b] <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic       settled;
+      logic [1:0] row_in;
+
+      settled = need_from[b] == band_next[b] && need_height == frame_height;
+      row_in[0] = !need_never[b] && need_rows[b] <= parity_rows[0][b];
+      row_in[1] = !need_never[b] && need_rows[b] <= parity_rows[1][b];
+      sweep_ready[b] = pending[b] && settled && (row_in[event_parity] || parity_ended[event_parity]);
     end
     sweep_pick = 2'd0;
     for (int b = 3; b >= 0; b--) begin
@@ -291,9 +374,14 @@ module tenc_scroll_vote #(
     end
   end
 
+  // One-hot copy of the band for the stage A operands, which would otherwise share the band's
+  // fanout with the slot and address multiplexers.
+  logic [3:0] sweep_select;
+
   always_ff @(posedge clk) begin
     if (precompute_grant) begin
       sweep_band <= sweep_pick;
+      sweep_select <= 4'b0001 << sweep_pick;
     end
   end
 
@@ -334,15 +422,28 @@ module tenc_scroll_vote #(
   logic [11:0] a_y;
   logic [3:0]  a_row;
   logic        a_parity;
-  logic        a_flag;
 
+  // The pre-read of row 15 also fills the entry register, for a band-stripe still in its initial
+  // run. When row 15 ends the run instead, its own read refills the register at stage 1, or with
+  // c_15 = F no later step reads the entries.
   assign a_pre    = row_valid && pre_pending;
   assign a_main   = stage[1] && event_main;
   assign a_sweep  = sweep_active && sweep_step[0] && sweep_step != 3'd7;
-  assign a_fill   = continues && row == 4'd15;
+  assign a_fill   = row_valid && pre_fill;
   assign a_row    = a_pre ? row : event_row;
   assign a_parity = a_pre ? row_parity : event_parity;
-  assign a_flag   = read_written[a_parity];
+
+  logic [31:0] sweep_crc;
+  logic [11:0] sweep_y;
+
+  always_comb begin
+    sweep_crc = '0;
+    sweep_y = '0;
+    for (int b = 0; b < 4; b++) begin
+      sweep_crc = sweep_crc | (background[b] & {32{sweep_select[b]}});
+      sweep_y = sweep_y | (band_next[b] & {12{sweep_select[b]}});
+    end
+  end
 
   always_comb begin
     if (a_pre) begin
@@ -352,10 +453,16 @@ module tenc_scroll_vote #(
       a_target = event_crc;
       a_y = event_y;
     end else begin
-      a_target = background[sweep_band];
-      a_y = band_next[sweep_band];
+      a_target = sweep_crc;
+      a_y = sweep_y;
     end
   end
+
+  // Flags of both parities
+  logic [1:0] a_written;
+
+  assign a_written[0] = read_written[0] && !a_parity;
+  assign a_written[1] = read_written[1] && a_parity;
 
   assign lookup_crc = a_target;
 
@@ -367,19 +474,31 @@ module tenc_scroll_vote #(
   logic [ENTRIES-1:0] a_below;
 
   // Offsets are saturated to 9 bits, and a saturated value never makes an in-range offset. The
-  // run length comes from the entry itself, beside the offsets.
+  // run length comes from the entry itself, beside the offsets. A run holds row a_row when
+  // end - start >= a_row - 1. Written entries never end before they start, so the upper eight
+  // bits of start and end are equal or one apart, or the run is long enough, and only the lower
+  // four bits are subtracted.
+  logic [3:0] a_reach;
+
+  assign a_reach = a_row - 4'd1;
+
   for (genvar e = 0; e < ENTRIES; e++) begin : g_stage_a
     logic        valid;
     logic [30:0] entry;                   // start, end, parity and background fields
-    logic [12:0] length;
+    logic [4:0]  low_span;
+    logic [5:0]  next_span;
 
     assign valid = read_data[e/2][64*(e%2) + 63];
     assign entry = read_data[e/2][64*(e%2) +: 31];
-    assign length = {1'b0, entry[18:7]} - {1'b0, entry[30:19]} + 13'd1;
-    assign a_match[e] = a_flag && valid && entry[6] == a_parity && crc_equal[e];
-    assign a_low[e] = saturate({1'b0, entry[30:19]} - {1'b0, a_y});
-    assign a_high[e] = saturate({1'b0, entry[18:7]} - {1'b0, a_y});
-    assign a_long[e] = length >= {9'd0, a_row};
+    assign low_span = {1'b0, entry[10:7]} - {1'b0, entry[22:19]};
+    assign next_span = {low_span[4], low_span} + 6'd16;
+    assign a_match[e] = valid && a_written[entry[6]] && crc_equal[e];
+    assign a_low[e] = offset_of(entry[30:19], a_y);
+    assign a_high[e] = offset_of(entry[18:7], a_y);
+    assign a_long[e] = a_row == 4'd0
+                       || (entry[18:11] == entry[30:23] ? !low_span[4] && low_span[3:0] >= a_reach
+                           : follows({1'b0, entry[30:23]}, {1'b0, entry[18:11]}) ? next_span >= {2'b00, a_reach}
+                           : 1'b1);
     assign a_above[e] = entry[5:1] >= {1'b0, a_row};
     assign a_below[e] = entry[0];
   end
@@ -391,14 +510,15 @@ module tenc_scroll_vote #(
   logic [8:0]         entry_low   [ENTRIES];
   logic [8:0]         entry_high  [ENTRIES];
   logic [ENTRIES-1:0] entry_above;
-  logic [ENTRIES-1:0] run_match;          // c_0 run, long enough
+  logic [ENTRIES-1:0] run_match;          // c_0 run
+  logic [ENTRIES-1:0] run_long;           // long enough
   logic [8:0]         run_high    [ENTRIES];
   logic [ENTRIES-1:0] run_below;
   logic [9:0]         run_next    [ENTRIES];  // row after the run
   logic [ENTRIES-1:0] run_ok;             // and that row is at an in-range offset
 
   always_ff @(posedge clk) begin
-    if (a_main || a_sweep || (a_pre && a_fill)) begin
+    if (a_main || a_sweep || a_fill) begin
       entry_match <= a_match;
       entry_above <= a_above;
       for (int e = 0; e < ENTRIES; e++) begin
@@ -407,7 +527,8 @@ module tenc_scroll_vote #(
       end
     end
     if (a_pre) begin
-      run_match <= a_match & a_long;
+      run_match <= a_match;
+      run_long <= a_long;
       run_below <= a_below;
       for (int e = 0; e < ENTRIES; e++) begin
         run_high[e] <= a_high[e];
@@ -418,30 +539,30 @@ module tenc_scroll_vote #(
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       run_next[e] = {run_high[e][8], run_high[e]} + 10'd1;
-      run_ok[e] = run_match[e] && in_range(run_next[e]);
+      run_ok[e] = run_match[e] && run_long[e] && after_in_range(run_high[e]);
     end
   end
 
   // COVERAGE ARRAY
   // Half the slots of one band against every entry in a cycle: the lookup's band in stages B and
   // C, the precompute's band at steps 2 to 7.
-  logic                 array_sweep;
-  logic [1:0]           array_band;
-  logic                 array_half;
-  logic [HALF-1:0]      array_hit;
+  // The slot offsets are registered a cycle ahead, so no multiplexer or counter lies before the
+  // compares: the lookup's lower half at stage 1 and upper half at stage 2, the precompute's
+  // half at steps 1 to 6. A row's load at stage 5 can fall at the precompute's step 1, and its
+  // offsets are then taken from the load.
+  logic            array_sweep;
+  logic            array_next;            // the precompute uses the array in the next cycle
+  logic            array_forward;
+  logic [8:0]      array_offset [HALF];
+  logic [HALF-1:0] array_hit;
 
-  assign array_sweep = sweep_active && sweep_step >= 3'd2;
-  assign array_half  = array_sweep ? sweep_step[0] : stage[3];
+  assign array_next = sweep_active && sweep_step != 3'd0 && sweep_step != 3'd7;
 
-  // The band is chosen a cycle ahead, from the step and the row event, so the precompute's band
-  // does not drive the slot multiplexers. A sweep is at steps 2 to 7 after steps 1 to 6.
   always_ff @(posedge clk) begin
-    if (!rst && sweep_active && sweep_step != 3'd7) begin
-      array_band <= sweep_band;
-    end else if (row_valid) begin
-      array_band <= band;
+    if (rst) begin
+      array_sweep <= 1'b0;
     end else begin
-      array_band <= event_band;
+      array_sweep <= array_next && !precompute_grant;
     end
   end
 
@@ -449,7 +570,7 @@ module tenc_scroll_vote #(
     for (int s = 0; s < HALF; s++) begin
       logic [8:0] offset;
 
-      offset = slot_offset[array_band][HALF * array_half + s];
+      offset = array_offset[s];
       array_hit[s] = 1'b0;
       for (int e = 0; e < ENTRIES; e++) begin
         array_hit[s] = array_hit[s] | (entry_match[e]
@@ -463,11 +584,13 @@ module tenc_scroll_vote #(
   // Half the entries in each of stages B and C. A c_m entry joins a c_0 run that ends on the row
   // above its start and is long enough. With c_0 = F the entry needs m background rows above, and
   // with c_m = F the run needs a background row below.
-  logic                   candidate_half;
+  logic                   candidate_half;     // copy of stage[3] for the join compares
   logic [ENTRIES/2-1:0]   half_candidate;
   logic [ENTRIES-1:0]     low_in_range;
 
-  assign candidate_half = stage[3];
+  always_ff @(posedge clk) begin
+    candidate_half <= stage[2];
+  end
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -477,10 +600,10 @@ module tenc_scroll_vote #(
       logic [3:0] e;
       logic       joined;
 
-      e = {candidate_half, 3'(i)};
+      e = {stage[3], 3'(i)};
       joined = 1'b0;
       for (int k = 0; k < ENTRIES; k++) begin
-        joined = joined | (run_ok[k] && run_next[k][8:0] == entry_low[e]);
+        joined = joined | (run_ok[k] && run_next[k][8:0] == entry_low[{candidate_half, 3'(i)}]);
       end
       case (event_op)
         OP_JOIN:  half_candidate[i] = entry_match[e] && joined && low_in_range[e];
@@ -506,33 +629,39 @@ module tenc_scroll_vote #(
   logic [8:0]         clamp_choice [ENTRIES];
   logic [9:0]         leaf_key [ENTRIES];       // distance of the choice from 0, ties negative
 
+  // No clamp is built. The clamped bounds max(lo + 15, -128) and min(hi, 128) are in order
+  // exactly when hi - lo >= 15, lo <= 113 and hi >= -128, and their signs are those of lo + 15
+  // and hi, so lo is compared with constants.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_clamp
-    logic [9:0] low;
-    logic [9:0] high;
-    logic [9:0] low_clamped;
-    logic [9:0] high_clamped;
-    logic [8:0] high_negated;
+    logic [8:0] low;
+    logic [9:0] span;
+    logic       low_positive;               // lo + 15 > 0
+    logic       low_negative;               // lo + 15 < 0
+    logic       high_negative;
 
-    assign low = {entry_low[e][8], entry_low[e]} + 10'd15;
-    assign high = {entry_high[e][8], entry_high[e]};
-    assign low_clamped = ($signed(low) < -10'sd128) ? -10'sd128 : low;
-    assign high_clamped = ($signed(high) > 10'sd128) ? 10'sd128 : high;
+    assign low = entry_low[e] + 9'd15;
+    assign span = {entry_high[e][8], entry_high[e]} - {entry_low[e][8], entry_low[e]};
+    assign low_positive = $signed(entry_low[e]) > -9'sd15;
+    assign low_negative = $signed(entry_low[e]) < -9'sd15;
+    assign high_negative = entry_high[e][8];
     assign clamp_ok[e] = entry_match[e]
-                         && $signed(low_clamped) <= $signed(high_clamped)
-                         && !(low_clamped == 10'd0 && high_clamped == 10'd0);
-    assign clamp_choice[e] = $signed(high_clamped) < 0 ? high_clamped[8:0]
-                           : $signed(low_clamped) > 0 ? low_clamped[8:0]
-                           : $signed(low_clamped) < 0 ? 9'h1FF
+                         && !span[9] && (span[8:4] != 5'd0 || span[3:0] == 4'hF)
+                         && $signed(entry_low[e]) <= 9'sd113
+                         && $signed(entry_high[e]) >= -9'sd128
+                         && !(!low_positive && !low_negative && entry_high[e] == 9'd0);
+    assign clamp_choice[e] = high_negative ? entry_high[e]
+                           : low_positive ? low
+                           : low_negative ? 9'h1FF
                            : 9'd1;
 
-    // The key is taken from the clamped bounds, beside the choice, to keep a negation off the
-    // comparisons. A missing choice carries the largest key, so they need no found flags.
-    assign high_negated = -entry_high[e];
+    // The key is twice the distance from 0, less one for a negative choice, so ties go negative.
+    // A negative choice's key is then the inverse of 2 x hi, and no negation is built. A missing
+    // choice carries the largest key, so they need no found flags.
     assign leaf_key[e] = !clamp_ok[e] ? 10'h3FF
-                       : $signed(high) < 0 ? {high_negated, 1'b0}
-                       : $signed(low_clamped) > 0 ? {low_clamped[8:0], 1'b1}
-                       : $signed(low_clamped) < 0 ? {9'd1, 1'b0}
-                       : {9'd1, 1'b1};
+                       : high_negative ? {~entry_high[e], 1'b1}
+                       : low_positive ? {low, 1'b0}
+                       : low_negative ? {9'd0, 1'b1}
+                       : {9'd1, 1'b0};
   end
 
   // First run with a choice, for c_0 other than F
@@ -551,8 +680,11 @@ module tenc_scroll_vote #(
   end
 
   // Nearest choice over the background words, for c_0 = F. Each word takes its two array steps:
-  // the clamp units and two levels of comparison leave four choices in the first, and those four
-  // meet the choice of the words before in the second. Keys are registered with their choices.
+  // the clamp units and a four-way choice leave four choices in the first, and those four meet
+  // the choice of the words before in the second. Keys are registered with their choices.
+  // Each choice compares every pair of keys side by side. A key wins when it is below every key
+  // ahead of it and not above any key after it, so ties go to the first, as in a tree of
+  // comparisons.
   logic [9:0] quarter_key [4];
   logic [8:0] quarter_choice [4];
   logic [9:0] partial_key [4];
@@ -564,24 +696,28 @@ module tenc_scroll_vote #(
 
   always_comb begin
     for (int g = 0; g < 4; g++) begin
-      logic [9:0] pair_key [2];
-      logic [8:0] pair_choice [2];
+      logic [3:0] not_above [4];          // key i is not above key j, for i < j
+      logic [3:0] wins;
 
-      for (int h = 0; h < 2; h++) begin
-        if (leaf_key[4*g+2*h+1] < leaf_key[4*g+2*h]) begin
-          pair_key[h] = leaf_key[4*g+2*h+1];
-          pair_choice[h] = clamp_choice[4*g+2*h+1];
-        end else begin
-          pair_key[h] = leaf_key[4*g+2*h];
-          pair_choice[h] = clamp_choice[4*g+2*h];
+      for (int i = 0; i < 4; i++) begin
+        not_above[i] = '0;
+        for (int j = i + 1; j < 4; j++) begin
+          not_above[i][j] = leaf_key[4*g+i] <= leaf_key[4*g+j];
         end
       end
-      if (pair_key[1] < pair_key[0]) begin
-        quarter_key[g] = pair_key[1];
-        quarter_choice[g] = pair_choice[1];
-      end else begin
-        quarter_key[g] = pair_key[0];
-        quarter_choice[g] = pair_choice[0];
+      quarter_key[g] = '0;
+      quarter_choice[g] = '0;
+      for (int i = 0; i < 4; i++) begin
+        wins[i] = 1'b1;
+        for (int j = 0; j < 4; j++) begin
+          if (j < i) begin
+            wins[i] = wins[i] && !not_above[j][i];
+          end else if (j > i) begin
+            wins[i] = wins[i] && not_above[i][j];
+          end
+        end
+        quarter_key[g] = quarter_key[g] | (leaf_key[4*g+i] & {10{wins[i]}});
+        quarter_choice[g] = quarter_choice[g] | (clamp_choice[4*g+i] & {9{wins[i]}});
       end
     end
   end
@@ -595,45 +731,40 @@ module tenc_scroll_vote #(
     end
   end
 
+  // The choice so far goes first, so it keeps a tie.
   always_comb begin
     logic [9:0] key [5];
     logic [8:0] choice [5];
-    logic [9:0] half_key [2];
-    logic [8:0] half_choice [2];
-    logic [9:0] whole_key;
-    logic [8:0] whole_choice;
+    logic [4:0] not_above [5];
+    logic [4:0] wins;
 
+    key[0] = sweep_key;
+    choice[0] = uniform_offset[sweep_band];
     for (int g = 0; g < 4; g++) begin
-      key[g] = partial_key[g];
-      choice[g] = partial_choice[g];
+      key[g+1] = partial_key[g];
+      choice[g+1] = partial_choice[g];
     end
-    key[4] = sweep_key;
-    choice[4] = uniform_offset[sweep_band];
-    for (int h = 0; h < 2; h++) begin
-      if (key[2*h+1] < key[2*h]) begin
-        half_key[h] = key[2*h+1];
-        half_choice[h] = choice[2*h+1];
-      end else begin
-        half_key[h] = key[2*h];
-        half_choice[h] = choice[2*h];
+    for (int i = 0; i < 5; i++) begin
+      not_above[i] = '0;
+      for (int j = i + 1; j < 5; j++) begin
+        not_above[i][j] = key[i] <= key[j];
       end
     end
-    if (half_key[1] < half_key[0]) begin
-      whole_key = half_key[1];
-      whole_choice = half_choice[1];
-    end else begin
-      whole_key = half_key[0];
-      whole_choice = half_choice[0];
+    best_key = '0;
+    best_choice = '0;
+    for (int i = 0; i < 5; i++) begin
+      wins[i] = 1'b1;
+      for (int j = 0; j < 5; j++) begin
+        if (j < i) begin
+          wins[i] = wins[i] && !not_above[j][i];
+        end else if (j > i) begin
+          wins[i] = wins[i] && not_above[i][j];
+        end
+      end
+      best_key = best_key | (key[i] & {10{wins[i]}});
+      best_choice = best_choice | (choice[i] & {9{wins[i]}});
     end
-    if (whole_key < key[4]) begin
-      best_key = whole_key;
-      best_found = 1'b1;
-      best_choice = whole_choice;
-    end else begin
-      best_key = key[4];
-      best_found = uniform_found[sweep_band];
-      best_choice = uniform_offset[sweep_band];
-    end
+    best_found = wins[0] ? uniform_found[sweep_band] : 1'b1;
   end
 
   // STAGE B
@@ -671,25 +802,62 @@ module tenc_scroll_vote #(
     end
   end
 
+  // Lowest alive slot and first candidate, each half on its own. The lower halves come from
+  // registers, so only the upper halves wait for the array and the joins.
+  logic       slot_lower_found;
+  logic [8:0] slot_lower_offset;
+  logic       slot_upper_found;
+  logic [8:0] slot_upper_offset;
+  logic       candidate_lower_found;
+  logic [8:0] candidate_lower_offset;
+  logic       candidate_upper_found;
+  logic [8:0] candidate_upper_offset;
+
+  always_comb begin
+    slot_lower_found = 1'b0;
+    slot_lower_offset = '0;
+    slot_upper_found = 1'b0;
+    slot_upper_offset = '0;
+    for (int s = HALF - 1; s >= 0; s--) begin
+      if (alive_next[s]) begin
+        slot_lower_found = 1'b1;
+        slot_lower_offset = slot_offset[event_band][s];
+      end
+      if (alive_next[HALF + s]) begin
+        slot_upper_found = 1'b1;
+        slot_upper_offset = array_offset[s];
+      end
+    end
+  end
+
+  always_comb begin
+    candidate_lower_found = 1'b0;
+    candidate_lower_offset = '0;
+    candidate_upper_found = 1'b0;
+    candidate_upper_offset = '0;
+    for (int e = ENTRIES / 2 - 1; e >= 0; e--) begin
+      if (low_candidate[e]) begin
+        candidate_lower_found = 1'b1;
+        candidate_lower_offset = candidate_offset[e];
+      end
+      if (half_candidate[e]) begin
+        candidate_upper_found = 1'b1;
+        candidate_upper_offset = candidate_offset[ENTRIES / 2 + e];
+      end
+    end
+  end
+
   always_comb begin
     found = 1'b0;
     found_offset = '0;
     case (event_op)
       OP_COVER, OP_HIT: begin
-        for (int s = CANDIDATES - 1; s >= 0; s--) begin
-          if (alive_next[s]) begin
-            found = 1'b1;
-            found_offset = slot_offset[event_band][s];
-          end
-        end
+        found = slot_lower_found || slot_upper_found;
+        found_offset = slot_lower_found ? slot_lower_offset : slot_upper_offset;
       end
       OP_JOIN, OP_ABOVE, OP_BELOW: begin
-        for (int e = ENTRIES - 1; e >= 0; e--) begin
-          if (candidate[e]) begin
-            found = 1'b1;
-            found_offset = candidate_offset[e];
-          end
-        end
+        found = candidate_lower_found || candidate_upper_found;
+        found_offset = candidate_lower_found ? candidate_lower_offset : candidate_upper_offset;
       end
       OP_UNIFORM_RUN: begin
         found = run_found;
@@ -742,9 +910,9 @@ module tenc_scroll_vote #(
   // Row m loads the slots with its candidates in entry order. Each candidate moves down by the
   // number of non-candidates ahead of it, one bit of that count per layer, lowest bit first, so
   // no two ever meet.
-  // The count is registered and the moves made a cycle later. The slots are next read by the
-  // precompute's array at its step 2, no earlier than the cycle after the load, and the entry
-  // registers that give the offsets hold until the precompute's step 1.
+  // The count is registered and the moves made a cycle later. The slots are next read for the
+  // precompute's array operands at its step 1, which may be the cycle of the load and then
+  // takes the load's offsets, and the entry registers that give the offsets hold until then.
   localparam int LAYERS = 4;
 
   logic [ENTRIES-1:0]    load_candidate;
@@ -822,8 +990,8 @@ module tenc_scroll_vote #(
       for (int b = 0; b < 4; b++) begin
         alive[b] <= '0;
       end
-    end else if (row_valid && first) begin
-      alive[band] <= '0;
+    end else if (stage[1] && event_first) begin
+      alive[event_band] <= '0;
     end else if (load_move) begin
       alive[event_band] <= load_alive;
     end else if (stage[3] && (event_op == OP_COVER || event_op == OP_HIT)) begin
@@ -835,6 +1003,25 @@ module tenc_scroll_vote #(
     if (load_move) begin
       for (int s = 0; s < CANDIDATES; s++) begin
         slot_offset[event_band][s] <= load_offset[s];
+      end
+    end
+  end
+
+  // ARRAY OPERANDS
+  assign array_forward = load_move && event_band == sweep_band;
+
+  always_ff @(posedge clk) begin
+    if (array_next) begin
+      for (int s = 0; s < HALF; s++) begin
+        if (array_forward) begin
+          array_offset[s] <= load_offset[HALF * int'(!sweep_step[0]) + s];
+        end else begin
+          array_offset[s] <= slot_offset[sweep_band][HALF * int'(!sweep_step[0]) + s];
+        end
+      end
+    end else if (stage[1] || stage[2]) begin
+      for (int s = 0; s < HALF; s++) begin
+        array_offset[s] <= slot_offset[event_band][HALF * int'(stage[2]) + s];
       end
     end
   end
@@ -861,7 +1048,7 @@ module tenc_scroll_vote #(
       hit_done <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (row_valid && band == 2'(b)) begin
+        if (stage[1] && event_band == 2'(b)) begin
           pending[b] <= 1'b0;
         end else if (precompute_grant && sweep_pick == 2'(b)) begin
           pending[b] <= 1'b0;
@@ -877,10 +1064,12 @@ module tenc_scroll_vote #(
     end
   end
 
+  // The sweep's results are cleared at step 1 rather than with the grant, to keep the grant off
+  // their enables. Nothing reads them in between.
   always_ff @(posedge clk) begin
-    if (precompute_grant) begin
-      hit[sweep_pick] <= '0;
-      uniform_found[sweep_pick] <= 1'b0;
+    if (sweep_active && sweep_step == 3'd1) begin
+      hit[sweep_band] <= '0;
+      uniform_found[sweep_band] <= 1'b0;
       sweep_key <= 10'h3FF;
     end else if (array_sweep) begin
       if (sweep_step[0]) begin

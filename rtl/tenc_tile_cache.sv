@@ -98,7 +98,7 @@ module tenc_tile_cache (
   logic [63:0] next_word;
 
   logic        lookup_fire;
-  logic [38:0] lookup_tag;
+  logic        key_tag_zero;
   logic        spec_waiting;
   logic        spec_resolved;
   logic        clearing;
@@ -120,7 +120,7 @@ module tenc_tile_cache (
                       && !check_valid
                       && (!spec_waiting || spec_resolved);
   assign lookup_fire   = lookup_valid && lookup_ready;
-  assign lookup_tag    = (lookup_key[49:11] == '0) ? 39'd1 : lookup_key[49:11];
+  assign key_tag_zero  = (key_tag == '0);
 
   assign cache_idle = !key_reading
                    && !key_comparing
@@ -146,13 +146,23 @@ module tenc_tile_cache (
     end
   end
 
+  // The key fields load whenever a lookup could be accepted, so the handshake stays off
+  // their enables. A tag of 0 is turned into 1 in the read cycle, off the accept path.
   always_ff @(posedge clk) begin
-    if (lookup_fire) begin
+    if (lookup_ready) begin
       key_set     <= lookup_key[10:0];
-      key_tag     <= lookup_tag;
       key_display <= lookup_display;
       key_sy      <= lookup_sy;
       key_tx      <= lookup_tx;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_ready) begin
+      key_tag <= lookup_key[49:11];
+    end
+    else if (key_reading && key_tag_zero) begin
+      key_tag <= 39'd1;
     end
   end
 
@@ -178,7 +188,7 @@ module tenc_tile_cache (
       for (int way = 0; way < 4; way++) begin
         writer_way[way] <= source_valid && (source_set == key_set) && (source_way == 2'(way));
       end
-      writer_same_tag  <= (source_tag == key_tag);
+      writer_same_tag  <= (source_tag == {key_tag[38:1], key_tag[0] || key_tag_zero});
       writer_same_word <= source_valid && (source_set[10:4] == key_set[10:4]);
     end
   end

@@ -88,14 +88,12 @@ module tenc_tile_queue (
   logic [3:0] used;
   logic [2:0] head_slot;
   logic [2:0] decide_slot;
-  logic [2:0] last_decided_slot;
   logic       head_exists;
 
   assign used              = tail - head;
   assign head_slot         = head[2:0];
   assign decide_slot       = decide[2:0];
-  assign last_decided_slot = decide_slot - 1'b1;
-  assign head_exists       = (used != '0);
+  assign head_exists       = (head != tail);
 
   // TILE EVENTS
   // The open band-stripe (the one receiving tile events) keeps its flags in registers
@@ -219,7 +217,10 @@ module tenc_tile_queue (
   logic        target_decided;
   logic        target_deciding;
   logic        prio_deciding;
-  logic [1:0]  head_epoch;
+  logic [1:0]  head_epoch;       // epoch of the oldest band-stripe
+  logic        frame_ok_open;
+  logic        frame_ok_prio;
+  logic        prio_select;
 
   logic        current_valid;
   logic [2:0]  current_slot;
@@ -230,7 +231,6 @@ module tenc_tile_queue (
   logic        current_complete;
   logic        current_decided;
   logic        current_copy;
-  logic [1:0]  current_epoch;
   logic        current_deciding;
   logic        current_frame_ok;
 
@@ -249,7 +249,6 @@ module tenc_tile_queue (
   assign target_decided  = open_valid && open_decided;
   assign target_deciding = decide_open;
   assign prio_deciding   = decide_apply && (decide_slot == prio_slot);
-  assign head_epoch      = group_epoch[head_slot];
 
   // An incomplete band-stripe is the open one, so any band end completes it.
   assign current_valid    = first_held || prio_valid;
@@ -262,19 +261,21 @@ module tenc_tile_queue (
   assign current_decided  = first_held ? target_decided : prio_decided;
   assign current_copy     = !first_held && prio_copy;
   assign current_deciding = first_held ? target_deciding : prio_deciding;
-  assign current_epoch    = first_held ? epoch : prio_epoch;
-  assign current_frame_ok = !head_exists || (head_epoch == current_epoch);
+  assign frame_ok_open    = !head_exists || (head_epoch == epoch);
+  assign frame_ok_prio    = !head_exists || (head_epoch == prio_epoch);
+  assign current_frame_ok = first_held ? frame_ok_open : frame_ok_prio;
 
-  assign spec_start  = current_valid
-                    && !current_decided
-                    && current_complete
+  // The priority tile may go to the cache unless a speculative lookup or a frame end
+  // waits. The same select picks its key, because no lookup issues while either waits.
+  assign prio_select = current_valid
                     && current_frame_ok
+                    && (current_decided ? !current_copy : current_complete);
+  assign spec_start  = prio_select
+                    && !current_decided
                     && !spec_busy
                     && !frame_end_waiting;
-  assign prio_start  = current_valid
+  assign prio_start  = prio_select
                     && current_decided
-                    && !current_copy
-                    && current_frame_ok
                     && !spec_busy
                     && !frame_end_waiting;
   assign prio_issue  = spec_start || prio_start;
@@ -352,6 +353,35 @@ module tenc_tile_queue (
     end
   end
 
+  // OLDEST BAND-STRIPE
+  // Its flags and mask are read through a one-hot copy of the head pointer.
+  logic [GROUPS-1:0] head_select;
+  logic              head_decided;
+  logic              head_complete;
+  logic              head_copy;
+  logic              head_copy_pending;
+  logic              head_first_taken;
+  logic              head_held;
+  logic              head_stripe_last;
+  logic              head_frame_last;
+  logic [63:0]       head_stored_mask;
+
+  assign head_decided      = |(group_decided & head_select);
+  assign head_complete     = |(group_complete & head_select);
+  assign head_copy         = |(group_copy & head_select);
+  assign head_copy_pending = |(group_copy_pending & head_select);
+  assign head_first_taken  = |(group_first_taken & head_select);
+  assign head_held         = |(group_held & head_select);
+  assign head_stripe_last  = |(group_stripe_last & head_select);
+  assign head_frame_last   = |(group_frame_last & head_select);
+
+  always_comb begin
+    head_stored_mask = '0;
+    for (int slot = 0; slot < GROUPS; slot++) begin
+      head_stored_mask = head_stored_mask | (group_mask[slot] & {64{head_select[slot]}});
+    end
+  end
+
   // KEY REQUESTS
   // Tiles of the oldest band-stripe go out in tile order once it is decided without a
   // copy. A first tile that went by the priority path is still the lowest bit of the
@@ -375,13 +405,23 @@ module tenc_tile_queue (
   // complete; key requests then clear bits there only.
   logic        work_valid;
   logic [63:0] work_mask;
+  logic        work_empty;      // no held tile left in the work register
+  logic [63:0] tree_any [7];
+  logic [63:0] tree_several [7];
+  logic        work_several;    // two or more held tiles left
   logic        work_load;
+  logic [63:0] head_mask;
+  logic [7:0]  byte_any;
+  logic [2:0]  byte_low [8];
+  logic [2:0]  first_byte;
+  logic [7:0]  byte_first;      // one-hot lowest byte with a held tile
+  logic [63:0] head_lowest;     // one-hot lowest held tile
 
   assign work_load = head_exists
                   && !work_valid
-                  && group_decided[head_slot]
-                  && !group_copy[head_slot]
-                  && group_complete[head_slot];
+                  && head_decided
+                  && !head_copy
+                  && head_complete;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -397,19 +437,16 @@ module tenc_tile_queue (
 
   always_ff @(posedge clk) begin
     if (work_load) begin
-      work_mask <= group_mask[head_slot];
+      work_mask  <= head_stored_mask;
+      work_empty <= (head_stored_mask == '0);
     end
     else if (request_load || head_skip) begin
-      work_mask[head_index] <= 1'b0;
+      work_mask  <= work_mask & ~head_lowest;
+      work_empty <= !work_several;
     end
   end
 
   // Lowest held tile in two levels (byte, then bit) to keep the search shallow
-  logic [63:0] head_mask;
-  logic [7:0]  byte_any;
-  logic [2:0]  byte_low [8];
-  logic [2:0]  first_byte;
-
   assign head_mask = work_mask;
 
   always_comb begin
@@ -432,11 +469,43 @@ module tenc_tile_queue (
 
   assign head_index = {first_byte, byte_low[first_byte]};
 
-  assign head_ready   = work_valid && (byte_any != '0);
-  assign head_skip    = head_ready && group_first_taken[head_slot];
+  // Whether more than one tile is held, from a tree of pairs, so that the work register
+  // knows it will be empty after this request without waiting for the search.
+  always_comb begin
+    tree_any[0]     = head_mask;
+    tree_several[0] = '0;
+    for (int level = 1; level < 7; level++) begin
+      tree_any[level]     = '0;
+      tree_several[level] = '0;
+      for (int node = 0; node < 32; node++) begin
+        if (node < (64 >> level)) begin
+          tree_any[level][node]     = tree_any[level - 1][2 * node] || tree_any[level - 1][2 * node + 1];
+          tree_several[level][node] = tree_several[level - 1][2 * node] || tree_several[level - 1][2 * node + 1]
+                                   || (tree_any[level - 1][2 * node] && tree_any[level - 1][2 * node + 1]);
+        end
+      end
+    end
+  end
+
+  assign work_several = tree_several[6][0];
+
+  // The same tile as a one-hot vector clears its bit without decoding the index
+  always_comb begin
+    for (int byte_index = 0; byte_index < 8; byte_index++) begin
+      byte_first[byte_index] = byte_any[byte_index] && ((byte_any & 8'((1 << byte_index) - 1)) == '0);
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        head_lowest[8 * byte_index + bit_index] = byte_first[byte_index]
+                                                && head_mask[8 * byte_index + bit_index]
+                                                && ((head_mask[8 * byte_index +: 8] & 8'((1 << bit_index) - 1)) == '0);
+      end
+    end
+  end
+
+  assign head_ready   = work_valid && !work_empty;
+  assign head_skip    = head_ready && head_first_taken;
   assign request_fire = request_valid && key_req_ready;
   assign request_load = head_ready
-                     && !group_first_taken[head_slot]
+                     && !head_first_taken
                      && !(prio_valid && (prio_slot == head_slot))
                      && (!request_valid || key_req_ready)
                      && (keys_in_flight < 3'(STAGING));
@@ -516,10 +585,10 @@ module tenc_tile_queue (
 
   assign lookup_valid   = prio_issue || stage_issue;
   assign lookup_spec    = spec_start;
-  assign lookup_key     = prio_issue ? current_key : staging_word[67:18];
-  assign lookup_display = prio_issue ? current_display : staging_word[17:16];
-  assign lookup_sy      = prio_issue ? current_sy : staging_word[15:8];
-  assign lookup_tx      = prio_issue ? current_tx : staging_word[7:0];
+  assign lookup_key     = prio_select ? current_key : staging_word[67:18];
+  assign lookup_display = prio_select ? current_display : staging_word[17:16];
+  assign lookup_sy      = prio_select ? current_sy : staging_word[15:8];
+  assign lookup_tx      = prio_select ? current_tx : staging_word[7:0];
 
   // COMMANDS AND RETIREMENT
   // A copy-rect taken straight from a decision has its own register and leaves first;
@@ -535,9 +604,20 @@ module tenc_tile_queue (
   logic        decide_held;
   logic        decide_complete;
   logic        fast_copy;
-  logic [2:0]  late_slot;
+  logic [GROUPS-1:0] last_select;     // one-hot slot of the newest decided band-stripe
+  logic [GROUPS-1:0] late_select;
+  logic [1:0]  late_display;
+  logic [7:0]  late_sy;
+  logic [1:0]  late_band;
+  logic [12:0] late_offset;
   logic        late_candidate;
+  logic [1:0]  last_decided_epoch;
+  logic        last_decided_pending;   // copy-rect of the newest decided band-stripe not yet sent
   logic        late_ready;
+  logic        late_pending;
+  logic        late_complete;
+  logic        late_held;
+  logic        keys_idle;
   logic        late_copy;
   logic        late_drop;
   logic        retire_base;
@@ -562,25 +642,44 @@ module tenc_tile_queue (
 
   // Copy-rect held back by an early decision, a busy register or an older frame
   assign late_candidate = (decide != head)
-                       && group_copy_pending[last_decided_slot]
-                       && (group_epoch[last_decided_slot] == head_epoch);
-  assign late_slot      = late_candidate ? last_decided_slot : head_slot;
-  assign late_ready     = head_exists && group_copy_pending[late_slot] && group_complete[late_slot];
-  assign late_copy      = late_ready && group_held[late_slot] && later_free;
-  assign late_drop      = late_ready && !group_held[late_slot];
+                       && last_decided_pending
+                       && (last_decided_epoch == head_epoch);
+  assign late_select    = late_candidate ? last_select : head_select;
+  assign late_pending   = late_candidate || head_copy_pending;
+  assign late_complete  = late_candidate ? |(group_complete & last_select) : head_complete;
+  assign late_held      = late_candidate ? |(group_held & last_select) : head_held;
+  assign late_ready     = head_exists && late_pending && late_complete;
+  assign late_copy      = late_ready && late_held && later_free;
+  assign late_drop      = late_ready && !late_held;
+
+  always_comb begin
+    late_display = '0;
+    late_sy      = '0;
+    late_band    = '0;
+    late_offset  = '0;
+    for (int slot = 0; slot < GROUPS; slot++) begin
+      if (late_select[slot]) begin
+        late_display = late_display | group_display[slot];
+        late_sy      = late_sy | group_sy[slot];
+        late_band    = late_band | group_band[slot];
+        late_offset  = late_offset | group_offset[slot];
+      end
+    end
+  end
 
   // Retirement of the oldest band-stripe
+  assign keys_idle   = !request_valid && (response_valid == '0) && (staging_count == '0);
   assign retire_base = head_exists
-                    && group_decided[head_slot]
-                    && group_complete[head_slot]
-                    && !group_copy_pending[head_slot]
-                    && (group_copy[head_slot] || (work_valid && (byte_any == '0)))
+                    && head_decided
+                    && head_complete
+                    && !head_copy_pending
+                    && (head_copy || (work_valid && work_empty))
                     && !request_valid;
   assign retire      = retire_base
-                    && (!group_stripe_last[head_slot] || (response_valid == '0))
-                    && (!group_frame_last[head_slot]
-                        || ((keys_in_flight == '0) && cache_idle && later_free && !late_copy));
-  assign frame_end   = retire && group_frame_last[head_slot];
+                    && (!head_stripe_last || (response_valid == '0))
+                    && (!head_frame_last
+                        || (keys_idle && cache_idle && later_free && !late_copy));
+  assign frame_end   = retire && head_frame_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -609,13 +708,14 @@ module tenc_tile_queue (
     end
   end
 
+  // A free register takes the frame end's word in every cycle without a late copy-rect, so
+  // the retirement only sets the valid flag. A frame end is only sent with the register free.
   always_ff @(posedge clk) begin
     if (late_copy) begin
-      later_command  <= {CMD_COPY, group_display[late_slot], group_sy[late_slot], 6'd0,
-                         group_band[late_slot], 3'd0, group_offset[late_slot]};
+      later_command  <= {CMD_COPY, late_display, late_sy, 6'd0, late_band, 3'd0, late_offset};
       later_is_frame <= 1'b0;
     end
-    else if (frame_end) begin
+    else if (later_free) begin
       later_command  <= {CMD_FRAME, group_display[head_slot], 16'd0, frame_number[head_epoch]};
       later_is_frame <= 1'b1;
     end
@@ -629,7 +729,7 @@ module tenc_tile_queue (
       buf_release_valid <= 1'b0;
     end
     else begin
-      buf_release_valid <= retire && group_stripe_last[head_slot];
+      buf_release_valid <= retire && head_stripe_last;
     end
   end
 
@@ -637,17 +737,61 @@ module tenc_tile_queue (
     buf_release_buf <= group_buf[head_slot];
   end
 
+  // The newest decided band-stripe's epoch and pending copy-rect are kept in registers
+  // as well, to keep table reads off the retirement.
+  always_ff @(posedge clk) begin
+    if (decide_apply) begin
+      last_decided_epoch <= group_epoch[decide_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_select <= GROUPS'(1) << (GROUPS - 1);
+    end
+    else if (decide_apply) begin
+      last_select <= {last_select[GROUPS-2:0], last_select[GROUPS-1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_decided_pending <= 1'b0;
+    end
+    else if (decide_apply) begin
+      last_decided_pending <= decide_copy && !fast_copy;
+    end
+    else if ((late_copy || late_drop) && ((late_select & last_select) != '0)) begin
+      last_decided_pending <= 1'b0;
+    end
+  end
+
+  // The head epoch follows the head pointer. An empty queue takes the epoch that its
+  // next band-stripe will get.
+  always_ff @(posedge clk) begin
+    if (!head_exists || (retire && (used == 4'd1))) begin
+      head_epoch <= epoch;
+    end
+    else if (retire) begin
+      head_epoch <= group_epoch[head_slot + 3'd1];
+    end
+  end
+
   // POINTERS
   always_ff @(posedge clk) begin
     if (rst) begin
-      head   <= '0;
-      decide <= '0;
-      tail   <= '0;
+      head        <= '0;
+      head_select <= GROUPS'(1);
+      decide      <= '0;
+      tail        <= '0;
     end
     else begin
       head   <= head + 4'(retire);
       decide <= decide + 4'(decide_apply);
       tail   <= tail + 4'(allocate);
+      if (retire) begin
+        head_select <= {head_select[GROUPS-2:0], head_select[GROUPS-1]};
+      end
     end
   end
 
@@ -728,7 +872,7 @@ module tenc_tile_queue (
           group_decided[slot]      <= 1'b1;
           group_copy_pending[slot] <= decide_copy && !fast_copy;
         end
-        if ((late_copy || late_drop) && (late_slot == 3'(slot))) begin
+        if ((late_copy || late_drop) && late_select[slot]) begin
           group_copy_pending[slot] <= 1'b0;
         end
         if ((prio_fire && prio_start && (current_slot == 3'(slot)))

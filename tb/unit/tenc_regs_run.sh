@@ -54,7 +54,7 @@ mutant() {
   echo "  mutant of $unit fails as it should: $edit"
 }
 
-mutant tenc_clock_reset 's/rst <= core_request || (rst \&\& reg_rst);/rst <= core_request;/'
+mutant tenc_clock_reset 's/assign rst_request = core_request || (rst \&\& reg_rst);/assign rst_request = core_request;/'
 mutant tenc_clock_reset "s/reset_edges == 3'd4/reset_edges == 3'd1/"
 mutant tenc_clock_reset "s/ || register_request || (reset_hold \&\& (reset_edges != 3'd4))//"
 mutant tenc_clock_reset "s/assign reg_rst = register_request || reset_hold;/assign reg_rst = reset_hold;/"
