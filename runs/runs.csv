@@ -18,3 +18,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,core_area_um2,cells
 016_clock_split,2026-12-26,91a3c16,finish,-38.2,-3783.5,-66.1,0,0,63713,40603
 017_scroll_index,2026-12-26,24bddb2,place,-434.9,-336036.0,,,,65306,63123
 017_scroll_index_restructured,2026-12-26,304a740,place,-307.3,-132938.5,,,,65306,65597
+018_retiming,2026-12-27,76792df,place,-198.0,-10374.5,,,,65306,60950
+018_retiming,2026-12-27,76792df,grt,0.1,,15.0,0,,65306,67418

@@ -19,12 +19,12 @@ The design is **not signed off**, and no release is made yet.
 - RTL: the scroll index is rebuilt (design review RV-1, RV-2; specification, Scroll detector).
   Last frame's row CRCs now come back from the host on `s_prev`, and the index holds a window
   of them. On this RTL the sign-off command's bench passes every run and finds every agreeing
-  band-stripe it offers, on 64 x 2160 displays, text pages and a 3840-wide pair (run 017). It
-  synthesizes to 60,694 cells and 7,620 um2 of standard cells, over the 6,707 um2 that the
-  locked die ceiling leaves at 52% starting utilization, so the outline keeps the die within the
-  ceiling and starts at 53.4%. Its first placement missed setup by 434.9 ps in the detector's
-  new logic; after a restructure the placement misses by 307.3 ps (140.0 ps at synthesis). The
-  RTL is not frozen and has not been through the rest of the flow.
+  band-stripe it offers, on 64 x 2160 displays, text pages and a 3840-wide pair (runs 017 and
+  018). After its retiming (run 018) it synthesizes to 60,569 cells and 7,764 um2 of standard
+  cells, over the 6,707 um2 that the locked die ceiling leaves at 52% starting utilization, so
+  the outline keeps the die within the ceiling and starts at 53.6%. Placed, it misses setup by
+  198.0 ps with ideal clocks; the tree step's own repair meets setup (+0.06 ps) and so does
+  global route's (+0.07 ps). The RTL is not frozen.
 - Layout: the last full layouts are of the first scroll index. Run 013 is the last clean
   `make signoff` (SIGNOFF OPEN, slack and electrical open). Run 014, a flow run from run 013's
   placement, passes sign-off slack at every corner. The clock tree misses its insertion and skew
@@ -42,21 +42,21 @@ was rebuilt.
 
 | target (the specification's) | limit | measured | run |
 | --- | --- | --- | --- |
-| bench on the RTL and the final netlist | every run passes | 12 of 12 runs on the RTL (run 017); 18 of 18 gate-level items on the first index (run 013) | sign-off bench, run 017; gatesim, run 013 |
-| sustained throughput | 4 pixels a cycle | 4.000 (workload and 3840 x 2160 runs) | sign-off bench, run 017 |
-| band-stripe's first command after its last beat | at most 10 cycles | 9 | bench `test=latency`, sign-off bench, run 017 |
-| agreeing band-stripes sent as copy-rects | every one, no wrong copy-rect | every one: 494 of 494 distinct, 603 of 603 text, 61 of 61 crowded, 98 of 98 pages, 53 of 53 edges, 380 of 380 around resets, 22 of 22 at 3840 x 2160 | sign-off bench, run 017 |
-| mutants caught, all / control | 85% / 70% | 93% / 85% (28 of 30, 17 of 20) | sign-off mutants, run 017 |
-| line and branch coverage | 90% | passes, 12 of 12 items (two listed exclusions) | sign-off coverage, run 017 |
-| cells as placed | about 50,000 (ceiling 100,000) | 65,597 placed before the clock tree (60,694 synthesized, run 017); 42,393 on the first index (run 013) | placement, run 017; sign-off size, run 013 |
+| bench on the RTL and the final netlist | every run passes | 12 of 12 runs on the RTL (run 018); 18 of 18 gate-level items on the first index (run 013) | sign-off bench, run 018; gatesim, run 013 |
+| sustained throughput | 4 pixels a cycle | 4.000 (workload and 3840 x 2160 runs) | sign-off bench, run 018 |
+| band-stripe's first command after its last beat | at most 10 cycles | 9 | bench `test=latency`, sign-off bench, run 018 |
+| agreeing band-stripes sent as copy-rects | every one, no wrong copy-rect | every one: 494 of 494 distinct, 603 of 603 text, 61 of 61 crowded, 98 of 98 pages, 53 of 53 edges, 380 of 380 around resets, 22 of 22 at 3840 x 2160 | sign-off bench, run 018 |
+| mutants caught, all / control | 85% / 70% | 93% / 85% (28 of 30, 17 of 20) | sign-off mutants, run 018 |
+| line and branch coverage | 90% | passes, 12 of 12 items (two listed exclusions) | sign-off coverage, run 018 |
+| cells as placed | about 50,000 (ceiling 100,000) | 67,418 after the tree, hold repair and global route, 5,313 of them hold buffers (60,950 placed before the tree, 60,569 synthesized, run 018); 42,393 on the first index (run 013) | global route, run 018; sign-off size, run 013 |
 | macros placed | 16, at least 27,200 um2 | 16, 27,252 um2 | sign-off placement and macros, run 013, first index |
 | setup at SS and FF, both modes, extracted | slack not negative | -25.6 ps at SS, func mode (5 endpoints: `scan_in[16]` to an SI pin, four port paths within 5 ps); +123.8 ps at FF; shift mode +480.0 ps at SS (run 013). Run 014: +6.8 ps at SS, +86.5 at TT, +120.8 at FF, shift +479.9 | sign-off slack, runs 013 and 014, first index |
 | hold at SS and FF | slack not negative | +1.2 ps at FF, +31.8 ps at SS (run 013); +5.1 ps at FF, +27.8 at SS (run 014) | sign-off slack, runs 013 and 014, first index |
 | slew, capacitance, clock pin slew | Liberty's and 60 ps at TT | 18 slew misses at SS, worst 491 ps against 320 (open); capacitance passes; clock pin slew 54.6 ps at TT (run 013). Run 014: 9 at SS, worst 448.9 ps; clocks pass | sign-off electrical and clocks, runs 013 and 014, first index |
-| outline aspect (north-south / width) | 1.0 to 1.25 | 1.081 (245.808 x 265.68 um core, die 250.128 x 270.0 um, 67,535 um2 within the 67,600 ceiling) | `make check-floorplan`, run 017 |
-| starting utilization | 52% | 53.4% at the start (open: the die ceiling binds), 56.2% as placed | `make check-floorplan`, run 017 |
+| outline aspect (north-south / width) | 1.0 to 1.25 | 1.081 (245.808 x 265.68 um core, die 250.128 x 270.0 um, 67,535 um2 within the 67,600 ceiling) | `make check-floorplan`, run 018 |
+| starting utilization | 52% | 53.6% at the start (open: the die ceiling binds), 55.9% as placed | `make check-floorplan`, run 018 |
 | SLVT share | at most 25% of cells | 1.77% (752 of 42,393) | `make check-slvt`, run 013, first index |
-| scan chains | at most 500 flops each, shift through every chain | 24 chains, longest 367 at placement (run 017); all 24 shift on the first index (run 013) | `make check-floorplan`, run 017; `make check-scan`, run 013 |
+| scan chains | at most 500 flops each, shift through every chain | 24 chains of 8,962 flops, longest 382 at placement (run 018); all 24 shift on the first index (run 013) | `make check-floorplan`, run 018; `make check-scan`, run 013 |
 | clock insertion, clk / clk_reg | 350 / 420 ps | 465.1 / 398.9 ps at SS (clk open, run 013); 468.6 / 396.7 ps (run 014) | `make check-clock`, runs 013 and 014, first index |
 | clock skew per domain | 80 ps | 154.0 ps clk (open), 14.0 ps clk_reg at SS (run 013); 145.6 / 10.5 ps (run 014) | `make check-clock`, runs 013 and 014, first index |
 | static IR drop per rail | 3% | 16.4 mV (2.34%) VDD, 10.4 mV (1.48%) VSS at the M7 feed points | sign-off ir, run 013, first index |
