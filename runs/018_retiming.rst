@@ -97,8 +97,96 @@ are 28 of 30 and 17 of 20 caught, with the same survivors as in run 017.
 Synthesis went from 60,694 to 60,569 cells and from 7,620 to 7,764 um2, with 8,962 flops
 (8,617). The outline is unchanged, since the die ceiling sets it.
 
+Routed layout
+-------------
+
+The flow went on from that global route in the same work tree (not a clean checkout): detailed
+route with 12 threads (68 minutes, 32,415 markers after the first pass, 0 after the last), fill,
+the final report and the GDS (``make route``, ``make finish``). This base layout has not been
+through the ECO stage. The sign-off command ran on it with a copy of the configuration naming
+``base/6_final.*`` (``--only slack,electrical,clocks,parasitics,corners,routing``; console output
+in ``runs/018_signoff.txt``):
+
+::
+
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.035969 ns (at least 0), scroll.bank.flag_address[7]$_DFF_P_/QN to scroll.vote.entry_match[6]$_DFFE_PP_/D; 54 of 20053 endpoints miss, by 0.5455 ns in all
+   PASS  corners      14 of 14 items passed
+   PASS  routing      7 of 7 items passed
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 66.498 ps (at most 60), scroll.crowded_crc[0][29]$_DFFE_PP_/CLK; 8 of 8962 pins over
+
+Hold passes at every corner in both modes (+5.3 ps at FF, +15.5 ps at SS), and so do the port
+paths. No pin is over the slew or capacitance limit, which every earlier layout missed (RV-6).
+The only setup miss is the written-flag read into stage A's matches at SS, the path that was
+worst at placement. The clock pin slew misses are eight registers of one leaf; the ECO stage's
+route phase moves such registers off upper tree nets, and it has not run.
+
+The clock check on the extracted base layout (``scripts/check_clock.tcl``):
+
+::
+
+   slow     func   clk      register    8773    327.5    360.2    401.7     74.2 FAIL insertion over 350
+   slow     func   clk_reg  register     189    378.6    384.8    387.4      8.8
+   typical  func   clk      register    8773    270.7    295.9    323.6     52.9
+   fast     func   clk      register    8773    241.5    262.5    287.6     46.1
+
+``clk`` now meets its 80 ps of skew at every corner (74.2 ps at SS, against 145.6 ps in run 014),
+and misses its 350 ps of insertion at SS only, by 51.7 ps. The tree scripts are those of run
+014 and the macro placement is unchanged, so the registers' new spread is the likely cause;
+it was not analysed register by register. SRAM clocks
+lead their launching registers by 4.1 to 45.7 ps at SS.
+
+Threshold swaps on the base layout
+----------------------------------
+
+The ECO stage's swap and apply phases alone (flow/eco.tcl, ECO_PHASE swap, then apply, in a flow
+variant of their own on a copy of the base routed database), then fill, final report and GDS. The
+swap phase extracted the layout and gave 746 cells on the paths short of 10 ps at SS their SLVT
+flavour, which keeps footprint and wires (``ECO swap pass 8, 14 cells slow: setup worst 10.2 ps``).
+The sign-off command on that layout (``--only slack,electrical``):
+
+::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   setup/func/SS 0.010177 ns (at least 0), scroll.vote.event_background$_DFFE_PP_/QN to scroll.vote.entry_low[10][2]$_DFFE_PP_/D
+   hold/func/FF 0.003313 ns (at least 0), scroll.issue_parity$_DFFE_PP_/QN to scroll.background_loaded[1]$_SDFFE_PP0P_/SI
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - sign-off at SS unless named
+     - base layout
+     - with the 746 swaps
+   * - setup, func
+     - -36.0 ps (54 endpoints)
+     - +10.2 ps
+   * - setup at TT and FF, shift at SS
+     - +135.6, +194.0, +479.6 ps
+     - +135.8, +193.7, +478.9 ps
+   * - hold at SS, TT, FF
+     - +15.5, +10.7, +5.3 ps
+     - +15.5, +10.7, +3.3 ps
+   * - pins over the slew or capacitance limit
+     - 0
+     - 0
+   * - SLVT cells
+     - 1,332 of 67,418 (2.0%)
+     - 2,078 of 67,418 (3.1%)
+
+This is not the ECO stage as ``make eco`` runs it: its hold and route phases (hold repair with
+each corner alone, registers moved off upper tree nets, repair on extracted parasitics and a full
+detailed route) did not run, and neither did the clock, routing, DRC, LVS, IR, power, gate-level
+bench, equivalence or register checks on this layout. The clock pin slew miss stands on it.
 Not met or not checked
 ----------------------
+
+- No clean ``make signoff`` ran on this RTL. The routed layouts above come from one work tree,
+  stage by stage, and the sign-off command ran only the checks named.
 
 - The bench runs took 47 s in the CI dry run, run eight at a time on a machine that was placing
   a design beside them, against the 40 s that the sign-off command asks for. Built by hand from

@@ -9,8 +9,8 @@ cut to M1-M7, at 1.06 GHz (943 ps) at the slow corner, with 16 fakeram macros.
 
 ![layout](runs/layout.png)
 
-Routed layout of run 013 (`make layout-picture`), with the first scroll index: macros in green,
-logic in the south and west, fillers in grey.
+Routed base layout of run 018 (the retimed RTL, before the ECO stage; the final report's routing
+image as `make layout-picture` converts it): macros in green, logic in the south and west.
 
 ## Status
 
@@ -25,7 +25,12 @@ The design is **not signed off**, and no release is made yet.
   the outline keeps the die within the ceiling and starts at 53.6%. Placed, it misses setup by
   198.0 ps with ideal clocks; the tree step's own repair meets setup (+0.06 ps) and so does
   global route's (+0.07 ps). The RTL is not frozen.
-- Layout: the last full layouts are of the first scroll index. Run 013 is the last clean
+- Layout of the retimed RTL (run 018, one work tree, not a clean `make signoff`): the routed base
+  layout passes sign-off hold, electrical, routing and port skew, and misses setup by 36.0 ps at
+  SS; with the ECO stage's threshold swaps alone it passes setup (+10.2 ps) and hold (+3.3 ps) at
+  every corner in both modes. `clk` meets its skew (74.2 ps at SS) and misses its insertion at
+  SS (401.7 ps against 350); 8 clock pins are over 60 ps of slew at TT.
+- Earlier layouts are of the first scroll index. Run 013 is the last clean
   `make signoff` (SIGNOFF OPEN, slack and electrical open). Run 014, a flow run from run 013's
   placement, passes sign-off slack at every corner. The clock tree misses its insertion and skew
   targets in every run so far (runs 014 to 016).
@@ -50,15 +55,15 @@ was rebuilt.
 | line and branch coverage | 90% | passes, 12 of 12 items (two listed exclusions) | sign-off coverage, run 018 |
 | cells as placed | about 50,000 (ceiling 100,000) | 67,418 after the tree, hold repair and global route, 5,313 of them hold buffers (60,950 placed before the tree, 60,569 synthesized, run 018); 42,393 on the first index (run 013) | global route, run 018; sign-off size, run 013 |
 | macros placed | 16, at least 27,200 um2 | 16, 27,252 um2 | sign-off placement and macros, run 013, first index |
-| setup at SS and FF, both modes, extracted | slack not negative | -25.6 ps at SS, func mode (5 endpoints: `scan_in[16]` to an SI pin, four port paths within 5 ps); +123.8 ps at FF; shift mode +480.0 ps at SS (run 013). Run 014: +6.8 ps at SS, +86.5 at TT, +120.8 at FF, shift +479.9 | sign-off slack, runs 013 and 014, first index |
-| hold at SS and FF | slack not negative | +1.2 ps at FF, +31.8 ps at SS (run 013); +5.1 ps at FF, +27.8 at SS (run 014) | sign-off slack, runs 013 and 014, first index |
-| slew, capacitance, clock pin slew | Liberty's and 60 ps at TT | 18 slew misses at SS, worst 491 ps against 320 (open); capacitance passes; clock pin slew 54.6 ps at TT (run 013). Run 014: 9 at SS, worst 448.9 ps; clocks pass | sign-off electrical and clocks, runs 013 and 014, first index |
+| setup at SS and FF, both modes, extracted | slack not negative | run 018 base layout: -36.0 ps at SS, func mode (54 endpoints, the written-flag read into stage A's matches), +194.0 ps at FF, shift +479.6 ps; with the ECO stage's threshold swaps alone +10.2 ps at SS, +135.8 at TT, +193.7 at FF. First index: -25.6 ps at SS (run 013), +6.8 ps (run 014) | sign-off slack, run 018; runs 013 and 014, first index |
+| hold at SS and FF | slack not negative | run 018: +15.5 ps at SS, +5.3 ps at FF on the base layout, +3.3 ps at FF with the swaps. First index: +1.2 ps at FF (run 013), +5.1 ps (run 014) | sign-off slack, run 018; runs 013 and 014 |
+| slew, capacitance, clock pin slew | Liberty's and 60 ps at TT | run 018: no pin over the slew or capacitance limit (worst 294.6 ps at SS against 320); 8 clock pins at up to 66.5 ps at TT (open). First index: 18 slew misses (run 013), 9 (run 014) | sign-off electrical and clocks, run 018; runs 013 and 014 |
 | outline aspect (north-south / width) | 1.0 to 1.25 | 1.081 (245.808 x 265.68 um core, die 250.128 x 270.0 um, 67,535 um2 within the 67,600 ceiling) | `make check-floorplan`, run 018 |
 | starting utilization | 52% | 53.6% at the start (open: the die ceiling binds), 55.9% as placed | `make check-floorplan`, run 018 |
-| SLVT share | at most 25% of cells | 1.77% (752 of 42,393) | `make check-slvt`, run 013, first index |
+| SLVT share | at most 25% of cells | 3.1% (2,078 of 67,418) with the swaps of run 018; 1.77% on the first index | cell count of run 018's layout; `make check-slvt`, run 013 |
 | scan chains | at most 500 flops each, shift through every chain | 24 chains of 8,962 flops, longest 382 at placement (run 018); all 24 shift on the first index (run 013) | `make check-floorplan`, run 018; `make check-scan`, run 013 |
-| clock insertion, clk / clk_reg | 350 / 420 ps | 465.1 / 398.9 ps at SS (clk open, run 013); 468.6 / 396.7 ps (run 014) | `make check-clock`, runs 013 and 014, first index |
-| clock skew per domain | 80 ps | 154.0 ps clk (open), 14.0 ps clk_reg at SS (run 013); 145.6 / 10.5 ps (run 014) | `make check-clock`, runs 013 and 014, first index |
+| clock insertion, clk / clk_reg | 350 / 420 ps | 401.7 / 387.4 ps at SS on run 018's base layout (clk open; 323.6 and 287.6 ps at TT and FF). First index: 465.1 / 398.9 ps (run 013) | `scripts/check_clock.tcl`, run 018 base layout; `make check-clock`, run 013 |
+| clock skew per domain | 80 ps | 74.2 ps clk, 8.8 ps clk_reg at SS on run 018's base layout (52.9 and 46.1 ps clk at TT and FF). First index: 154.0 ps clk (run 013), 145.6 ps (run 014) | `scripts/check_clock.tcl`, run 018 base layout; `make check-clock`, runs 013 and 014 |
 | static IR drop per rail | 3% | 16.4 mV (2.34%) VDD, 10.4 mV (1.48%) VSS at the M7 feed points | sign-off ir, run 013, first index |
 | power, sustained workload at TT | (130 mW estimated) | 70.8 mW (the macros' part is their views' and the limits' figures, an estimate) | sign-off power, run 013, first index |
 | no shape above M7 | none | none on M8, M9, V7, V8, V9 in the GDS; none in the hand-off LEF abstract either (the LEF joined the check after run 013 and was run on its results; a LEF spoiled with an M8 pin shape and a V7 obstruction fails it) | `make check-gds`, `check-gds-bad`, run 013, first index |
