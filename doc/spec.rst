@@ -1357,10 +1357,20 @@ RTL freeze
 
 The RTL was first frozen at 97a8ad0, with the 4,619 um2 outline above (die 250.128 x 263.52 um,
 50.0% at the start). The scroll index change (design review RV-1 and RV-2, with IX-1 to IX-9 and
-V3-1 to V3-6) reopened it. The new RTL passes the testbench and is not frozen yet: it has not
-been through the flow beyond a first placement, it misses setup, and its outline (Floorplan)
-starts above 52%. The freeze is declared here,
-with the commit, once the first full run on it has been read.
+V3-1 to V3-6) reopened it.
+
+The RTL is frozen again at 76792df, the retiming of the scroll detector, tile queue and cache,
+after its first full run to a routed layout had been read (run 018). Figures of the freeze:
+
+- synthesis: 60,569 cells, 7,764 um2 of standard cells, 27,252 um2 of the 16 macros;
+- core 245.808 x 265.68 um (65,306 um2), die 250.128 x 270.0 um (67,535 um2, within the 67,600
+  um2 ceiling), north-south side over width 1.081;
+- starting utilization 53.6% (``make check-floorplan``, run 018), above the 52% rule, which
+  the die ceiling does not leave room for (Floorplan).
+
+``TENC_CELL_AREA`` in ``flow/config.mk`` still holds 7,620 um2, the synthesis before the
+retiming. The outline does not move with it: at either figure the 52% area asks for a core
+taller than the die ceiling allows, and the script takes the ceiling's height (Floorplan).
 
 The first full pass to GDS (run 009) called for no RTL change: its misses lie in the clock
 tree, in repair and in the flow's settings. A later RTL change needs a reason from a report, a

@@ -2,7 +2,9 @@
 # make eco runs this four times in the flow variant eco, on a copy of the routed database
 # (5_route.odb) of the main run; ECO_PHASE names the run.
 # - hold: with one corner alone, the slow and then the fast one, extracts the layout and repairs
-#   hold; the new and resized cells are legalized and globally routed, and 5_route.odb is written.
+#   hold; in the slow corner's run it first sizes up clock drivers whose register clock pins
+#   are over the slew target (CLOCK PIN SLEW below); the new and resized cells are legalized
+#   and globally routed, and 5_route.odb is written.
 # - route: extracts the layout with the kit's rules and reads the SPEF for every corner. With the
 #   fillers taken out and incremental global routing started, it moves registers off upper tree
 #   nets, reports the routed clock arrivals (clock_balance.tcl) and repairs setup, slew and
@@ -122,6 +124,78 @@ proc move_upper_sinks {} {
   return $moved
 }
 
+# CLOCK PIN SLEW
+# Sign-off holds every register clock pin to 60 ps of slew at the typical corner. On run 018's
+# routed layout one clock gate, an ICGx2 whose eight registers include one 22 um from the rest
+# (scroll.crowded_crc[0][29]), gave them 63.9 to 66.5 ps at the typical corner and 95.9 to
+# 97.4 ps at the slow one; the next worst pin read 52.9 ps and 75.7 ps. The slow corner reads
+# these slews 1.46 times the typical one. A clock gate or clock buffer that drives a register
+# clock pin over ECO_CLOCK_SLEW ps at the slow corner (80, about 55 ps at the typical corner)
+# is sized up a step within its family and threshold flavour, at most three steps. It runs in the
+# slow corner's hold run, before hold repair, so that both hold runs see the new arrivals.
+set clock_families {
+  ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+  BUF {BUFx2 BUFx3 BUFx4 BUFx8 BUFx12f BUFx16f BUFx24}
+}
+proc next_clock_size {master_name} {
+  global clock_families
+  if {![regexp {^((ICG|BUF)x[0-9a-z]+)(_ASAP7_75t_(?:L|R|SL))$} $master_name -> size family suffix]} {
+    return ""
+  }
+  set sizes [dict get $clock_families $family]
+  set index [lsearch -exact $sizes $size]
+  if {$index < 0 || $index + 1 >= [llength $sizes]} {
+    return ""
+  }
+  return [lindex $sizes [expr {$index + 1}]]$suffix
+}
+proc size_clock_drivers {limit} {
+  set sized 0
+  for {set step 1} {$step <= 3} {incr step} {
+    set drivers {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      set slew [get_property $pin slew_max_rise]
+      if {![string is double -strict $slew] || $slew <= $limit} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      set name [get_full_name $cell]
+      if {![dict exists $drivers $name] || $slew > [lindex [dict get $drivers $name] 1]} {
+        dict set drivers $name [list $cell [format %.1f $slew] [get_full_name $pin]]
+      }
+    }
+    if {[dict size $drivers] == 0} {
+      break
+    }
+    dict for {name entry} $drivers {
+      lassign $entry cell slew pin
+      set master_name [get_property $cell ref_name]
+      set next [next_clock_size $master_name]
+      if {$next eq "" || [llength [get_lib_cells -quiet */$next]] == 0} {
+        puts "ECO: clock driver $name ($master_name) has no larger size; $pin at $slew ps stays"
+        continue
+      }
+      replace_cell $cell [lindex [get_lib_cells */$next] 0]
+      puts "ECO: clock driver $name $master_name -> $next ($pin at $slew ps at the slow corner)"
+      incr sized
+    }
+  }
+  set worst 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  puts [format "ECO: worst register clock pin slew %.1f ps at the slow corner" $worst]
+  return $sized
+}
+set clock_slew_limit [expr {[env_var_exists_and_non_empty ECO_CLOCK_SLEW] ? $::env(ECO_CLOCK_SLEW) : 80}]
+
 set phase [expr {[env_var_exists_and_non_empty ECO_PHASE] ? $::env(ECO_PHASE) : "route"}]
 
 # HOLD
@@ -135,6 +209,9 @@ if {$phase eq "hold"} {
   set before [snapshot]
   remove_fillers
   global_route -start_incremental
+  if {$::env(CORNER) eq "WC"} {
+    puts "ECO: [size_clock_drivers $clock_slew_limit] clock drivers sized up for clock pin slew"
+  }
   repair_timing -hold -hold_margin $hold_margin
   foreach inst [$block getInsts] {
     set name [$inst getName]
