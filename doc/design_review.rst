@@ -170,8 +170,9 @@ Findings
      - Closed in the RTL. Last frame's band-row CRCs come back on ``s_prev`` ahead of the
        current row, and the index holds a window of them (third version, IX-1 to IX-9, V3-1 to
        V3-6). The bench finds every agreeing band-stripe it offers, 494 of 494 at 64 x 2160 and
-       603 of 603 on text pages. Not yet through the flow.
-     - bench runs ``test=scroll``, ``tall``, ``text`` and ``wide``, run 017
+       603 of 603 on text pages. The RTL is frozen at 76792df and went through ``make signoff``
+       in run 019, where the bench finds the same on the RTL and passes on the final netlist.
+     - bench runs ``test=scroll``, ``tall``, ``text`` and ``wide``, runs 017 and 019
    * - RV-2
      - At 8 candidates the design places 42,393 cells against about 50,000, because a bucket's
        words are read one after another and 16 candidates took 11 to 12 cycles.
@@ -191,8 +192,10 @@ Findings
        extraction (30 ohm/um) makes the estimate's latest arrival right but not the late
        registers stand out, and a balance pass on global routes moved drivers onto slower nets
        (145.6 ps at SS after both). The late registers sit in the channel between the old
-       scroll macro columns; the next floorplan (RV-8) changes that channel.
-     - runs 014_tree_and_agreement and 015_balance_on_routes, ``make check-clock``
+       scroll macro columns; the next floorplan (RV-8) changes that channel. Run 019, the
+       retimed RTL with the same tree scripts: skew 71.7 ps at SS, 59.7 at TT and 53.4 at FF
+       (met); insertion 399.1 ps at SS against 350 (open, clock_insertion in the pending list).
+     - runs 014_tree_and_agreement, 015_balance_on_routes and 019_clean_signoff, ``make check-clock``
    * - RV-4
      - 6,896 hold buffers for +1.2 ps of hold, from the routed skew, SRAM clocks up to 77 ps
        after and 75 ps before their launching registers, and a two-corner session that puts
@@ -201,8 +204,10 @@ Findings
      - Hold is repaired only in sessions with one corner loaded (at FF after the tree, and in the
        ECO stage at SS and then FF). Run 014: 5,412 hold buffers after the tree and 152 in the
        ECO stage, against 6,896 and 194; hold +5.1 ps at FF at sign-off. SRAM clocks lead by
-       10.9 to 70.0 ps at SS, against the plan's 40.
-     - run 014_tree_and_agreement
+       10.9 to 70.0 ps at SS, against the plan's 40. Run 019: 5,313 hold buffers after the
+       tree and 4 in the ECO stage, hold +4.3 ps at FF at sign-off; SRAM clocks lead by 3.6 to
+       46.1 ps at SS.
+     - runs 014_tree_and_agreement and 019_clean_signoff
    * - RV-5
      - The flow times a different design from sign-off: SI pins free of setup in the flow and
        timed at sign-off, vias at 0 ohm in the flow's extraction and at the platform's values in
@@ -211,17 +216,19 @@ Findings
      - SI pins keep their setup check in the flow's constraints, the flow's extractions set the
        cut resistances that sign-off sets, and hold is repaired one corner at a time. Run 014:
        the flow's final setup reads +16.7 ps at SS against sign-off's +6.8 ps, and slack
-       passes at every corner in both modes.
-     - run 014_tree_and_agreement
+       passes at every corner in both modes. Run 019: the flow's final report reads +10.1 ps
+       of setup at SS, and so does sign-off.
+     - runs 014_tree_and_agreement and 019_clean_signoff
    * - RV-6
      - 18 pins over the slew limit at SS after the ECO stage, whose repair ran on extracted
        parasitics that do not cover its own new nets, before a full re-route.
      - medium
-     - Partly fixed. The ECO stage's repair keeps a 20% margin against its full re-route (run
+     - Closed in run 019: no pin over the slew or capacitance limit at any corner in either mode
+       (worst 292.7 ps at SS against 320). Earlier: the ECO stage's repair keeps a 20% margin against its full re-route (run
        014: 9 pins at SS, worst 448.9 ps, none at FF), and drivers of pins still over after the
        route take their SLVT flavour (9 to 6 pins on run 014's parasitics). The rest need a
        stronger driver placed and routed.
-     - run 014_tree_and_agreement
+     - runs 014_tree_and_agreement and 019_clean_signoff
    * - RV-7
      - The starting utilization is 50.1%, set by this floorplan's own rule that every macro
        group stands 100 um from the southwest corner, while the 52% is the requirements'.

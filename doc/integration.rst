@@ -9,7 +9,8 @@ design behind the block is in the specification, and its port behaviour in the i
 specification.
 
 The block is not signed off (Open items). The views below are built from the final layout:
-the main run's routed database after the ECO stage (``make eco``).
+the main run's routed database after the ECO stage (``make eco``). Figures are those of run 019,
+``make signoff`` from a clean checkout of the frozen RTL, unless another run is named.
 
 Hand-off views
 --------------
@@ -175,10 +176,16 @@ Clocks and resets
      - at the boundary
    * - ``clk``
      - core clock, 943 ps in functional mode and 10 ns in scan shift. The root buffer sits at
-       the pin. Insertion target 350 ps at the slow corner, skew 80 ps.
+       the pin. Insertion target 350 ps at the slow corner, skew 80 ps. Run 019's final layout,
+       from the pin to the register clock pins (``make check-clock``): 327.4 to 399.1 ps at SS,
+       269.9 to 329.6 ps at TT and 240.3 to 293.7 ps at FF, so 71.7, 59.7 and 53.4 ps of skew;
+       the macros' clock pins 303.4 to 356.3 ps at SS. The insertion misses its target at SS
+       (Open items). For the chip's clock balance take the insertion from the Liberty views,
+       which carry the block's own tree inside every arc.
    * - ``clk_reg``
      - not a port. ``clk`` divided by two inside the block, the AXI4-Lite port's clock, with an
-       insertion target of 420 ps. The card's AXI4-Lite master runs on the register clock and
+       insertion target of 420 ps; 378.2 to 385.8 ps at SS, 306.1 to 317.3 ps at TT and 267.4
+       to 281.1 ps at FF (run 019). The card's AXI4-Lite master runs on the register clock and
        finds its rising edges from ``reg_clk_phase``, a registered output that is 1 in the core
        cycle whose closing edge is a register-clock rising edge. In the handed-off SDC it is a
        generated clock at the clock gate's output.
@@ -206,38 +213,59 @@ allows, in both directions, from the mean clock arrival at the block's port regi
 block's constraints assume a ``BUFx2_ASAP7_75t_R`` driver on every input and 10 fF on every
 output. In scan shift every port has 3 ns.
 
+The last two columns are the block's own figures on run 019's final layout in functional mode:
+the worst setup slack against the budget at SS, and the worst hold slack at FF, with a hold
+requirement of zero external delay (``scripts/port_figures.tcl``, which reads the final layout
+with the sign-off command's parasitics of each corner; every corner is in
+``runs/019_ports.txt``). An input group's setup slack is what the chip may add to its budget;
+a negative hold slack would be what the chip must add to its own minimum delay.
+
 .. list-table::
    :header-rows: 1
-   :widths: 46 14 14 26
+   :widths: 30 8 9 13 20 20
 
    * - ports
      - edge
      - clock
      - budget, in and out
+     - setup slack at SS, ps
+     - hold slack at FF, ps
    * - ``s_pix_*``
      - west
      - ``clk``
      - 380 ps
+     - in +23.7, out +325.3
+     - in +19.6, out +77.7
    * - ``s_prev_*``
      - north
      - ``clk``
      - 520 ps
+     - in +53.4, out +106.0
+     - in +28.6, out +132.9
    * - ``m_hash_*``
      - north
      - ``clk``
      - 470 ps
+     - in +20.6, out +166.3
+     - in +50.0, out +63.7
    * - ``m_cmd_*``
      - east
      - ``clk``
      - 425 ps
+     - in +65.1, out +269.5
+     - in +22.4, out +40.6
    * - ``s_axil_*`` (not ``s_axil_aresetn``)
      - south
      - ``clk_reg``
      - 940 ps
+     - in +525.3, out +738.0
+     - in +16.0, out +52.3
    * - ``reg_clk_phase``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
      - ``clk``
      - 470 ps
+     - in +174.5, out +138.7
+     - in +16.2, out +50.4
 
 Registers
 ---------
@@ -254,7 +282,7 @@ Scan
 
 Every flop is a muxed-D scan flop, stitched into 24 chains after placement, ``scan_in[k]`` to
 ``scan_out[k]`` for k = 0 to 23 on the south edge. Chains hold at most 450 flops by the flow's
-rule: the new RTL's placement has 8,486 flops in chains of at most 361 (run 017). The ASAP7
+rule: the final layout has 8,962 flops in chains of at most 382 (run 019). The ASAP7
 scan flop's output is QN, so every chain inverts between neighbours, and the pattern generator
 must follow the chain order that the build writes (``tenc_scan_chains.txt``), since the chains
 are reordered by clock net after the tree.
@@ -385,21 +413,23 @@ and the logic added to these figures.
 Open items
 ----------
 
-The block is not signed off, and the RTL with the new scroll index has not been through the
-flow yet. The figures of the last layouts (runs 013 and 014, first index, ``signoff/pending``):
+The block is not signed off. Run 019 (``make signoff`` from a clean checkout of the frozen RTL)
+passes sign-off slack at every corner in both modes (setup +10.1 ps at SS, hold +4.3 ps at FF),
+electrical (no pin over the slew or capacitance limit), clocks, routing, DRC, LVS, IR (11.4 mV,
+1.63%, at the M7 feed points on the sustained workload's activity; the chip grid's own drop up
+to the feed points comes on top), power (61.7 mW at TT, 46.1 mW of it the macros' estimate) and
+the bench on the final netlist. Open, each in ``signoff/pending``:
 
-- Setup and hold passed at sign-off on run 014's final layout (+6.8 ps setup at SS, +5.1 ps hold
-  at FF). Run 013, the last clean ``make signoff``, missed setup at SS by 25.6 ps.
-- 9 pins break the 320 ps slew limit at SS on run 014's final layout (worst 448.9 ps).
-- ``clk`` reaches its latest register at 468.6 ps at SS against 350, and its registers spread
-  over 145.6 ps against 80 (run 014). A chip clock that is balanced to this block must take its
-  insertion from the Liberty views, not from the plan.
-- The outline of the new RTL starts at 53.4%, not 52%, since the die keeps to the locked
-  ceiling of 67,600 um2 (specification, section Floorplan).
-- Static IR drop passed at sign-off: 16.4 mV (2.34%) at the M7 feed points on the sustained
-  workload's activity, 70.8 mW (run 013). The whole of it is this level's; the chip grid's own
-  drop up to the feed points comes on top.
+- The sign-off comparison of the final netlist with the RTL, register by register, fails on 31
+  registers of the scroll vote and the hash stream's ``tuser``. The final netlist equals the
+  synthesized one and passes the bench, so the difference lies between the RTL and synthesis:
+  synthesis re-encodes three state registers and drops one constant register bit, which the
+  comparison cannot pair. Until a build without them passes, the netlist is not shown equal to
+  the RTL.
+- ``clk`` reaches its latest register at 399.1 ps at SS against 350 (Clocks and resets).
+- The outline starts at 53.6%, not 52%, since the die keeps to the locked ceiling of 67,600 um2
+  (specification, section Floorplan).
+- The block holds 67,426 standard cells against the plan's about 50,000.
 
 Cache keys with tag 0 and tag 1 alias, a known and accepted weakness that does not break the
-stream (specification, section Open points). The views above are of the first index's layout
-until the next build.
+stream (specification, section Open points).

@@ -22,3 +22,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,core_area_um2,cells
 018_retiming,2026-12-27,76792df,grt,0.1,,15.0,0,,65306,67418
 018_retiming,2026-12-27,76792df,route,-36.0,-545.5,5.3,0,,65306,67418
 018_retiming_swaps,2026-12-27,76792df,finish,10.2,0.0,3.3,0,,65306,67418
+019_clean_signoff,2026-12-27,8b3ac8c,place,-198.0,-10374.5,,,,65306,60950
+019_clean_signoff,2026-12-27,8b3ac8c,grt,0.1,,15.0,0,,65306,
+019_clean_signoff,2026-12-27,8b3ac8c,final,10.1,0.0,4.3,0,0,65306,67426
