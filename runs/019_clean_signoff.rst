@@ -161,8 +161,15 @@ pairs none of them. ``tile_queue.copy_command[36:34]`` holds the copy-rect opcod
 loaded with 1 by the constant, and from the check's random start states the RTL's bit may hold 0.
 The register is read only after a load, so the difference is not reachable.
 
-The fix is a synthesis without FSM extraction and the opcode's constant bits kept out of the
-register; both change the netlist, so they wait for the next clean ``make signoff``. The check
+A third diagnostic run, with both changes in the scratch tree (synthesis with ``-nofsm``, and
+the tile queue holding only the copy-rect command's 25 variable bits, the opcode and zero fields
+joined as constants after the register), passes the check on its floorplan database::
+
+   PASS  rtl          7 of 7 items passed, 524 s
+           note: not a full proof: 137 of 29116 compare points rest on 20000 random cycles (hasher.chain[13], hasher.chain[16], hasher.chain[36] and 134 more)
+
+Both changes alter the netlist, so they wait for the next clean ``make signoff``, with the bench
+on the changed RTL, its timing and a new RTL freeze; they are not in this release. The check
 stays open (``tenc:rtl`` in ``signoff/pending``).
 
 Project checks
@@ -221,10 +228,29 @@ sign-off's (-2.3 against +5.3 ps of hold on run 018's ``scan_in`` paths). It rea
 parasitics first now and agrees with sign-off on the paths compared (+5.3, +43.4 and +194.0 ps on
 run 018's base layout).
 
+Release run
+-----------
+
+After the record was renewed and the pending rows brought up to date (fed6aab), the sign-off
+command ran with its release bars on run 019's results, from a checkout beside the locked files
+(``signoff run signoff/tenc.toml -j 14 --release``, 44 minutes; console output in
+``runs/019_release.txt``)::
+
+   PASS  lock         2 of 2 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   FAIL  rtl          3 of 6 items passed
+   PASS  record       46 of 46 items passed
+   SIGNOFF FAIL tenc (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, levels, faults
+
+The bench's runs took 47 s in all in that run, against the 40 s that the sign-off command asks for.
+
 Not met or not checked
 ----------------------
 
-- The register comparison with the RTL fails (above); its cause is found and its fix not built.
+- The register comparison with the RTL fails (above); its cause is found, and the fix passes the
+  check on a floorplan database but is not built into a layout.
 - ``clk`` insertion at SS, 399.1 ps against 350.
 - The starting utilization (53.6% against 52%) and the cell count (67,426 against about 50,000),
   as in run 018.

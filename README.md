@@ -27,6 +27,10 @@ items listed.
   (whose file held run 013's figures and was then written from run 019's results with
   `--record`), and on the pending rows for electrical and clocks, which the layout no longer
   needs and which are removed.
+- Release run: `signoff run signoff/tenc.toml --release` at fed6aab on run 019's results reads
+  **SIGNOFF FAIL**: 29 checks pass and `rtl` fails, as listed below (`runs/019_release.txt`;
+  lock compared, record 46 of 46). No later commit changes what the flow or the sign-off
+  command reads.
 - Passing: slack at every corner in both modes (setup +10.1 ps at SS, hold +4.3 ps at FF),
   electrical, clocks (clock pin slew 52.5 ps at TT, port skew), routing, DRC, LVS, IR, power,
   gatesim, equiv, bench, coverage and mutants; the project's checks of floorplan, clock skew,
@@ -37,13 +41,14 @@ items listed.
     differ. Synthesis re-encodes three registers that Yosys takes for state machines
     (`scroll.vote.event_op`, `prev_compare.stream_state`, `pixel_in.state`) and drops the
     copy-rect opcode's constant bit in `tile_queue.copy_command` as a constant register;
-    diagnostic runs of the check trace every difference to these two. The fix
-    (synthesis without FSM extraction, the opcode out of the register) is not yet built;
+    diagnostic runs of the check trace every difference to these two, and with both fixed
+    (synthesis without FSM extraction, the opcode out of the register) the check passes on a
+    floorplan database. The fix is not yet in the RTL and flow nor built into a layout;
   - `clk` insertion at SS, 399.1 ps against 350 (skew meets);
   - starting utilization 53.6% against 52%, since the locked die ceiling binds;
   - 67,426 cells against about 50,000;
   - five surviving mutants (the bars are met).
-- The bench's twelve runs took 45 s in run 019's sign-off run, against the 40 s that the
+- The bench's twelve runs took 45 s in run 019's sign-off run and 47 s in the release run, against the 40 s that the
   sign-off command asks for.
 
 The design is one flat level, so the flat-timing check across a hierarchy does not apply.
