@@ -32,7 +32,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # SYNTHESIS
 export SYNTH_SCRIPT = $(TENC_ROOT)/flow/synth.tcl
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# FSM extraction is off: Yosys re-encodes the registers it takes for state machines
+# (scroll.vote.event_op became one-hot), and the sign-off register comparison with the RTL
+# cannot pair re-encoded registers. The RTL's own encodings stand.
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA = 0
 export CLOCK_GATE_MIN_FLOPS = 8
 

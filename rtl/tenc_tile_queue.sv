@@ -702,11 +702,17 @@ module tenc_tile_queue (
     end
   end
 
+  // Only the command's variable fields are held; the opcode and the zero fields are constants.
+  logic [24:0] copy_fields;
+
   always_ff @(posedge clk) begin
     if (fast_copy) begin
-      copy_command <= {CMD_COPY, source_display, source_sy, 6'd0, source_band, 3'd0, source_offset};
+      copy_fields <= {source_display, source_sy, source_band, source_offset};
     end
   end
+
+  assign copy_command = {CMD_COPY, copy_fields[24:23], copy_fields[22:15], 6'd0, copy_fields[14:13],
+                         3'd0, copy_fields[12:0]};
 
   // A free register takes the frame end's word in every cycle without a late copy-rect, so
   // the retirement only sets the valid flag. A frame end is only sent with the register free.
