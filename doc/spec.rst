@@ -1372,6 +1372,25 @@ after its first full run to a routed layout had been read (run 018). Figures of 
 retiming. The outline does not move with it: at either figure the 52% area asks for a core
 taller than the die ceiling allows, and the script takes the ceiling's height (Floorplan).
 
+The RTL is frozen a third time at a55d78c, for the sign-off register comparison with the RTL,
+which run 019's final netlist failed. Two causes were traced by diagnostic runs of that check on
+floorplan databases (run 019 record), and both are fixed:
+
+- Yosys's FSM extraction re-encoded three registers (scroll.vote.event_op became one-hot,
+  prev_compare.stream_state and pixel_in.state were recoded), and the comparison cannot pair a
+  re-encoded register. Synthesis now runs with ``-nofsm`` (``SYNTH_ARGS`` in
+  ``flow/config.mk``), so the RTL's own encodings stand.
+- The tile queue's copy-rect command register held the constant opcode and zero fields. Synthesis
+  dropped its constant opcode bit (copy_command[34], a register without reset), which left 432
+  register next states unequal. The queue now registers only the command's 25 variable fields
+  and forms the command from them as a wire. The command words on ``m_cmd_`` are unchanged
+  (bench 15 of 15, back-end unit bench).
+
+With both, the check passed 7 of 7 on a floorplan database of the same RTL and settings. Figures
+of that synthesis: 59,765 cells and 7,679 um2 of standard cells with the same 27,252 um2 of
+macros; the outline is unchanged, and the starting utilization is 53.5% (34,931 um2 in the
+65,306 um2 core).
+
 The first full pass to GDS (run 009) called for no RTL change: its misses lie in the clock
 tree, in repair and in the flow's settings. A later RTL change needs a reason from a report, a
 review or a failing test, and is recorded with it.
