@@ -17,6 +17,14 @@
 # - Registers that arrive more than the window before the median get a buffer of their own
 #   ahead of them, placed amid them; repeated passes chain further buffers where one is not enough.
 # Only the clock pins' connections change; detailed placement then legalizes the new buffers.
+# Hoisting is off unless TENC_BALANCE_HOIST is 1. In the first build of the frozen RTL of a55d78c,
+# repeated hoists onto the same upper nets ran away: 269 drivers moved in four passes, one tree
+# buffer drove 101 loads (324 fF, 1,078 ps of slew at the fast corner) and the skew rose from
+# 93.4 to 407.9 ps, which left hold 356 ps short at the fast corner. Limited to one hoisted
+# driver a net, the one move made the latest arrival later (486.3 to 490.9 ps), and in run
+# 019 no driver qualified (run 020 record). With hoisting on, a net takes at most one hoisted
+# driver. A pass that leaves the domain's skew larger than it found it is undone, which ends the
+# balance.
 # The flow runs passes on placement parasitics after the tree (post_cts.tcl). The ECO stage
 # (eco.tcl) only reports the routed tree's arrivals: a pass there moved drivers onto nets whose
 # new branches routing then made slow (run 013 record).
@@ -24,6 +32,9 @@
 namespace eval clock_balance {
   variable buffer_cell BUFx4_ASAP7_75t_SL
   variable count 0
+  variable journal {}
+  variable raised {}
+  variable hoist [expr {[info exists ::env(TENC_BALANCE_HOIST)] ? $::env(TENC_BALANCE_HOIST) : 0}]
 }
 
 proc clock_balance::register_pins {domain} {
@@ -87,6 +98,12 @@ proc clock_balance::tree_buffer {inst} {
 }
 
 proc clock_balance::hoist_late {domain window entries median} {
+  variable journal
+  variable raised
+  variable hoist
+  if {!$hoist} {
+    return {}
+  }
   set block [ord::get_db_block]
 
   # Registers by the instance that drives their clock pin
@@ -134,6 +151,11 @@ proc clock_balance::hoist_late {domain window entries median} {
     if {$remaining <= 1} {
       continue
     }
+    if {[$grandparent_net getName] in $raised} {
+      continue
+    }
+    lappend raised [$grandparent_net getName]
+    lappend journal [list move $input [$input getNet]]
     $input disconnect
     $input connect $grandparent_net
     puts [format "CLOCK BALANCE %s: %s moves from %s to %s (%d registers, latest %.1f ps, about %.1f ps earlier)" \
@@ -147,6 +169,7 @@ proc clock_balance::hoist_late {domain window entries median} {
 proc clock_balance::buffer_early {domain window entries median skip} {
   variable buffer_cell
   variable count
+  variable journal
 
   # Early registers by their clock net, but for those below a driver that just moved
   set by_net {}
@@ -182,11 +205,14 @@ proc clock_balance::buffer_early {domain window entries median skip} {
     $output setSigType CLOCK
     [$inst findITerm A] connect [sta::sta_to_db_net [get_nets $net]]
     [$inst findITerm Y] connect $output
+    set moved {}
     foreach pin $pins {
       set iterm [sta::sta_to_db_pin $pin]
+      lappend moved $iterm
       $iterm disconnect
       $iterm connect $output
     }
+    lappend journal [list buffer $inst $output [sta::sta_to_db_net [get_nets $net]] $moved]
     puts [format "CLOCK BALANCE %s: %s ahead of %d registers on %s" $domain $name [llength $pins] $net]
     incr buffered
   }
@@ -205,14 +231,50 @@ proc clock_balance::pass {domain window} {
   return [list [llength $hoisted] $buffered]
 }
 
+# Takes back every change of the last pass, newest first
+proc clock_balance::undo {} {
+  variable journal
+  foreach entry [lreverse $journal] {
+    if {[lindex $entry 0] eq "move"} {
+      lassign $entry kind iterm net
+      $iterm disconnect
+      $iterm connect $net
+    } else {
+      lassign $entry kind inst output net moved
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+  set journal {}
+}
+
+proc clock_balance::skew {domain} {
+  lassign [summary $domain] count earliest median latest
+  return [expr {$latest - $earliest}]
+}
+
 # Passes on placement parasitics until nothing changes, at most four
 proc clock_balance::run {domain window} {
+  variable journal
   report $domain "from the tree builder"
   for {set index 1} {$index <= 4} {incr index} {
+    set before [skew $domain]
+    set journal {}
     lassign [pass $domain $window] hoisted buffered
     estimate_parasitics -placement
     report $domain "after pass $index ($hoisted drivers one level higher, $buffered buffers)"
     if {$hoisted == 0 && $buffered == 0} {
+      break
+    }
+    if {[skew $domain] > $before} {
+      undo
+      global_connect
+      estimate_parasitics -placement
+      report $domain "after pass $index taken back"
       break
     }
   }

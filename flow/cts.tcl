@@ -365,4 +365,7 @@ set ::env(CTS_ARGS) [list -clk_nets $leaf_nets -root_buf $trunk_cell -buf_list $
   -sink_clustering_enable -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter -distance_between_buffers $buffer_distance \
   -repair_clock_nets]
+dict for {name count} $counts {
+  puts "Clock tap $name: $count sinks nearest"
+}
 puts "Clock trunk and taps placed, [llength $leaf_nets] nets for the tree builder"
