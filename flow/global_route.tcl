@@ -31,3 +31,17 @@ if {[info commands tenc_repair_timing_helper] eq ""} {
     tenc_repair_timing_helper -setup {*}$args
   }
 }
+
+# TREE BUILDER'S RULES
+# The tree builder gives the root net of each tap's trees a double-spacing rule (CTS_NDR_*). On
+# a55d78c's placement with the tree of b87e464, global routing stopped at once at the south-east
+# tap (GRT-0229, vertical edge usage 65438 against a limit of 3400, a usage wrapped below zero).
+# With the rule of that tap's gate-tree root (clock_tap_south_east_out) taken off, or with every
+# such rule taken off, the same database routes (run 020). The rules are taken off every net, and
+# the trunk's own CLOCK_TRUNK rule stays.
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+    $net setNonDefaultRule NULL
+  }
+}
