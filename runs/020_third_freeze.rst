@@ -1,0 +1,157 @@
+Third RTL freeze: the first build, its tree and its global route
+=================================================================
+
+Run 019's final netlist failed the sign-off register comparison with the RTL. We froze the RTL a
+third time at a55d78c with both causes fixed (synthesis with ``-nofsm``, and the tile queue
+registering only the copy-rect command's variable fields) and started ``make signoff`` from a
+clean clone with an empty home folder, on 14 pinned cores::
+
+   make signoff FLOW_CPUS=0-13 FLOW_THREADS=14 SIGNOFF_CORES=14
+
+The clone stood at f2d48be, whose flow inputs are those of a55d78c. The build stopped in the
+tree step's hold repair after 1 h 16 min. This record gives the cause, the two flow fixes that
+followed it (b87e464 for the clock balance, f759e86 for global routing) and the figures of the
+same clone continued from its placement, stage by stage. The continued build had not reached
+sign-off when this record was written (see the end).
+
+Synthesis and placement
+-----------------------
+
+Synthesis gives 34,931.24 um2 for the block, the same figure as the diagnostic synthesis of run
+019 with the same RTL and settings: 59,765 cells and 7,680 um2 of standard cells beside the
+27,252 um2 of macros. ``make check-floorplan`` on the placed database passes 13 of 13 (53.5% at
+the start, 55.7% as placed) and fails its spoiled database on every spoiled item.
+
+The sign-off register comparison, run on this clone's synthesis and floorplan database (``signoff
+run`` with a copy of the configuration naming ``2_1_floorplan.odb``, ``--only rtl``)::
+
+   PASS  rtl          7 of 7 items passed, 468 s
+           note: not a full proof: 137 of 29116 compare points rest on 20000 random cycles (hasher.chain[13], hasher.chain[16], hasher.chain[36] and 134 more)
+
+Placement reads better than run 019 without the FSM re-encoding: setup at SS with ideal clocks
+is -148.8 ps (TNS -8.47 ns) after detailed placement, against -198.0 ps (TNS -10.4 ns).
+
+The runaway clock balance
+-------------------------
+
+Hold repair after the tree stopped at its buffer limit::
+
+   [INFO RSZ-0032] Inserted 14007 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+It had started from -356.1 ps at FF (TNS -248 ns), against -68.9 ps in run 019. The worst hold
+paths were scan shifts between registers of ``cmd_format.command_fifo``, whose capture clock
+arrived 400 ps after the launch clock. Reading the path with the full clock::
+
+   clock_tap_south_east/Y (BUFx24_ASAP7_75t_SL)                    239.7
+   clkbuf_0_clock_tap_south_east_out/A (BUFx24_ASAP7_75t_SL)        259.0
+   clkbuf_0_clock_tap_south_east_out/Y   fanout 101, 323.8 fF       289.8
+   _105788__copy1/CLK (ICGx3_ASAP7_75t_L)       slew 1078.0         649.9
+   cmd_format.command_fifo.store[14][11]/CLK                        691.6
+
+One tree buffer drove 101 loads. The clock balance had put them there. The tree builder left
+``clk`` with 93.4 ps of skew at SS, as in run 019 (89.3 ps), and the balance then hoisted late
+leaf drivers a level up, onto the net that feeds their parent. The pass estimates each move's
+gain from the parent's own delay and ignores the load that it adds to the upper net. Many
+drivers moved onto the same few upper nets of the south-east tap. Those nets slowed, more drivers
+below them were late in the next pass, and so on::
+
+   CLOCK BALANCE clk from the tree builder: 8765 registers, earliest 392.9, median 447.1, latest 486.3, skew 93.4 ps
+   CLOCK BALANCE clk after pass 1 (29 drivers one level higher, 19 buffers): ... latest 594.6, skew 179.5 ps
+   CLOCK BALANCE clk after pass 2 (41 drivers one level higher, 2 buffers): ... latest 606.9, skew 187.6 ps
+   CLOCK BALANCE clk after pass 3 (93 drivers one level higher, 0 buffers): ... latest 652.0, skew 232.7 ps
+   CLOCK BALANCE clk after pass 4 (106 drivers one level higher, 0 buffers): ... latest 784.5, skew 407.9 ps
+
+Run 019 hoisted no driver at all, and its north-east tap had a tree of its own with 290 sinks.
+This placement has 49 sinks nearest the north-east tap, under the 200 that a tap needs for a
+tree of its own, so they joined the other taps' trees. The south-east tap's trees then held 949
+sinks (806 registers and 143 clock gates, against 553 and 150 in run 019), and their far leaves
+were late.
+
+Fix (b87e464). Hoisting is off by default. When it is switched on, a net takes at most one
+hoisted driver, and in every case a pass that leaves the skew larger than it found it is undone.
+We ran the tree step twice on the same placement to decide, in flow variants on 7 cores each:
+
+.. list-table:: Clock balance on the placement of a55d78c, clk at SS, placement parasitics
+   :header-rows: 1
+
+   * - balance
+     - hoisted
+     - early buffers
+     - latest (ps)
+     - skew (ps)
+   * - as in run 019 (unlimited hoisting)
+     - 269
+     - 21
+     - 784.5
+     - 407.9
+   * - one hoisted driver a net
+     - 1
+     - 21
+     - 490.9
+     - 71.7
+   * - no hoisting (now the default)
+     - 0
+     - 21
+     - 486.3
+     - 67.1
+
+The one move that the limit allowed made the latest arrival later (486.3 to 490.9 ps), so the
+gain estimate is wrong in this tree, not only its load. With no hoisting the tree step reads as
+run 019's did: setup +0.050 ps at SS after its repair (+0.058 in run 019), hold -64.5 ps at FF
+before the fast corner's repair (-68.9) and 5,267 hold buffers after it (5,313), worst hold then
++14.3 ps as the flow reads it.
+
+Global route
+------------
+
+Global routing of that tree stopped at once::
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (325, 119) usage=65438 limit=3400
+
+Gcell (325, 119) holds the south-east tap's two buffers. A usage of 65438 is a count wrapped
+below zero. We repeated the global route alone on the failed database with the tree builder's
+non-default rules (CTS_NDR_*, double spacing on each tap tree's root net) taken off different
+nets:
+
+.. list-table:: Global route of the failed database, rules taken off
+   :header-rows: 1
+
+   * - rules taken off
+     - result
+   * - none
+     - GRT-0229 at (325, 119)
+   * - ``clock_tap_south_east_out`` (the tap's gate-tree root)
+     - routes
+   * - ``clock_tap_south_east_out_regs``, or either of the two ``clknet_0`` roots of the tap
+     - GRT-0229 at (325, 119)
+   * - the four nets of the south-east tap
+     - routes
+   * - all 16 nets with a CTS_NDR rule
+     - routes
+
+Fix (f759e86). The global route hook takes the tree builder's rules off every net; the trunk's
+own CLOCK_TRUNK rule stays. The stage then routes with no overflow on any layer (716,720 um of
+wire), and its repair ends at +0.039 ps of setup at SS (+0.070 ps in run 019).
+
+Other checks
+------------
+
+- Bench 15 of 15 and coverage 12 of 12 on the RTL of a55d78c (``signoff run --only
+  design,bench,coverage``); the back-end unit bench passes 544,511 checks.
+- Mutants on a55d78c (``--only mutants``, one core, 45 minutes): 2 of 2, with the same draw and
+  the same five survivors as runs 017 to 019.
+- ``make check-reset-x`` passes and fails its unreset ``s_axil_bvalid``.
+- ``scripts/check_clock.tcl`` reads every file that matches the corner's tag, so at FF it reads
+  the kit's second SIMPLE RVT library (``nldm_250407``) after the flow's (``nldm_211120``). On run
+  019's final layout a copy of the script that leaves the second one out gives the same figures
+  at FF to 0.1 ps (clk 240.3 to 293.7 ps, clk_reg 267.4 to 281.1 ps, macros 215.4 to 258.7 ps).
+
+Not met or not checked
+----------------------
+
+- No clean ``make signoff`` has run to the end on the third freeze. The first stopped in the tree
+  step (above); the fixes came after it.
+- The continued build is the same clone brought to f759e86 after placement. Its tree step ran
+  in a flow variant with hoisting switched off by its environment variable, which the default
+  now does; its results were then copied into the main run's folder.

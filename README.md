@@ -12,6 +12,23 @@ cut to M1-M7, at 1.06 GHz (943 ps) at the slow corner, with 16 fakeram macros.
 Final layout of run 019 (`make signoff` from a clean clone; the final report's routing image as
 `make layout-picture` converts it): macros in green, logic in the south and west.
 
+## Since release 1.0
+
+The RTL is frozen a third time at a55d78c (specification, RTL freeze), for the one check that
+release 1.0 failed, the register comparison of the final netlist with the RTL. Synthesis now
+keeps the RTL's state encodings (`-nofsm`), and the tile queue registers only the copy-rect
+command's variable fields. On this freeze's own synthesis and floorplan database the sign-off
+command's `rtl` check passes 7 of 7 (run 020). The outline is unchanged and starts at 53.5%.
+
+No final layout of the third freeze exists yet, so the figures below are still run 019's, and
+the design is **not signed off**. The first clean `make signoff` of a55d78c stopped in the tree
+step. Its clock balance hoisted 269 late leaf drivers onto a few upper tree nets, and the
+hold repair ran out of buffers. The same placement then stopped global routing on one of the
+tree builder's spacing rules (GRT-0229). Both are fixed in the flow (b87e464, f759e86). The
+same clone, continued stage by stage from its placement, routes globally with no overflow and
++0.039 ps of setup at SS (`runs/020_third_freeze.rst`). A clean `make signoff` at the current
+commit is the next step.
+
 ## Release 1.0
 
 The design is **not signed off**: release 1.0 is the frozen RTL's clean build with its open
@@ -57,7 +74,8 @@ Figures that rest on the fakerams rest on their typical-only views and are estim
 ## Targets and results
 
 Figures name the run that made them; runs/ holds the records and runs/runs.csv the table of
-runs. Run 019 is the clean `make signoff` of the frozen RTL.
+runs. Run 019 is the clean `make signoff` of the second freeze (76792df), and run 020 holds the
+third freeze's figures so far.
 
 | target (the specification's) | limit | measured | run |
 | --- | --- | --- | --- |
@@ -67,7 +85,7 @@ runs. Run 019 is the clean `make signoff` of the frozen RTL.
 | agreeing band-stripes sent as copy-rects | every one, no wrong copy-rect | every one: 494 of 494 distinct, 603 of 603 text, 61 of 61 crowded, 98 of 98 pages, 53 of 53 edges, 380 of 380 around resets | sign-off bench, run 019 |
 | mutants caught, all / control | 85% / 70% | 93% / 85% (28 of 30, 17 of 20) | sign-off mutants, run 019 |
 | line and branch coverage | 90% | 99.4% lines, 99.2% branches (two listed exclusions) | sign-off coverage, run 019 |
-| final netlist against the RTL | every register equal | **open**: 31 registers and 1 output differ, 2,718 registers unmatched, from FSM re-encoding and one dropped constant register in synthesis; the final netlist equals the synthesized one (equiv passes) | sign-off rtl and equiv, run 019 |
+| final netlist against the RTL | every register equal | **open**: 31 registers and 1 output differ, 2,718 registers unmatched, from FSM re-encoding and one dropped constant register in synthesis; the final netlist equals the synthesized one (equiv passes). The third freeze's synthesis passes 7 of 7 on its floorplan database (run 020) and has no final netlist yet | sign-off rtl and equiv, runs 019 and 020 |
 | cells as placed | about 50,000 (ceiling 100,000) | **67,426** in the final layout: 52,189 logic, 8,951 flops, 969 clock tree and gates, 5,317 hold buffers (60,553 synthesized) | cell count of run 019's final layout |
 | macros placed | 16, at least 27,200 um2 | 16, 27,252 um2 | sign-off placement and macros, run 019 |
 | setup at SS, TT and FF, both modes, extracted | slack not negative | +10.1 ps at SS, +137.5 at TT, +196.8 at FF (func); shift +477.4 at SS | sign-off slack, run 019 |
@@ -78,7 +96,7 @@ runs. Run 019 is the clean `make signoff` of the frozen RTL.
 | clock insertion, clk / clk_reg | 350 / 420 ps | **399.1** / 385.8 ps at SS (clk 329.6 at TT, 293.7 at FF) | `make check-clock`, run 019 |
 | clock skew per domain | 80 ps | 71.7 ps clk, 7.6 ps clk_reg at SS (clk 59.7 at TT, 53.4 at FF) | `make check-clock`, run 019 |
 | outline aspect (north-south / width) | 1.0 to 1.25 | 1.081 | `make check-floorplan`, run 019 |
-| starting utilization | 52% | **53.6%** (the die ceiling binds), 55.9% as placed | `make check-floorplan`, run 019 |
+| starting utilization | 52% | **53.6%** (the die ceiling binds), 55.9% as placed; 53.5% and 55.7% for the third freeze (run 020) | `make check-floorplan`, runs 019 and 020 |
 | SLVT share | at most 25% of cells | 3.0% (2,033 of 67,426) | cell count of run 019's final layout; `make check-slvt`, run 019 |
 | scan chains | at most 500 flops each, shift through every chain | 24 chains of 8,962 flops, longest 382 | `make check-floorplan`, `make check-scan`, run 019 |
 | static IR drop per rail | 3% | 11.4 mV (1.63%) | sign-off ir, run 019 |
