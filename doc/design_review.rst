@@ -195,7 +195,11 @@ Findings
        scroll macro columns; the next floorplan (RV-8) changes that channel. Run 019, the
        retimed RTL with the same tree scripts: skew 71.7 ps at SS, 59.7 at TT and 53.4 at FF
        (met); insertion 399.1 ps at SS against 350 (open, clock_insertion in the pending list).
-     - runs 014_tree_and_agreement, 015_balance_on_routes and 019_clean_signoff, ``make check-clock``
+       Run 020, the third freeze: the clock balance's hoisting of late leaf drivers ran away
+       (skew 93.4 to 407.9 ps) and is now off; without it the tree balances to 67.1 ps at
+       placement.
+     - runs 014_tree_and_agreement, 015_balance_on_routes, 019_clean_signoff and
+       020_third_freeze, ``make check-clock``
    * - RV-4
      - 6,896 hold buffers for +1.2 ps of hold, from the routed skew, SRAM clocks up to 77 ps
        after and 75 ps before their launching registers, and a two-corner session that puts

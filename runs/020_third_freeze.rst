@@ -134,6 +134,29 @@ Fix (f759e86). The global route hook takes the tree builder's rules off every ne
 own CLOCK_TRUNK rule stays. The stage then routes with no overflow on any layer (716,720 um of
 wire), and its repair ends at +0.039 ps of setup at SS (+0.070 ps in run 019).
 
+Detailed route and the base layout
+----------------------------------
+
+Detailed routing ends with 0 violations after 42.5 minutes on 14 threads (run 019: 50 minutes on
+12). The flow's final report on the extracted base layout, before the ECO stage::
+
+   6_final, parasitics from extracted
+   slow  setup worst   -19.4 ps, total    -192.2 ps; hold worst    -7.5 ps, total     -30.7 ps
+   fast  setup worst   196.4 ps, total       0.0 ps; hold worst   -46.6 ps, total   -1557.6 ps
+   cells 66427 (flops 8954, hold buffers 5267, SLVT 2.2%), taps and fill 144064, macros 16
+
+Hold here is read with both corners in one session, which the ECO stage's single-corner hold
+runs replace (run 019 record). Run 019's base layout read -36.0 ps of setup at SS at sign-off.
+
+The sign-off register comparison on the routed base layout (a copy of the configuration naming
+the base ``6_final.odb`` and ``6_final.gds``, ``--only rtl``) passes::
+
+   PASS  rtl          7 of 7 items passed, 417 s
+           note: not a full proof: 143 of 29119 compare points rest on 20000 random cycles (hasher.chain[14], hasher.chain[16], hasher.chain[27] and 140 more)
+
+The ECO stage only adds buffers and resizes or swaps cells, which the sign-off equivalence check
+of the final netlist against the synthesized one covers; that check has not run on this build.
+
 Other checks
 ------------
 

@@ -25,3 +25,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,core_area_um2,cells
 019_clean_signoff,2026-12-27,8b3ac8c,place,-198.0,-10374.5,,,,65306,60950
 019_clean_signoff,2026-12-27,8b3ac8c,grt,0.1,,15.0,0,,65306,
 019_clean_signoff,2026-12-27,8b3ac8c,final,10.1,0.0,4.3,0,0,65306,67426
+020_third_freeze,2026-12-27,f2d48be,place,-148.8,-8471.1,,,,65306,
+020_third_freeze,2026-12-27,b87e464,cts,0.05,,14.3,,,65306,
+020_third_freeze,2026-12-27,f759e86,grt,0.04,,,0,,65306,
+020_third_freeze,2026-12-27,f759e86,finish,-19.4,-192.2,-7.5,0,0,65306,66427

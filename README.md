@@ -25,9 +25,9 @@ the design is **not signed off**. The first clean `make signoff` of a55d78c stop
 step. Its clock balance hoisted 269 late leaf drivers onto a few upper tree nets, and the
 hold repair ran out of buffers. The same placement then stopped global routing on one of the
 tree builder's spacing rules (GRT-0229). Both are fixed in the flow (b87e464, f759e86). The
-same clone, continued stage by stage from its placement, routes globally with no overflow and
-+0.039 ps of setup at SS (`runs/020_third_freeze.rst`). A clean `make signoff` at the current
-commit is the next step.
+same clone, continued stage by stage from its placement, routes with no overflow and no router
+violation, and its routed base layout passes the `rtl` check 7 of 7 (`runs/020_third_freeze.rst`).
+A clean `make signoff` at the current commit is the next step.
 
 ## Release 1.0
 
@@ -85,7 +85,7 @@ third freeze's figures so far.
 | agreeing band-stripes sent as copy-rects | every one, no wrong copy-rect | every one: 494 of 494 distinct, 603 of 603 text, 61 of 61 crowded, 98 of 98 pages, 53 of 53 edges, 380 of 380 around resets | sign-off bench, run 019 |
 | mutants caught, all / control | 85% / 70% | 93% / 85% (28 of 30, 17 of 20) | sign-off mutants, run 019 |
 | line and branch coverage | 90% | 99.4% lines, 99.2% branches (two listed exclusions) | sign-off coverage, run 019 |
-| final netlist against the RTL | every register equal | **open**: 31 registers and 1 output differ, 2,718 registers unmatched, from FSM re-encoding and one dropped constant register in synthesis; the final netlist equals the synthesized one (equiv passes). The third freeze's synthesis passes 7 of 7 on its floorplan database (run 020) and has no final netlist yet | sign-off rtl and equiv, runs 019 and 020 |
+| final netlist against the RTL | every register equal | **open**: 31 registers and 1 output differ, 2,718 registers unmatched, from FSM re-encoding and one dropped constant register in synthesis; the final netlist equals the synthesized one (equiv passes). The third freeze passes 7 of 7 on its floorplan database and on its routed base layout before the ECO stage (run 020); it has no final layout yet | sign-off rtl and equiv, runs 019 and 020 |
 | cells as placed | about 50,000 (ceiling 100,000) | **67,426** in the final layout: 52,189 logic, 8,951 flops, 969 clock tree and gates, 5,317 hold buffers (60,553 synthesized) | cell count of run 019's final layout |
 | macros placed | 16, at least 27,200 um2 | 16, 27,252 um2 | sign-off placement and macros, run 019 |
 | setup at SS, TT and FF, both modes, extracted | slack not negative | +10.1 ps at SS, +137.5 at TT, +196.8 at FF (func); shift +477.4 at SS | sign-off slack, run 019 |
