@@ -154,6 +154,21 @@ the base ``6_final.odb`` and ``6_final.gds``, ``--only rtl``) passes::
    PASS  rtl          7 of 7 items passed, 417 s
            note: not a full proof: 143 of 29119 compare points rest on 20000 random cycles (hasher.chain[14], hasher.chain[16], hasher.chain[27] and 140 more)
 
+The sign-off command on the routed base layout (same copy of the configuration, ``--only
+slack,electrical,clocks,routing``) reads setup as the flow does, to the tenth of a picosecond::
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 5 pins over; worst scroll.pick_slot[1]$_DFFE_PP_/SI 0.3522 ns (at most 0.32), _094467_/A 0.3439 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.019366 ns (at least 0), scroll.vote.sweep_select[1]$_SDFFCE_PP0P_/QN to scroll.pick_slot[1]$_DFFE_PP_/D; 28 of 20031 endpoints miss, by 0.1922 ns in all
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      7 of 7 items passed
+   figures: wire_length_um=5.9347e+05 period_ns=0.943 setup_slack_ns=-0.019366 hold_slack_ns=0.00106
+
+Hold passes at every corner in both modes (+1.1 ps), and the clock pin slew and port skew pass.
+The 28 setup endpoints and the 5 slew pins are the ECO stage's work, as on run 019's base layout
+(-36.0 ps of setup there).
+
 The ECO stage only adds buffers and resizes or swaps cells, which the sign-off equivalence check
 of the final netlist against the synthesized one covers; that check has not run on this build.
 
