@@ -169,6 +169,20 @@ Hold passes at every corner in both modes (+1.1 ps), and the clock pin slew and 
 The 28 setup endpoints and the 5 slew pins are the ECO stage's work, as on run 019's base layout
 (-36.0 ps of setup there).
 
+``scripts/check_clock.tcl`` on the routed base layout with its extracted parasitics (the same
+for both modes)::
+
+   corner   mode   domain   pins       count      min     mean      max     skew
+   slow     func   clk      register    8765    324.2    354.4    385.4     61.2 FAIL insertion over 350
+   slow     func   clk_reg  register     189    369.0    377.6    382.1     13.1
+   typical  func   clk      register    8765    265.5    289.5    312.8     47.3
+   fast     func   clk      register    8765    235.3    255.9    276.3     41.0
+   note: slow func SRAM clocks lead their launching registers by -21.6 to 61.2 ps
+
+Against run 019's final layout (399.1 ps and 71.7 ps at SS) the latest register is 13.7 ps
+earlier and the skew 10.5 ps smaller; the insertion still misses 350 ps by 35.4 ps. One SRAM's
+clock now arrives 21.6 ps after its launching registers, against the plan's 40 ps ahead.
+
 The ECO stage only adds buffers and resizes or swaps cells, which the sign-off equivalence check
 of the final netlist against the synthesized one covers; that check has not run on this build.
 
