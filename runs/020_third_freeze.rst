@@ -180,8 +180,8 @@ for both modes)::
    note: slow func SRAM clocks lead their launching registers by -21.6 to 61.2 ps
 
 Against run 019's final layout (399.1 ps and 71.7 ps at SS) the latest register is 13.7 ps
-earlier and the skew 10.5 ps smaller; the insertion still misses 350 ps by 35.4 ps. One SRAM's
-clock now arrives 21.6 ps after its launching registers, against the plan's 40 ps ahead.
+earlier and the skew 10.5 ps smaller; the insertion still misses 350 ps by 35.4 ps. An SRAM's
+clock now arrives up to 21.6 ps after its launching registers, against the plan's 40 ps ahead.
 
 The ECO stage only adds buffers and resizes or swaps cells, which the sign-off equivalence check
 of the final netlist against the synthesized one covers; that check has not run on this build.
