@@ -1,5 +1,5 @@
-Third RTL freeze: the first build, its tree and its global route
-=================================================================
+Third RTL freeze: the first build, its tree, its global route and the final layout
+==================================================================================
 
 Run 019's final netlist failed the sign-off register comparison with the RTL. We froze the RTL a
 third time at a55d78c with both causes fixed (synthesis with ``-nofsm``, and the tile queue
@@ -11,8 +11,8 @@ clean clone with an empty home folder, on 14 pinned cores::
 The clone stood at f2d48be, whose flow inputs are those of a55d78c. The build stopped in the
 tree step's hold repair after 1 h 16 min. This record gives the cause, the two flow fixes that
 followed it (b87e464 for the clock balance, f759e86 for global routing) and the figures of the
-same clone continued from its placement, stage by stage. The continued build had not reached
-sign-off when this record was written (see the end).
+same clone continued from its placement, stage by stage, through the ECO stage to a final layout,
+and the sign-off checks run on that layout (not the full sign-off run; see the end).
 
 Synthesis and placement
 -----------------------
@@ -183,14 +183,77 @@ Against run 019's final layout (399.1 ps and 71.7 ps at SS) the latest register 
 earlier and the skew 10.5 ps smaller; the insertion still misses 350 ps by 35.4 ps. An SRAM's
 clock now arrives up to 21.6 ps after its launching registers, against the plan's 40 ps ahead.
 
-The ECO stage only adds buffers and resizes or swaps cells, which the sign-off equivalence check
-of the final netlist against the synthesized one covers; that check has not run on this build.
+ECO stage and the final layout
+------------------------------
+
+The ECO stage ran on 7 cores (``make eco FLOW_CPUS=0-6 FLOW_THREADS=7``), 86 minutes with its final
+reports (its route phase 67 minutes)::
+
+   ECO before repair slow: setup worst -19.4 ps, hold worst -7.5 ps
+   ECO before repair: 5 slew and 0 capacitance misses
+   ECO: 159 new, resized or moved cells, 67917 nets to route again
+   ECO before swaps slow: setup worst -7.7 ps, hold worst -8.1 ps
+   ECO before swaps: 0 slew and 0 capacitance misses
+   ECO swap pass 4, 10 cells slow: setup worst 10.4 ps, hold worst -8.1 ps
+   ECO: 344 cells swapped to the SLVT flavour
+
+Its route phase routed every signal net again with 0 violations. No clock driver needed sizing
+for clock pin slew (worst 76.9 ps at SS), and the fast corner's hold run added 7 buffers. The
+final report, each corner alone::
+
+   WC  setup worst     9.4 ps, total 0.0 ps; hold worst    21.8 ps, total 0.0 ps
+   BC  setup worst   194.4 ps, total 0.0 ps; hold worst     8.4 ps, total 0.0 ps
+   cells 66445 (flops 8954, hold buffers 5274, SLVT 2.9%), taps and fill 144053, macros 16
+
+Sign-off checks on the final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command ran on the final layout with the project's configuration, on the checks
+that decide this freeze (``--only slack,electrical,clocks,rtl,equiv,routing``, 8 cores; console output in
+``runs/020_final_checks.txt``)::
+
+   PASS  equiv        6 of 6 items passed, 76 s
+   PASS  electrical   13 of 13 items passed, 252 s
+   PASS  slack        36 of 36 items passed, 253 s
+   PASS  rtl          7 of 7 items passed, 515 s
+           note: not a full proof: 135 of 29119 compare points rest on 20000 random cycles (hasher.chain[14], hasher.chain[16], hasher.chain[27] and 132 more)
+   PASS  clocks       16 of 16 items passed, 791 s
+   PASS  routing      7 of 7 items passed, 956 s
+   figures: wire_length_um=5.9367e+05 period_ns=0.943 setup_slack_ns=0.009415 hold_slack_ns=0.008429
+
+The clocks check gives a clock pin slew of 54.7 ps at TT (limit 60) and 23.2 ps of port skew;
+593,675 um of wire and 780,544 vias, 0 router violations.
+
+.. list-table:: Sign-off slack of the final layout, worst of each corner
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+   * - func
+     - +9.4 / +142.0 / +194.4
+     - +21.8 / +15.3 / +8.4
+   * - shift
+     - +495.4 / +589.3 / +638.6
+     - +21.8 / +15.3 / +8.4
+
+The register comparison with the RTL, the check that release 1.0 failed, passes on the final
+layout. ``make check-clock`` reads the final tree::
+
+   corner   mode   domain   pins       count      min     mean      max     skew
+   slow     func   clk      register    8765    324.4    354.6    384.8     60.4 FAIL insertion over 350
+   slow     func   clk_reg  register     189    368.7    377.3    381.8     13.1
+   typical  func   clk      register    8765    265.5    289.7    312.3     46.8
+   fast     func   clk      register    8765    235.3    256.0    278.1     42.8
 
 Other checks
 ------------
 
 - Bench 15 of 15 and coverage 12 of 12 on the RTL of a55d78c (``signoff run --only
   design,bench,coverage``); the back-end unit bench passes 544,511 checks.
+- On the final layout: ``make check-slvt`` (1,908 of 66,445 cells SLVT, 2.87%), ``make
+  check-gds`` (nothing on M8, M9, V7, V8 or V9 in the GDS and the hand-off LEF) and ``make
+  check-scan`` (24 chains of 8,954 flops shift) pass, and each fails its spoiled input.
 - Mutants on a55d78c (``--only mutants``, one core, 45 minutes): 2 of 2, with the same draw and
   the same five survivors as runs 017 to 019.
 - ``make check-reset-x`` passes and fails its unreset ``s_axil_bvalid``.
@@ -203,7 +266,9 @@ Not met or not checked
 ----------------------
 
 - No clean ``make signoff`` has run to the end on the third freeze. The first stopped in the tree
-  step (above); the fixes came after it.
+  step (above); the fixes came after it. The full sign-off command has not run on the final
+  layout; the checks run on it are those listed above.
+- ``clk`` insertion at SS, 384.8 ps against 350 (skew 60.4 ps meets).
 - The continued build is the same clone brought to f759e86 after placement. Its tree step ran
   in a flow variant with hoisting switched off by its environment variable, which the default
   now does; its results were then copied into the main run's folder.

@@ -9,8 +9,8 @@ cut to M1-M7, at 1.06 GHz (943 ps) at the slow corner, with 16 fakeram macros.
 
 ![layout](runs/layout.png)
 
-Final layout of run 019 (`make signoff` from a clean clone; the final report's routing image as
-`make layout-picture` converts it): macros in green, logic in the south and west.
+Final layout of run 020 (the third RTL freeze, built stage by stage; the final report's routing
+image as `make layout-picture` converts it): macros in green, logic in the south and west.
 
 ## Since release 1.0
 
@@ -20,14 +20,16 @@ keeps the RTL's state encodings (`-nofsm`), and the tile queue registers only th
 command's variable fields. On this freeze's own synthesis and floorplan database the sign-off
 command's `rtl` check passes 7 of 7 (run 020). The outline is unchanged and starts at 53.5%.
 
-No final layout of the third freeze exists yet, so the figures below are still run 019's, and
-the design is **not signed off**. The first clean `make signoff` of a55d78c stopped in the tree
-step. Its clock balance hoisted 269 late leaf drivers onto a few upper tree nets, and the
-hold repair ran out of buffers. The same placement then stopped global routing on one of the
-tree builder's spacing rules (GRT-0229). Both are fixed in the flow (b87e464, f759e86). The
-same clone, continued stage by stage from its placement, routes with no overflow and no router
-violation, and its routed base layout passes the `rtl` check 7 of 7 (`runs/020_third_freeze.rst`).
-A clean `make signoff` at the current commit is the next step.
+The first clean `make signoff` of a55d78c stopped in the tree step. Its clock balance hoisted
+269 late leaf drivers onto a few upper tree nets, and the hold repair ran out of buffers. The
+same placement then stopped global routing on one of the tree builder's spacing rules
+(GRT-0229). Both are fixed in the flow (b87e464, f759e86). The same clone, continued stage by
+stage from its placement through the ECO stage, gives a final layout on which the sign-off
+command's slack (36 of 36, setup +9.4 ps at SS, hold +8.4 ps at FF), electrical, equiv and
+`rtl` (7 of 7) checks pass (`runs/020_third_freeze.rst`). `clk` insertion reads 384.8 ps at SS
+(skew 60.4 ps). The design is **not signed off**: the full sign-off run on that layout and a
+clean `make signoff` at the current commit are still to come, so the table below keeps run 019's
+figures where run 020 has none.
 
 ## Release 1.0
 
@@ -85,19 +87,19 @@ third freeze's figures so far.
 | agreeing band-stripes sent as copy-rects | every one, no wrong copy-rect | every one: 494 of 494 distinct, 603 of 603 text, 61 of 61 crowded, 98 of 98 pages, 53 of 53 edges, 380 of 380 around resets | sign-off bench, run 019 |
 | mutants caught, all / control | 85% / 70% | 93% / 85% (28 of 30, 17 of 20) | sign-off mutants, run 019 |
 | line and branch coverage | 90% | 99.4% lines, 99.2% branches (two listed exclusions) | sign-off coverage, run 019 |
-| final netlist against the RTL | every register equal | **open**: 31 registers and 1 output differ, 2,718 registers unmatched, from FSM re-encoding and one dropped constant register in synthesis; the final netlist equals the synthesized one (equiv passes). The third freeze passes 7 of 7 on its floorplan database and on its routed base layout before the ECO stage (run 020); it has no final layout yet | sign-off rtl and equiv, runs 019 and 020 |
-| cells as placed | about 50,000 (ceiling 100,000) | **67,426** in the final layout: 52,189 logic, 8,951 flops, 969 clock tree and gates, 5,317 hold buffers (60,553 synthesized) | cell count of run 019's final layout |
+| final netlist against the RTL | every register equal | every register, output and macro input equal (7 of 7; 135 of 29,119 points rest on 20,000 random cycles); the final netlist equals the synthesized one (equiv). Run 019's final layout failed it (FSM re-encoding and one dropped constant register) | sign-off rtl and equiv, run 020 |
+| cells as placed | about 50,000 (ceiling 100,000) | **66,445** in the final layout: 51,283 logic, 8,943 flops, 945 clock tree and gates, 5,274 hold buffers (59,765 synthesized) | cell count of run 020's final layout |
 | macros placed | 16, at least 27,200 um2 | 16, 27,252 um2 | sign-off placement and macros, run 019 |
-| setup at SS, TT and FF, both modes, extracted | slack not negative | +10.1 ps at SS, +137.5 at TT, +196.8 at FF (func); shift +477.4 at SS | sign-off slack, run 019 |
-| hold at SS, TT and FF | slack not negative | +25.0, +14.8, +4.3 ps | sign-off slack, run 019 |
-| slew and capacitance | Liberty's | no pin over at any corner (worst 292.7 ps at SS against 320) | sign-off electrical, run 019 |
-| clock pin slew | 60 ps at TT | 52.5 ps | sign-off clocks, run 019 |
-| port skew | sign-off's bound | 30.3 ps clk (bound 47.2), 4.1 ps clk_reg at SS | sign-off clocks, run 019 |
-| clock insertion, clk / clk_reg | 350 / 420 ps | **399.1** / 385.8 ps at SS (clk 329.6 at TT, 293.7 at FF) | `make check-clock`, run 019 |
-| clock skew per domain | 80 ps | 71.7 ps clk, 7.6 ps clk_reg at SS (clk 59.7 at TT, 53.4 at FF) | `make check-clock`, run 019 |
+| setup at SS, TT and FF, both modes, extracted | slack not negative | +9.4 ps at SS, +142.0 at TT, +194.4 at FF (func); shift +495.4 at SS | sign-off slack, run 020 |
+| hold at SS, TT and FF | slack not negative | +21.8, +15.3, +8.4 ps | sign-off slack, run 020 |
+| slew and capacitance | Liberty's | no pin over at any corner in either mode | sign-off electrical, run 020 |
+| clock pin slew | 60 ps at TT | 54.7 ps | sign-off clocks, run 020 |
+| port skew | sign-off's bound | 23.2 ps, passes | sign-off clocks, run 020 |
+| clock insertion, clk / clk_reg | 350 / 420 ps | **384.8** / 381.8 ps at SS (clk 312.3 at TT, 278.1 at FF) | `make check-clock` on run 020's final layout |
+| clock skew per domain | 80 ps | 60.4 ps clk, 13.1 ps clk_reg at SS (clk 46.8 at TT, 42.8 at FF) | `make check-clock` on run 020's final layout |
 | outline aspect (north-south / width) | 1.0 to 1.25 | 1.081 | `make check-floorplan`, run 019 |
 | starting utilization | 52% | **53.6%** (the die ceiling binds), 55.9% as placed; 53.5% and 55.7% for the third freeze (run 020) | `make check-floorplan`, runs 019 and 020 |
-| SLVT share | at most 25% of cells | 3.0% (2,033 of 67,426) | cell count of run 019's final layout; `make check-slvt`, run 019 |
+| SLVT share | at most 25% of cells | 2.9% (1,908 of 66,445) | `make check-slvt`, run 020 |
 | scan chains | at most 500 flops each, shift through every chain | 24 chains of 8,962 flops, longest 382 | `make check-floorplan`, `make check-scan`, run 019 |
 | static IR drop per rail | 3% | 11.4 mV (1.63%) | sign-off ir, run 019 |
 | power, sustained workload at TT | (130 mW estimated) | 61.7 mW (46.1 mW of it the macros' views and the limits' figures, an estimate) | sign-off power, run 019 |
