@@ -266,8 +266,15 @@ Not met or not checked
 ----------------------
 
 - No clean ``make signoff`` has run to the end on the third freeze. The first stopped in the tree
-  step (above); the fixes came after it. The full sign-off command has not run on the final
-  layout; the checks run on it are those listed above.
+  step (above); the fixes came after it.
+- The full sign-off run has not been made on the final layout. The checks run on it are those
+  listed above, LVS (7 of 7) and power (3 of 3), run beside them with ``--only
+  lvs,drc,gatesim,power``, whose DRC and gatesim had not ended at the time of this record. Size,
+  placement, structure, design, grid, crossings, macros, parasitics, corners, constraints, IR,
+  coverage and record did not run on it; bench, coverage and mutants ran on the RTL. ``runs/signoff.csv`` still holds run 019's
+  figures, so the record check would fail until it is written from this build's results.
+- ``make check-clock-bad`` did not run on this build (it last ran on run 019's layout).
+  ``make check-floorplan`` and ``check-floorplan-bad`` ran on this placement.
 - ``clk`` insertion at SS, 384.8 ps against 350 (skew 60.4 ps meets).
 - The continued build is the same clone brought to f759e86 after placement. Its tree step ran
   in a flow variant with hoisting switched off by its environment variable, which the default
