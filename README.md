@@ -25,8 +25,8 @@ The first clean `make signoff` of a55d78c stopped in the tree step. Its clock ba
 same placement then stopped global routing on one of the tree builder's spacing rules
 (GRT-0229). Both are fixed in the flow (b87e464, f759e86). The same clone, continued stage by
 stage from its placement through the ECO stage, gives a final layout on which the sign-off
-command's slack (36 of 36, setup +9.4 ps at SS, hold +8.4 ps at FF), electrical, equiv and
-`rtl` (7 of 7) checks pass (`runs/020_third_freeze.rst`). `clk` insertion reads 384.8 ps at SS
+command's slack (36 of 36, setup +9.4 ps at SS, hold +8.4 ps at FF), electrical, clocks,
+routing, LVS, power, equiv and `rtl` (7 of 7) checks pass (`runs/020_third_freeze.rst`). `clk` insertion reads 384.8 ps at SS
 (skew 60.4 ps). The design is **not signed off**: the full sign-off run on that layout and a
 clean `make signoff` at the current commit are still to come, so the table below keeps run 019's
 figures where run 020 has none.
