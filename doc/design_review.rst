@@ -197,9 +197,10 @@ Findings
        (met); insertion 399.1 ps at SS against 350 (open, clock_insertion in the pending list).
        Run 020, the third freeze: the clock balance's hoisting of late leaf drivers ran away
        (skew 93.4 to 407.9 ps) and is now off; without it the tree balances to 67.1 ps at
-       placement.
-     - runs 014_tree_and_agreement, 015_balance_on_routes, 019_clean_signoff and
-       020_third_freeze, ``make check-clock``
+       placement. Run 021, the third freeze's clean ``make signoff``: skew 60.4 ps at SS (met),
+       insertion 384.8 ps at SS against 350 (open).
+     - runs 014_tree_and_agreement, 015_balance_on_routes, 019_clean_signoff,
+       020_third_freeze and 021_clean_signoff, ``make check-clock``
    * - RV-4
      - 6,896 hold buffers for +1.2 ps of hold, from the routed skew, SRAM clocks up to 77 ps
        after and 75 ps before their launching registers, and a two-corner session that puts
@@ -210,8 +211,9 @@ Findings
        ECO stage, against 6,896 and 194; hold +5.1 ps at FF at sign-off. SRAM clocks lead by
        10.9 to 70.0 ps at SS, against the plan's 40. Run 019: 5,313 hold buffers after the
        tree and 4 in the ECO stage, hold +4.3 ps at FF at sign-off; SRAM clocks lead by 3.6 to
-       46.1 ps at SS.
-     - runs 014_tree_and_agreement and 019_clean_signoff
+       46.1 ps at SS. Run 021: 5,267 hold buffers after the tree and 7 in the ECO stage, hold
+       +8.4 ps at FF at sign-off; SRAM clocks lead by -22.1 to 62.8 ps at SS.
+     - runs 014_tree_and_agreement, 019_clean_signoff and 021_clean_signoff
    * - RV-5
      - The flow times a different design from sign-off: SI pins free of setup in the flow and
        timed at sign-off, vias at 0 ohm in the flow's extraction and at the platform's values in
@@ -221,14 +223,14 @@ Findings
        cut resistances that sign-off sets, and hold is repaired one corner at a time. Run 014:
        the flow's final setup reads +16.7 ps at SS against sign-off's +6.8 ps, and slack
        passes at every corner in both modes. Run 019: the flow's final report reads +10.1 ps
-       of setup at SS, and so does sign-off.
-     - runs 014_tree_and_agreement and 019_clean_signoff
+       of setup at SS, and so does sign-off; in run 021 both read +9.4 ps.
+     - runs 014_tree_and_agreement, 019_clean_signoff and 021_clean_signoff
    * - RV-6
      - 18 pins over the slew limit at SS after the ECO stage, whose repair ran on extracted
        parasitics that do not cover its own new nets, before a full re-route.
      - medium
      - Closed in run 019: no pin over the slew or capacitance limit at any corner in either mode
-       (worst 292.7 ps at SS against 320). Earlier: the ECO stage's repair keeps a 20% margin against its full re-route (run
+       (worst 292.7 ps at SS against 320); the same in run 021. Earlier: the ECO stage's repair keeps a 20% margin against its full re-route (run
        014: 9 pins at SS, worst 448.9 ps, none at FF), and drivers of pins still over after the
        route take their SLVT flavour (9 to 6 pins on run 014's parasitics). The rest need a
        stronger driver placed and routed.
