@@ -111,8 +111,23 @@ Project checks
 Release run
 -----------
 
-The release run (``signoff run signoff/tenc.toml -j 14 --release``) on this build, in the same
-clone brought to 1753dde, had not ended when this record was first written.
+The sign-off command then ran with its release bars on this build's results, in the same clone
+brought to 1753dde (which adds only the recorded figures), from a checkout beside the locked
+files (``signoff run signoff/tenc.toml -j 14 --release``, 42 minutes; console output in
+``runs/021_release.txt``)::
+
+   PASS  record       46 of 46 items passed, 0 s
+   SIGNOFF PASS tenc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every check passes at the release bars, the lock compared and ``record`` 46 of 46. The DRC
+deck ran, as in the main run, on 141 of the die's 702 windows that the command draws; the
+other windows were not checked.
+
+This is not the single clean ``make signoff`` reading SIGNOFF PASS that closure asks for: the
+clean run read SIGNOFF FAIL on ``record`` because the recorded figures were the second freeze's,
+and the pass comes from a second sign-off run on the same results after ``--record``. No
+``make signoff`` has run at 1753dde or later; the commits after c7ba001 change only
+``runs/``, the README, the design review and ``signoff/pending``, none of which the flow reads.
 
 Not met
 -------

@@ -36,8 +36,14 @@ stopped global routing; both are fixed in the flow (b87e464, f759e86; `runs/020_
   layers in the GDS and the LEF pass, and each fails its spoiled input; `check-clock` fails on
   `clk` insertion at SS (384.8 ps against 350, skew 60.4 ps), the listed miss, and its spoiled
   tree fails as it should.
-- Release run: `signoff run signoff/tenc.toml --release` on run 021's results at 1753dde had not
-  ended at this commit.
+- Release run: `signoff run signoff/tenc.toml --release` on run 021's results at 1753dde, from
+  a checkout beside the locked files, reads **SIGNOFF PASS**: 30 checks pass, record 46 of 46,
+  lock compared (`runs/021_release.txt`). The DRC deck ran on 141 of the die's 702 windows,
+  the sample that the command draws.
+- Not yet met for closure: the pass is the second sign-off run on run 021's results, after
+  `--record`, not the clean `make signoff` itself, and `make check-clock` fails on `clk`
+  insertion. No `make signoff` has run at a commit after c7ba001; the later commits change only
+  `runs/`, the README, the design review and `signoff/pending`.
 - Open, each in `signoff/pending` with its figure and reason: `clk` insertion at SS (384.8 ps
   against 350), the starting utilization (53.5% against 52%, since the locked die ceiling
   binds), the cell count (66,445 against about 50,000) and five surviving mutants (the bars are
