@@ -433,7 +433,8 @@ traffic the current frame's last words come in after its row H - 33 anyway, so t
 condition only delays a preload after a frame that is fresh or has a failing word.
 
 In a frame that is fresh from its start, and from a frame's first failing word on, the block
-takes the words as offered, up to one a cycle, and never stalls the pixel input for them.
+takes the words as offered, up to one a cycle, and stalls the pixel input for them at one point
+only: every frame's pixels stop at row 14 of its last stripe until its first word has come in.
 
 When ``s_prev`` is late the block waits, and nothing is lost or counted as an error. The pixel
 input stalls (``s_pix_tready`` low) when the lookup of a band row other than the first of its

@@ -426,12 +426,18 @@ The client then receives every tile of it, whatever part of an aborted frame it 
 scroll index's flags are cleared and the cache flushed after a core reset (Resets), so no index
 entry and no cache slot survives from before it.
 
-A fresh frame never waits for ``s_prev``. Its words are taken as offered, up to one a cycle,
-and only their kinds are checked. The detector makes no lookups and raises no hold, and the
-compare does not wait for tile words, only for its buffer's release (V3-3). The same holds for
-the words and stripes after a frame's first failing word. The second version held the pixels of
-a fresh frame for row words that it never used, and on its RTL the workload run measured 3.985
-pixels a cycle against 4.000.
+A fresh frame waits for ``s_prev`` at one point only. Its words are taken as offered, up to one
+a cycle, and only their kinds are checked. The detector makes no lookups and raises no hold, and
+the compare does not wait for tile words, only for its buffer's release (V3-3). The same holds
+for the words and stripes after a frame's first failing word. The second version held the pixels
+of a fresh frame for row words that it never used, and on its RTL the workload run measured
+3.985 pixels a cycle against 4.000.
+
+The one wait is at the frame's end, and it holds for every frame. The compare stops the pixel
+input from row 14 of the last stripe until the frame's first ``s_prev`` word has come in, so
+that the next frame's words are never taken for this one. A bench variant, not kept, that
+withheld a fresh 256 x 64 frame's words saw the pixels stop at its beat 3,972. The workload run
+still measures 4.000 pixels a cycle.
 
 Scroll detector
 ~~~~~~~~~~~~~~~
@@ -928,8 +934,9 @@ start stalls only when the preload has not finished:
   about 90 cycles.
 - A 64 x 64 frame after another takes 64 words in 96 pairs, and a frame after a 3840 x 2160
   frame finds its first rows in. Neither stalls.
-- A fresh frame never waits for ``s_prev`` (Fresh frames), so the first frame of a display and
-  a frame after a geometry change run at four pixels a cycle.
+- A fresh frame waits for ``s_prev`` only if its first word has not come in by row 14 of its
+  last stripe (Fresh frames), so the first frame of a display and a frame after a geometry
+  change run at four pixels a cycle.
 
 Latency
 ^^^^^^^
