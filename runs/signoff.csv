@@ -10,6 +10,7 @@ tenc,bench_scroll_found_distinct,494
 tenc,bench_scroll_found_edges,53
 tenc,bench_scroll_found_pages,98
 tenc,bench_scroll_found_reset,380
+tenc,bench_scroll_found_ruled,13
 tenc,bench_scroll_found_text,603
 tenc,bench_scroll_found_wide,22
 tenc,bench_scroll_offered_beyond,0
@@ -18,6 +19,7 @@ tenc,bench_scroll_offered_distinct,494
 tenc,bench_scroll_offered_edges,53
 tenc,bench_scroll_offered_pages,98
 tenc,bench_scroll_offered_reset,380
+tenc,bench_scroll_offered_ruled,13
 tenc,bench_scroll_offered_text,603
 tenc,bench_scroll_offered_wide,22
 tenc,bench_stripe_command_latency,9

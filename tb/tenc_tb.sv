@@ -483,6 +483,35 @@ package tenc_bench_pkg;
       return f;
     endfunction
 
+    // RULED LINES
+    // Lines of seven random rows, each ruled off by one row, with 16 grey rows after every twelve
+    // lines. The grey gap is the longest run, and the rule row repeats every eight rows.
+    function void ruled_rows(frame_record f, int y0, int y1, int x0, int x1);
+      int y = y0;
+      while (y < y1) begin
+        for (int line = 0; line < 12 && y < y1; line++) begin
+          fill_random(f, y, (y + 7 < y1) ? y + 7 : y1, x0, x1);
+          y += 7;
+          if (y < y1) begin
+            for (int x = x0; x < x1; x++) f.pix[y * f.width + x] = rule_row[x];
+            y++;
+          end
+        end
+        for (int n = 0; n < 16 && y < y1; n++) begin
+          for (int x = x0; x < x1; x++) f.pix[y * f.width + x] = GREY;
+          y++;
+        end
+      end
+    endfunction
+
+    function bench_frame ruled_scroll(bench_frame previous, int rows);
+      bench_frame f = new_frame(previous.display, previous.width, previous.height);
+      copy_rows(f, previous, 0, f.height - rows, 0, f.width, rows);
+      ruled_rows(f, f.height - rows, f.height, 0, f.width);
+      finish_frame(f, previous);
+      return f;
+    endfunction
+
     // SCROLLS
     // In columns x0..x1-1 each region of rows takes last frame's rows at its own offset. Rows whose
     // source lies outside the frame are new, of the page's kind.
@@ -3001,6 +3030,7 @@ module tenc_tb;
     f.scroll_case = "text";
     send_after_preload(f, "text_scroll16");
     crowded_background(1);
+    ruled_lines(2);
     expect_reg(REG_ERR, 32'h0, 32'h7, "ERR after the scrolls");
     end_run();
   endtask
@@ -3036,6 +3066,50 @@ module tenc_tb;
     if (b.background[0] != grey || c.background[0] != blank || lost == 0)
       fail($sformatf("bench set-up: the document is modelled with background CRCs %08h and %08h (grey %08h, blank %08h) and %0d band-stripes lost",
                      b.background[0], c.background[0], grey, blank, lost));
+  endtask
+
+  // RULED LINES
+  // A 64x256 page of ruled lines scrolled by 24 rows a frame. The first frame gives the grey gap as
+  // the second frame's background CRC. There the single rule rows crowd their bucket, and since a
+  // run of one row is never extended, only their new runs can make the rule row the crowded CRC and
+  // so the third frame's background CRC. Stripe 2 of the third frame then starts with two rule rows
+  // above rows of the second frame that follow a single rule row. Their entry has one background
+  // row above it, which is fewer than the band-stripe's two, so that band-stripe has no copy.
+  task automatic ruled_lines(input int d);
+    bench_frame a;
+    bench_frame b;
+    bench_frame c;
+    logic [31:0] rule;
+    logic [31:0] grey;
+    int copies;
+    configure(d, 64, 256);
+    a = maker.new_frame(d, 64, 256);
+    maker.ruled_rows(a, 0, 256, 0, 64);
+    maker.finish_frame(a, null);
+    send(a);
+    b = maker.ruled_scroll(a, 24);
+    send(b);
+
+    // stripe 2: rule row 39 twice, then rows 40 to 53
+    c = maker.new_frame(d, 64, 256);
+    maker.copy_rows(c, b, 0, 232, 0, 64, 24);
+    maker.ruled_rows(c, 232, 256, 0, 64);
+    maker.copy_rows(c, b, 32, 33, 0, 64, 7);
+    maker.copy_rows(c, b, 33, 48, 0, 64, 6);
+    maker.finish_frame(c, b);
+    c.scroll_case = "ruled";
+    send(c);
+    wait_quiet();
+
+    rule = b.row_crc[39 * 4];
+    grey = a.row_crc[96 * 4];
+    copies = 0;
+    for (int sy = 0; sy < c.stripes; sy++) copies += (c.copy[sy * 4] && c.held_count[sy * 4] > 0);
+    $display("NOTE ruled lines: %0d band-stripes of the third frame copied", copies);
+    if (b.background[0] != grey || c.background[0] != rule || b.row_crc[38 * 4] == rule || c.row_crc[32 * 4] != rule
+        || c.row_crc[33 * 4] != rule || c.copy[8] || c.held_count[8] == 0 || copies == 0)
+      fail($sformatf("bench set-up: the ruled page is modelled with background CRCs %08h and %08h (grey %08h, rule %08h), stripe 2 %s with %0d held tiles, %0d copies",
+                     b.background[0], c.background[0], grey, rule, c.copy[8] ? "copied" : "not copied", c.held_count[8], copies));
   endtask
 
   // FULL WIDTH
