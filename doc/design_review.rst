@@ -256,8 +256,11 @@ Findings
        over 29 bench runs with every output equal in every cycle. For the FIFO mutant a
        k-induction proof on the tile queue (free inputs, smtbmc z3) passes and fails on two
        deliberately wrong variants; it is not part of the repository. Listed (pending list,
-       mutant_survivors).
-     - sign-off mutants (27 of 30, 18 of 20)
+       mutant_survivors). On the third freeze's draw the ruled-lines case of ``test=text``
+       catches two control survivors, the band-0 count of background rows and the crowded CRC
+       taken from run extensions. Three survive, each listed with the reason no test reaches it.
+     - sign-off mutants (27 of 30, 18 of 20 on run 013's RTL; 28 of 30, 19 of 20 on the third
+       freeze with the ruled-lines case)
    * - IX-1
      - A frame clears the flags, and its first insert into a bucket writes one word and sets the
        flag. The other seven words still hold entries from two frames back, which then read as
