@@ -34,3 +34,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,core_area_um2,cells
 021_clean_signoff,2026-12-27,c7ba001,grt,0.04,,,0,,65306,
 021_clean_signoff,2026-12-27,c7ba001,finish,-19.4,-192.2,-7.5,0,0,65306,66427
 021_clean_signoff,2026-12-27,c7ba001,final,9.4,0.0,8.4,0,0,65306,66445
+022_clean_signoff,2026-12-28,00c0568,cts,0.05,,14.3,,,65306,
+022_clean_signoff,2026-12-28,00c0568,grt,0.04,,,0,,65306,
+022_clean_signoff,2026-12-28,00c0568,finish,-19.4,-192.2,-7.5,0,0,65306,66427
+022_clean_signoff,2026-12-28,00c0568,final,9.4,0.0,8.4,0,0,65306,66445
