@@ -57,8 +57,16 @@ After the run
 The commits after 00c0568 add the bench's ruled-lines case (8f53229) with its two recorded
 figures, a correction of the specification's fresh-frame rule (db42e05), the clock insertion
 study (``runs/022_tree_whatif.rst``) and records. None of them is read by the flow, so the layout
-stands. The sign-off command's release run on this build's results at the commit with the new
-bench is recorded in ``runs/022_release.txt``.
+stands. The sign-off command then ran with its release bars on this build's results, at
+d3199c2 with the new bench, from a checkout beside the locked files (``signoff run
+signoff/tenc.toml -j 14 --release``, 40 minutes, ``runs/022_release.txt``)::
+
+   PASS  mutants      2 of 2 items passed, 2372 s
+   PASS  record       48 of 48 items passed, 0 s
+   SIGNOFF PASS tenc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Mutants read 28 of 30 and 19 of 20 there; survivors 4, 26 and 110. The DRC deck ran on the same
+141 of 702 windows.
 
 Not met
 -------
