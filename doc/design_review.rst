@@ -201,10 +201,13 @@ Findings
        insertion 384.8 ps at SS against 350 (open). Run 023, with SLVT clock gates and the
        tree builder's tap roots bypassed: insertion 373.0 ps at SS (open), skew 77.8 ps (met);
        the trunk's verticals still route on M5, and the latest register's path spends 78 ps on
-       two wires, the west H branch and a north-west tree net 163 um wide.
+       two wires, the west H branch and a north-west tree net 163 um wide. Run 025 (study): a
+       feed for the north-west tap from the trunk's corner and the trunk on M6 and M7 met
+       both targets (338.5 ps, skew 60.6 ps) but not setup and slew after the ECO stage, and
+       is not adopted.
      - runs 014_tree_and_agreement, 015_balance_on_routes, 019_clean_signoff,
-       020_third_freeze, 021_clean_signoff, 023_clean_signoff and 023_trunk_layers, ``make
-       check-clock``
+       020_third_freeze, 021_clean_signoff, 023_clean_signoff, 023_trunk_layers and
+       025_west_feed, ``make check-clock``
    * - RV-4
      - 6,896 hold buffers for +1.2 ps of hold, from the routed skew, SRAM clocks up to 77 ps
        after and 75 ps before their launching registers, and a two-corner session that puts

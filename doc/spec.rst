@@ -2025,7 +2025,13 @@ Open points
   Guides of the trunk moved to M6 and M7 after global route (run 024, base layout only) lifted
   the root's and the east nets but not the north-west branch, which the detailed router drew on
   M5 outside its guides: 371.6 ps against 373.5 on run 023's base layout, with the skew at 86.8
-  ps, so the hook was not adopted (``runs/024_trunk_route.rst``). Balance passes on the routed tree (ECO stage, run 013) and on global routes (run 015) made
+  ps, so the hook was not adopted (``runs/024_trunk_route.rst``). Run 025 (study, not adopted;
+  ``runs/025_west_feed.rst``) fed the north-west tap from a buffer on the M6 lane at the west
+  M7 lane, driven by the trunk's corner, so that its clock no longer goes to the centre and
+  back, together with run 024's hook, from the tree step on: ``clk`` read 338.5 ps at SS with
+  60.6 ps of skew on its final layout, within both targets, but the ECO stage ended at -5.3 ps
+  of setup with 24 pins over the slew limit after two rounds, where one net of 70 loads grew
+  from 190 to 378 ps of slew, so the flow keeps run 023's tree. Balance passes on the routed tree (ECO stage, run 013) and on global routes (run 015) made
   long branches slower and were dropped.
 - Setup and hold passed at every corner in both modes on run 014's final layout (+6.8 ps setup
   at SS, +5.1 ps hold at FF), once the flow timed SI pins, set the cut resistances in its

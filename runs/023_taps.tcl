@@ -17,7 +17,7 @@ read_sdc constraints/func.sdc
 # As in scripts/check_clock.tcl: the gate enables are freed so that every register has a clock.
 unset_case_analysis [get_ports {scan_en test_mode}]
 read_spef $env(SPEF)
-foreach inst [get_cells {clock_root clock_trunk_corner clock_centre_* clock_tap_* clkbuf_regs_* clkbuf_2_*}] {
+foreach inst [get_cells -quiet {clock_root clock_trunk_corner clock_feed_* clock_centre_* clock_tap_* clkbuf_regs_* clkbuf_2_*}] {
   set output [get_pins -of_objects $inst -filter "direction == output"]
   set count 0
   set late 0

@@ -44,3 +44,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,core_area_um2,cells
 023_clean_signoff,2026-12-28,ac192f7,final,10.6,0.0,5.8,0,0,65306,66461
 024_trunk_route,2026-12-28,b100168,grt,-1.95,,,0,,65306,
 024_trunk_route,2026-12-28,b100168,finish,-74.9,-1393.3,-7.2,0,0,65306,66439
+025_west_feed,2026-12-28,1a9b75f,grt,0.11,0.0,,0,,65306,
+025_west_feed,2026-12-28,1a9b75f,finish,-89.7,-1817.7,-19.7,0,0,65306,66497
+025_west_feed,2026-12-28,1a9b75f,final,-5.3,-10.2,2.0,0,0,65306,66530

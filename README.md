@@ -42,7 +42,9 @@ to lift the trunk's verticals onto M7, which did not lift them (`runs/023_clean_
 - Open, each in `signoff/pending` with its figure and reason: `clk` insertion at SS (373.0 ps
   against 350; `runs/023_trunk_layers.rst` traces the latest register's clock path and measures
   the trunk on M7 at global route, and `runs/024_trunk_route.rst` a trunk moved to M7 by its
-  guides, tried to the base layout and not adopted), the starting utilization (53.5% against 52%, since the
+  guides, tried to the base layout and not adopted, and `runs/025_west_feed.rst` a feed for the
+  north-west tap with that hook, which met both clock targets, 338.5 ps and 60.6 ps of skew, but
+  left setup at -5.3 ps and 24 pins over the slew limit after the ECO stage, not adopted), the starting utilization (53.5% against 52%, since the
   locked die ceiling binds), the cell count (66,461 against about 50,000) and three surviving
   mutants (the bars are met).
 - The bench's twelve runs took 55 s in run 023's sign-off run, against the 40 s that the
