@@ -76,6 +76,7 @@ export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(TENC_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TENC_ROOT)/flow/trunk_route.tcl
 export OR_SEED = 7
 
 # Slew grows from the global route estimate to extraction, so the repair at global route works
