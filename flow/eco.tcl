@@ -3,12 +3,14 @@
 # (5_route.odb) of the main run; ECO_PHASE names the run.
 # - hold: with one corner alone, the slow and then the fast one, extracts the layout and repairs
 #   hold; in the slow corner's run it first sizes up clock drivers whose register clock pins
-#   are over the slew target (CLOCK PIN SLEW below); the new and resized cells are legalized
-#   and globally routed, and 5_route.odb is written.
+#   are over the slew target (CLOCK PIN SLEW below) and shares the loads of wide nets with slow
+#   slews among copies of their drivers (SPREAD NETS below); the new and resized cells are
+#   legalized and globally routed, and 5_route.odb is written.
 # - route: extracts the layout with the kit's rules and reads the SPEF for every corner. With the
 #   fillers taken out and incremental global routing started, it moves registers off upper tree
 #   nets, reports the routed clock arrivals (clock_balance.tcl) and repairs setup, slew and
-#   capacitance, legalizes only the new and resized cells, routes the changed nets globally and
+#   capacitance (slew and capacitance again after setup, which sizes up loads), legalizes only
+#   the new and resized cells, routes the changed nets globally and
 #   then every signal net in detail, puts the fillers back and writes 5_route.odb.
 #   The detailed router does not route a changed net alone on a database loaded from a file: it
 #   routes every net again from its guide, so all signal wiring is dropped first.
@@ -196,6 +198,183 @@ proc size_clock_drivers {limit} {
 }
 set clock_slew_limit [expr {[env_var_exists_and_non_empty ECO_CLOCK_SLEW] ? $::env(ECO_CLOCK_SLEW) : 80}]
 
+# SPREAD NETS
+# The route phase routes every signal net again, and a net with many loads spread wide can come
+# back with far more wire than it had. In run 025 one net of 70 loads (a BUFx24 from placement's
+# repair, on the scroll detector's candidate_half) read 190 ps of slew at its loads on the base
+# layout and 378 ps after the route phase, which had upsized some of its loads and routed it
+# again; all 21 pins over the 320 ps slew limit after that round were its loads, and the setup
+# miss that the threshold swaps could not close sat behind it. So a net of more than
+# ECO_SPLIT_FANOUT loads (default 32) whose loads read over ECO_SPLIT_SLEW ps of slew (default
+# 160, half the limit) on the extracted layout shares its loads among copies of its driver: the
+# loads fall into groups of about ECO_SPLIT_LOADS (default 24) by position (k-means, seeded in
+# order of x), and each group but the one nearest the driver gets a copy of the driver at its
+# centre, with the same inputs, so no stage is added. Only combinational cells are copied;
+# clock nets, nets driven by a port, a register or a macro, and dont_touch nets stay. This runs
+# in the slow corner's hold run, before its hold repair, since a split net is faster: both hold
+# runs then time the copies. Their nets have no wire until the route phase, so the fast
+# corner's hold run reads them earlier than they will be.
+proc pin_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc group_loads {points k} {
+  # k-means on the load positions; the seeds are the loads at even steps in order of x
+  set order [lsort -real -index 0 [lsort -real -index 1 $points]]
+  set centres {}
+  for {set i 0} {$i < $k} {incr i} {
+    lappend centres [lrange [lindex $order [expr {int(($i + 0.5) * [llength $order] / $k)}]] 0 1]
+  }
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set groups [lrepeat $k {}]
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_d ""
+      for {set i 0} {$i < $k} {incr i} {
+        lassign [lindex $centres $i] cx cy
+        set d [expr {($x - $cx) ** 2 + ($y - $cy) ** 2}]
+        if {$best_d eq "" || $d < $best_d} {
+          set best $i
+          set best_d $d
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $point]]
+    }
+    set moved_centres {}
+    for {set i 0} {$i < $k} {incr i} {
+      set group [lindex $groups $i]
+      if {[llength $group] == 0} {
+        lappend moved_centres [lindex $centres $i]
+        continue
+      }
+      set sx 0.0
+      set sy 0.0
+      foreach point $group {
+        set sx [expr {$sx + [lindex $point 0]}]
+        set sy [expr {$sy + [lindex $point 1]}]
+      }
+      lappend moved_centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+    if {$moved_centres eq $centres} {
+      break
+    }
+    set centres $moved_centres
+  }
+  return [list $groups $centres]
+}
+proc load_slew {iterm} {
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set worst 0.0
+  if {[llength $pin] != 1} {
+    return $worst
+  }
+  foreach property {slew_max_rise slew_max_fall} {
+    set slew [get_property $pin $property]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+proc split_spread_nets {min_fanout min_slew group_size} {
+  set block [ord::get_db_block]
+  set clock_nets {}
+  foreach net [sta::find_all_clk_nets] {
+    dict set clock_nets [$net getName] 1
+  }
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch] ||
+        [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $min_fanout} {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock] || [$master isSequential] || [[$driver getInst] isDoNotTouch] ||
+        [dict exists $clock_nets [$net getName]]} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm $loads {
+      set worst [expr {max($worst, [load_slew $iterm])}]
+    }
+    if {$worst > $min_slew} {
+      lappend candidates [list $net $driver $loads $worst]
+    }
+  }
+  set copies 0
+  foreach candidate $candidates {
+    lassign $candidate net driver loads worst
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set k [expr {int(ceil(double([llength $loads]) / $group_size))}]
+    set points {}
+    foreach iterm $loads {
+      lappend points [concat [pin_centre $iterm] [list $iterm]]
+    }
+    lassign [group_loads $points $k] groups centres
+    # The group nearest the driver keeps it.
+    lassign [pin_centre $driver] dx dy
+    set keep 0
+    set keep_d ""
+    for {set i 0} {$i < $k} {incr i} {
+      lassign [lindex $centres $i] cx cy
+      set d [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      if {[llength [lindex $groups $i]] > 0 && ($keep_d eq "" || $d < $keep_d)} {
+        set keep $i
+        set keep_d $d
+      }
+    }
+    set sizes {}
+    for {set i 0} {$i < $k} {incr i} {
+      set group [lindex $groups $i]
+      lappend sizes [llength $group]
+      if {$i == $keep || [llength $group] == 0} {
+        continue
+      }
+      incr copies
+      set name "eco_split_[$net getName]_$i"
+      set copy [odb::dbInst_create $block $master $name]
+      lassign [lindex $centres $i] cx cy
+      $copy setLocation [expr {round($cx - [$master getWidth] / 2.0)}] \
+        [expr {round($cy - [$master getHeight] / 2.0)}]
+      $copy setPlacementStatus PLACED
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+        }
+      }
+      set copy_net [odb::dbNet_create $block "${name}_out"]
+      [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+      foreach point $group {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+    }
+    puts [format "ECO: %s (%s, %d loads, %.1f ps) shared among %d drivers: %s" [$net getName] \
+            [$master getName] [llength $loads] $worst [llength [lsearch -all -not $sizes 0]] $sizes]
+  }
+  puts "ECO: [llength $candidates] spread nets split, $copies driver copies"
+  return $copies
+}
+
+set split_fanout [expr {[env_var_exists_and_non_empty ECO_SPLIT_FANOUT] ? $::env(ECO_SPLIT_FANOUT) : 32}]
+set split_slew [expr {[env_var_exists_and_non_empty ECO_SPLIT_SLEW] ? $::env(ECO_SPLIT_SLEW) : 160}]
+set split_loads [expr {[env_var_exists_and_non_empty ECO_SPLIT_LOADS] ? $::env(ECO_SPLIT_LOADS) : 24}]
+
 set phase [expr {[env_var_exists_and_non_empty ECO_PHASE] ? $::env(ECO_PHASE) : "route"}]
 
 # HOLD
@@ -211,6 +390,7 @@ if {$phase eq "hold"} {
   global_route -start_incremental
   if {$::env(CORNER) eq "WC"} {
     puts "ECO: [size_clock_drivers $clock_slew_limit] clock drivers sized up for clock pin slew"
+    split_spread_nets $split_fanout $split_slew $split_loads
   }
   repair_timing -hold -hold_margin $hold_margin
   foreach inst [$block getInsts] {
@@ -256,7 +436,8 @@ if {$phase eq "route"} {
   # the tree step (post_cts.tcl), before routing.
   source [file join [file dirname [info script]] clock_balance.tcl]
   clock_balance::report clk "routed"
-  # The whole layout is routed again below, so the repair keeps a margin for the new wires.
+  # The whole layout is routed again below, so the repair keeps a margin for the new wires. It
+  # runs again after the setup repair, which sizes up loads.
   if {$slews > 0 || $caps > 0} {
     repair_design -slew_margin 20 -cap_margin 20
   }
@@ -265,6 +446,8 @@ if {$phase eq "route"} {
   if {$setup < 0} {
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
   }
+  repair_design -slew_margin 20 -cap_margin 20
+  standing "after repair, placement estimate for the changed nets"
 
   # Only new and resized cells move in legalization.
   set changed {}
