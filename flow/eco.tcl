@@ -208,8 +208,11 @@ set clock_slew_limit [expr {[env_var_exists_and_non_empty ECO_CLOCK_SLEW] ? $::e
 # ECO_SPLIT_FANOUT loads (default 32) whose loads read over ECO_SPLIT_SLEW ps of slew (default
 # 160, half the limit) on the extracted layout shares its loads among copies of its driver: the
 # loads fall into groups of about ECO_SPLIT_LOADS (default 24) by position (k-means, seeded in
-# order of x), and each group but the one nearest the driver gets a copy of the driver at its
-# centre, with the same inputs, so no stage is added. Only combinational cells are copied;
+# order of x), and each group but the one nearest the driver gets a copy of the driver beside
+# it, with the same inputs, so no stage is added and the driver's input net gains only pin load.
+# (Copies at their group's centre, the first try in run 026, gave that net long new branches,
+# which the route phase could not see before routing them: a scan-enable net read 349 ps of slew
+# at a copy's input on the final layout.) Only combinational cells are copied;
 # clock nets, nets driven by a port, a register or a macro, and dont_touch nets stay. This runs
 # in the slow corner's hold run, before its hold repair, since a split net is faster: both hold
 # runs then time the copies. Their nets have no wire until the route phase, so the fast
@@ -347,9 +350,8 @@ proc split_spread_nets {min_fanout min_slew group_size} {
       incr copies
       set name "eco_split_[$net getName]_$i"
       set copy [odb::dbInst_create $block $master $name]
-      lassign [lindex $centres $i] cx cy
-      $copy setLocation [expr {round($cx - [$master getWidth] / 2.0)}] \
-        [expr {round($cy - [$master getHeight] / 2.0)}]
+      # On the driver's spot; legalization puts it beside the driver.
+      $copy setLocation {*}[$inst getLocation]
       $copy setPlacementStatus PLACED
       foreach input [$inst getITerms] {
         if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
