@@ -611,6 +611,33 @@ if {$phase eq "apply"} {
   }
   close $handle
   puts "ECO: $count cells swapped to the SLVT flavour"
+  # SUPPLY PINS
+  # global_connect leaves the supply pins of a dont_touch cell alone: on run 026's final layout
+  # the west feed buffer's VDD and VSS were on no net (sign-off grid). Every cell's supply pins
+  # are connected here with dont_touch lifted around it, and none may stay open.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  set open_supply 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "ECO: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+        incr open_supply
+      }
+    }
+  }
+  if {$open_supply > 0} {
+    error "ECO: $open_supply supply pins on no net"
+  }
   if {![design_is_routed]} {
     error "ECO: the design has unrouted nets"
   }

@@ -93,6 +93,9 @@ foreach name {clock_tap_north_west clock_gates_north_west} {
 if {$fed == 0} {
   error "west feed: the north-west quadrant has no tap buffer"
 }
+# Its supply pins, before it becomes dont_touch: global_connect leaves a dont_touch cell's pins
+# alone (run 026's final layout had the feed's VDD and VSS on no net).
+global_connect
 assign_ndr -ndr CLOCK_TRUNK -net clock_feed_west_out
 set_dont_touch [get_nets {clock_feed_west_out clock_trunk_corner_out clock_centre_west_out}]
 set_dont_touch [get_cells clock_feed_west]
