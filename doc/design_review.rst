@@ -188,13 +188,16 @@ Findings
        clock nets (28.7 ohm/um below the taps, up to twice their length around the macros), and
        the H-tree's north-south branches routed on M5 at minimum width.
      - high
-     - Open. The wide M5 rule took 25 ps out of the north-west H branch; a wire model from the
+     - Closed in run 026: the feed and the trunk on M6 and M7 are in the flow, and the ECO
+       stage shares the loads of wide slow nets among driver copies; ``make check-clock`` on
+       run 026's final layout passes, ``clk`` 338.6 ps at SS with 61.0 ps of skew, ``clk_reg``
+       353.3 ps (20.1 ps). Before: the wide M5 rule took 25 ps out of the north-west H branch; a wire model from the
        extraction (30 ohm/um) makes the estimate's latest arrival right but not the late
        registers stand out, and a balance pass on global routes moved drivers onto slower nets
        (145.6 ps at SS after both). The late registers sit in the channel between the old
        scroll macro columns; the next floorplan (RV-8) changes that channel. Run 019, the
        retimed RTL with the same tree scripts: skew 71.7 ps at SS, 59.7 at TT and 53.4 at FF
-       (met); insertion 399.1 ps at SS against 350 (open, clock_insertion in the pending list).
+       (met); insertion 399.1 ps at SS against 350 (open then).
        Run 020, the third freeze: the clock balance's hoisting of late leaf drivers ran away
        (skew 93.4 to 407.9 ps) and is now off; without it the tree balances to 67.1 ps at
        placement. Run 021, the third freeze's clean ``make signoff``: skew 60.4 ps at SS (met),
@@ -204,10 +207,10 @@ Findings
        two wires, the west H branch and a north-west tree net 163 um wide. Run 025 (study): a
        feed for the north-west tap from the trunk's corner and the trunk on M6 and M7 met
        both targets (338.5 ps, skew 60.6 ps) but not setup and slew after the ECO stage, and
-       is not adopted.
+       was not adopted then; run 026 adopted it with the ECO stage's split of wide nets.
      - runs 014_tree_and_agreement, 015_balance_on_routes, 019_clean_signoff,
-       020_third_freeze, 021_clean_signoff, 023_clean_signoff, 023_trunk_layers and
-       025_west_feed, ``make check-clock``
+       020_third_freeze, 021_clean_signoff, 023_clean_signoff, 023_trunk_layers,
+       025_west_feed and 026_west_feed_split, ``make check-clock``
    * - RV-4
      - 6,896 hold buffers for +1.2 ps of hold, from the routed skew, SRAM clocks up to 77 ps
        after and 75 ps before their launching registers, and a two-corner session that puts

@@ -1512,10 +1512,18 @@ between the domains did not converge (run 002_clock_tree).
   12.5 on M7, whatever the width. Global routing gives M3 and M5 no capacity over strips from
   each M7 lane to the taps or the root, up or down to the M6 lane (``flow/global_route.tcl``).
   This did not lift them: in run 023 the router drew each vertical one global-route column
-  beside its strip, still on M5 (Open points).
+  beside its strip, still on M5. Since run 026 a hook after global route
+  (``flow/trunk_route.tcl``) moves the wires and guides of the nets with the ``CLOCK_TRUNK``
+  rule to M6 and M7 (M3 and M5 to M7, M2 and M4 to M6), and detailed routing follows the
+  guides (runs 024 to 026).
 - H-tree: the centre buffer drives along the M6 lane to the two M7 lanes at a quarter of the
   width either side of the centre, and along those to a tap at mid-height of each quadrant, so
   every tap is the same wire length from the centre.
+- West feed: since run 026 the north-west tap takes its clock from a ``BUFx24`` SLVT feed buffer
+  on the M6 lane at the west M7 lane, driven by the corner buffer, which the corner net passes
+  on its way east (``flow/post_cts.tcl``, after the balance). Through the centre that tap's
+  clock came 23 to 54 ps later than the other taps' allowed (run 023: 215.8 ps at its output
+  against 200.5 and 206.3 ps; run 025's base layout: 171.3 ps with the feed).
 - Taps: each tap has two ``BUFx24`` SLVT buffers. One feeds the tree builder's tree of the
   quadrant's registers and clock gates. The tree builder starts each of its trees with a root
   buffer of its own beside the tap buffer (0.7 um of wire in run 022), which only repeats the
@@ -2007,32 +2015,18 @@ Open points
   placement still misses by 307.3 ps (run 017). A scheme that
   brings the detector to its 2,800 um2 is open.
 - Keys with tag 0 and tag 1 alias (Tile cache).
-- ``clk`` insertion misses its target on the final layout: 373.0 ps at SS against 350 in run
-  023 (384.8 ps in runs 021 and 022, 465.1 ps in run 013), with the skew at 77.8 ps against 80;
-  ``clk_reg`` meets both (358.5 ps, 20.1 ps). Run 023's SLVT gates and bypassed tap roots took
-  19 ps off the earliest and the mean register and 11.8 ps off the latest, so the skew grew
-  between the tree step's estimate (57.6 ps) and the routed tree. Every ``clk`` register over
-  350 ps lies behind the north-west tap (1,393 of them; ``runs/023_taps.txt``). Its input wire
-  from the west centre buffer takes 37.8 ps and delivers 116 ps of slew, and its tree's second
-  level drives leaf buffers from x = 6 to x = 169 um across the scroll macro columns, 40.4 ps of
-  wire to the latest one (``runs/023_clock_path.txt``); the north-east quadrant's 49 sinks have
-  no tap of their own. The trunk's and the H-tree's verticals route on M5 rather than in the M7
-  lanes: with the clock nets above the leaves held on M6 and M7 at global route
-  (``set_routing_layers -clock M6-M7``) the trunk leaves M5 and the taps' clock comes 7 to 9 ps
-  earlier at the global-route estimate, but the same setting sends the north-west tree's
-  second-level net on a detour (106.6 fF against 43.7, its latest register at 790.7 ps), and
-  the flow has no per-net layer range for the trunk alone (``runs/023_trunk_layers.rst``).
-  Guides of the trunk moved to M6 and M7 after global route (run 024, base layout only) lifted
-  the root's and the east nets but not the north-west branch, which the detailed router drew on
-  M5 outside its guides: 371.6 ps against 373.5 on run 023's base layout, with the skew at 86.8
-  ps, so the hook was not adopted (``runs/024_trunk_route.rst``). Run 025 (study, not adopted;
-  ``runs/025_west_feed.rst``) fed the north-west tap from a buffer on the M6 lane at the west
-  M7 lane, driven by the trunk's corner, so that its clock no longer goes to the centre and
-  back, together with run 024's hook, from the tree step on: ``clk`` read 338.5 ps at SS with
-  60.6 ps of skew on its final layout, within both targets, but the ECO stage ended at -5.3 ps
-  of setup with 24 pins over the slew limit after two rounds, where one net of 70 loads grew
-  from 190 to 378 ps of slew, so the flow keeps run 023's tree. Balance passes on the routed tree (ECO stage, run 013) and on global routes (run 015) made
-  long branches slower and were dropped.
+- ``clk`` insertion met its target first in run 026 (``runs/026_west_feed_split.rst``), after
+  missing it in every earlier routed run (373.0 ps at SS in run 023, 384.8 ps in runs 021 and
+  022, 465.1 ps in run 013). Every ``clk`` register over 350 ps in run 023 lay behind the
+  north-west tap, whose clock went from the trunk's corner east to the centre and 60 um back
+  west (``runs/023_taps.txt``, ``runs/023_clock_path.txt``). The feed buffer (Clock structure)
+  and the trunk moved to M6 and M7 after global route brought ``clk`` within both targets in run
+  025 (338.5 ps, skew 60.6 ps), whose ECO stage then missed setup and slew on one net of 70
+  loads; run 026 adds the split of such nets to the ECO stage (Closure). The trunk's verticals
+  are drawn on M5 by the router itself; the hook moves them, since the flow has no per-net layer
+  range (``runs/023_trunk_layers.rst``, ``runs/024_trunk_route.rst``). Balance passes on the
+  routed tree (ECO stage, run 013) and on global routes (run 015) made long branches slower and
+  were dropped.
 - Setup and hold passed at every corner in both modes on run 014's final layout (+6.8 ps setup
   at SS, +5.1 ps hold at FF), once the flow timed SI pins, set the cut resistances in its
   extraction and repaired hold one corner at a time. Run 013, the latest clean pass, missed
@@ -2163,7 +2157,11 @@ on a spoiled input from ``tests/cases`` and requires it to fail.
        abstract
 
 The final layout is the main run's routed database after the ECO stage (``make eco``,
-``flow/eco.tcl``). It reads the layout extracted with the kit's rules, repairs hold with the
+``flow/eco.tcl``). It reads the layout extracted with the kit's rules. In the slow corner's
+hold run a net of more than 32 loads whose loads read over 160 ps of slew first shares its loads
+among copies of its driver, about 24 loads each, the copies beside the driver (since run 026:
+in run 025 one such net of 70 loads grew from 190 to 378 ps of slew when the design was routed
+again, and held every slew miss and the setup miss). It then repairs hold with the
 slow and then the fast corner alone, and then, with both corners, mends setup, slew and
 capacitance, moves registers that the tree builder hung on upper tree nets to the nearest leaf
 buffer, and routes the design again in detail from its guides. Paths still short of 10 ps at SS

@@ -1,5 +1,6 @@
-# Trunk on M6 and M7: a hook for the global-route stage (POST_GLOBAL_ROUTE_TCL), tried in run 024
-# and not part of the flow. After the stage's global routes, the nets with the CLOCK_TRUNK rule
+# Trunk on M6 and M7: a hook for the global-route stage (POST_GLOBAL_ROUTE_TCL), tried in run 024;
+# from run 026 on the flow holds the same code as flow/trunk_route.tcl.
+# After the stage's global routes, the nets with the CLOCK_TRUNK rule
 # keep their path, but every wire of theirs moves up: M3 and M5 to M7, M2 and M4 to M6, and the
 # vias at their ends become stacks up to the new layers. The router itself draws the trunk's
 # verticals on M5 (runs/023_trunk_layers.rst). The other nets keep their routes. The trunk nets'

@@ -1,5 +1,6 @@
-# West feed: a study for the tree step, tried in run 025 and not part of the flow
-# (runs/025_west_feed.rst). In run 025 these lines stood in flow/post_cts.tcl after the CLOCK
+# West feed: a study for the tree step, tried in run 025 (runs/025_west_feed.rst); from run 026
+# on the flow holds the same code in flow/post_cts.tcl (WEST FEED).
+# In run 025 these lines stood in flow/post_cts.tcl after the CLOCK
 # BALANCE section and before REPAIR, in the hook's own session ($block, clock_balance and
 # TENC_SDC as there). The trunk's corner net passes the west M7 lane on its way east to the
 # centre buffers, and the west centre buffer sends the clock back west to the west taps; here a

@@ -47,3 +47,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,core_area_um2,cells
 025_west_feed,2026-12-28,1a9b75f,grt,0.11,0.0,,0,,65306,
 025_west_feed,2026-12-28,1a9b75f,finish,-89.7,-1817.7,-19.7,0,0,65306,66497
 025_west_feed,2026-12-28,1a9b75f,final,-5.3,-10.2,2.0,0,0,65306,66530
+026_west_feed_split,2026-12-29,a6ad4d2,grt,0.11,,,0,,65306,
+026_west_feed_split,2026-12-29,a6ad4d2,finish,-89.7,-1817.7,-19.7,0,0,65306,66497
+026_west_feed_split,2026-12-29,d908617,final,8.6,0.0,1.7,0,0,65306,66960

@@ -9,46 +9,46 @@ cut to M1-M7, at 1.06 GHz (943 ps) at the slow corner, with 16 fakeram macros.
 
 ![layout](runs/layout.png)
 
-Final layout of run 023 (the clean `make signoff` at ac192f7; the final report's routing image
-as `make layout-picture` converts it): macros in green, logic in the south and west.
+Final layout of run 026 (the final report's routing image as `make layout-picture` converts
+it): macros in green, logic in the south and west.
 
-## Current build: run 023
+## Current build: run 026
 
-The RTL is frozen a third time at a55d78c (specification, RTL freeze), for the one check that
-release 1.0 failed, the register comparison of the final netlist with the RTL. Synthesis keeps
-the RTL's state encodings (`-nofsm`), and the tile queue registers only the copy-rect command's
-variable fields. The outline is unchanged (core 245.808 x 265.68 um, die 250.128 x 270.0 um,
-67,535 um2) and starts at 53.5%. Run 023 changes only the clock tree's scripts against run 022:
-SLVT clock gates, the tree builder's root below each tap bypassed, and global-route strips meant
-to lift the trunk's verticals onto M7, which did not lift them (`runs/023_clean_signoff.rst`).
+The RTL is the third freeze (a55d78c; specification, RTL freeze), in the same outline (core
+245.808 x 265.68 um, die 250.128 x 270.0 um, 67,535 um2), starting at 53.5%. Against run 023
+the flow adds three things (`runs/026_west_feed_split.rst`): a feed buffer that gives the
+north-west tap its clock from the trunk's corner rather than from the west centre buffer
+(`flow/post_cts.tcl`, WEST FEED), the trunk's wires and guides moved to M6 and M7 after global
+route (`flow/trunk_route.tcl`), and, in the ECO stage, wide nets with slow slews sharing their
+loads among copies of their driver before hold repair (`flow/eco.tcl`, SPREAD NETS).
 
-- Build: run 023, `make signoff` from a clean clone of ac192f7 with an empty home folder on 14
-  pinned cores, nothing pulled while it ran (`runs/023_clean_signoff.rst`). Placement is byte
-  for byte run 022's.
-- Sign-off command in that run: **SIGNOFF PASS**, 30 checks, record 48 of 48
-  (`runs/023_signoff.txt`): `rtl` 7 of 7, setup +10.6 ps at SS, hold +5.8 ps at FF,
-  electrical, clocks, routing, DRC, LVS, IR, power, gatesim, equiv, bench, coverage and mutants
-  (28 of 30, 19 of 20).
-- The project's checks in that run: floorplan, scan shift, four-state reset, SLVT share and
-  layers in the GDS and the LEF pass, and each fails its spoiled input. `check-clock` fails on
-  `clk` insertion at SS (373.0 ps against 350, skew 77.8 ps; run 022: 384.8 ps, 60.4 ps), the
-  listed miss, so `make signoff` exits with an error, and its spoiled tree fails as it should.
-- Release run: `signoff run signoff/tenc.toml --release` at 36cc89b, whose flow inputs are
-  ac192f7's, on run 023's results, from a checkout beside the locked files, reads **SIGNOFF
-  PASS**: 30 checks, record 48 of 48, lock compared, mutants 28 of 30 and 19 of 20
-  (`runs/023_release.txt`). The DRC deck ran on 141 of the die's 702 windows, the sample that
-  the command draws.
-- Not met for closure: `make check-clock` fails on `clk` insertion.
-- Open, each in `signoff/pending` with its figure and reason: `clk` insertion at SS (373.0 ps
-  against 350; `runs/023_trunk_layers.rst` traces the latest register's clock path and measures
-  the trunk on M7 at global route, and `runs/024_trunk_route.rst` a trunk moved to M7 by its
-  guides, tried to the base layout and not adopted, and `runs/025_west_feed.rst` a feed for the
-  north-west tap with that hook, which met both clock targets, 338.5 ps and 60.6 ps of skew, but
-  left setup at -5.3 ps and 24 pins over the slew limit after the ECO stage, not adopted), the starting utilization (53.5% against 52%, since the
-  locked die ceiling binds), the cell count (66,461 against about 50,000) and three surviving
-  mutants (the bars are met).
-- The bench's twelve runs took 55 s in run 023's sign-off run, against the 40 s that the
+- Build: run 026, stage by stage from an empty build folder with an empty home folder on 14
+  pinned cores (`make place`, `make finish`, `make eco`, `make handoff`, `make feed-points`),
+  then the ECO stage's apply phase, fill, GDS and final reports again at d908617 for the feed
+  buffer's supply pins. No clean `make signoff` of d908617 has run to the end; the record says
+  where this build differs from one.
+- Sign-off command on that layout (`signoff run signoff/tenc.toml -j 12` at d908617): **SIGNOFF
+  PASS**, 30 checks, record 48 of 48 (`runs/026_signoff.txt`): `rtl` 7 of 7, setup +8.6 ps at
+  SS, hold +1.7 ps at FF, electrical, clocks, grid, routing, DRC, LVS, IR, power, gatesim,
+  equiv, bench, coverage and mutants (93% and 95%). A first sign-off run on the layout before
+  the supply fix failed `grid` on the feed buffer's VDD and VSS and was stopped.
+- The project's checks on that layout all pass, and each fails its spoiled input
+  (`runs/026_checks.txt`): `make check-clock` gives `clk` 338.6 ps at SS against 350 with
+  61.0 ps of skew against 80 (run 023: 373.0 ps and 77.8 ps), `clk_reg` 353.3 ps; floorplan,
+  scan shift, four-state reset, SLVT share and layers in the GDS and the LEF.
+- Not run: a release run (`signoff run --release`) on this layout, and a clean `make signoff`
+  of d908617 in one go.
+- Open, each in `signoff/pending` with its figure and reason: the starting utilization (53.5%
+  against 52%, since the locked die ceiling binds), the cell count (66,960 against about
+  50,000) and three surviving mutants (the bars are met).
+- The bench's twelve runs took 43 s in run 026's sign-off run, against the 40 s that the
   sign-off command asks for.
+
+Run 023 (`runs/023_clean_signoff.rst`), the clean `make signoff` at ac192f7 with the tree of
+that commit, read SIGNOFF PASS (setup +10.6 ps at SS, hold +5.8 ps at FF) and its release run
+at 36cc89b too (`runs/023_release.txt`), but `make check-clock` failed on `clk` insertion at SS
+(373.0 ps against 350, skew 77.8 ps). Runs 024 and 025 were the clock studies that led to run
+026 (`runs/024_trunk_route.rst`, `runs/025_west_feed.rst`).
 
 ## Run 022 (the third freeze's first clean build)
 
@@ -103,8 +103,10 @@ Figures that rest on the fakerams rest on their typical-only views and are estim
 ## Targets and results
 
 Figures name the run that made them; runs/ holds the records and runs/runs.csv the table of
-runs. Run 023 is the clean `make signoff` of the third freeze (a55d78c) at ac192f7, with the
-clock tree changes of that commit; run 022 was the freeze's first, at 00c0568.
+runs. Run 026 is the current build of the third freeze (a55d78c), stage by stage at d908617
+with the west feed, the trunk hook and the ECO stage's split of wide nets; rows that still
+name run 023 (the clean `make signoff` at ac192f7) are that run's figures, which run 026's
+sign-off run did not replace in this table; run 022 was the freeze's first, at 00c0568.
 
 | target (the specification's) | limit | measured | run |
 | --- | --- | --- | --- |
@@ -115,23 +117,23 @@ clock tree changes of that commit; run 022 was the freeze's first, at 00c0568.
 | mutants caught, all / control | 85% / 70% | 93% / 95% (28 of 30, 19 of 20) | sign-off mutants, run 023 |
 | line and branch coverage | 90% | 99.5% lines, 99.3% branches (two listed exclusions) | sign-off coverage, run 023 |
 | final netlist against the RTL | every register equal | every register, output and macro input equal (7 of 7; 143 of 29,119 points rest on 20,000 random cycles); the final netlist equals the synthesized one (equiv). Run 019's final layout failed it (FSM re-encoding and one dropped constant register) | sign-off rtl and equiv, run 023 |
-| cells as placed | about 50,000 (ceiling 100,000) | **66,461** in the final layout, 8,954 flops and 5,274 hold buffers among them (59,765 synthesized) | the flow's final summary and sign-off size, run 023 |
+| cells as placed | about 50,000 (ceiling 100,000) | **66,960** in the final layout, 8,954 flops and 5,321 hold buffers among them (59,765 synthesized) | the flow's final summary, run 026 |
 | macros placed | 16, at least 27,200 um2 | 16, 27,252 um2 | sign-off placement and macros, run 023 |
-| setup at SS, TT and FF, both modes, extracted | slack not negative | +10.6 ps at SS, +137.0 at TT, +188.4 at FF (func); shift +515.1 at SS | sign-off slack, run 023 |
-| hold at SS, TT and FF | slack not negative | +26.3, +16.6, +5.8 ps | sign-off slack, run 023 |
-| slew and capacitance | Liberty's | no pin over at any corner in either mode | sign-off electrical, run 023 |
-| clock pin slew | 60 ps at TT | 48.6 ps | sign-off clocks, run 023 |
-| port skew | sign-off's bound | 34.3 ps, passes | sign-off clocks, run 023 |
-| clock insertion, clk / clk_reg | 350 / 420 ps | **373.0** / 358.5 ps at SS (clk 312.1 at TT, 281.4 at FF); run 022: 384.8 / 381.8 | `make check-clock`, run 023 |
-| clock skew per domain | 80 ps | 77.8 ps clk, 20.1 ps clk_reg at SS (clk 68.6 at TT, 64.3 at FF) | `make check-clock`, run 023 |
+| setup at SS, TT and FF, both modes, extracted | slack not negative | +8.6 ps at SS, +140.4 at TT, +180.5 at FF (func); shift +536.8 at SS | sign-off slack, run 026 |
+| hold at SS, TT and FF | slack not negative | +18.3, +6.6, +1.7 ps | sign-off slack, run 026 |
+| slew and capacitance | Liberty's | no pin over at any corner in either mode | sign-off electrical, run 026 |
+| clock pin slew | 60 ps at TT | 52.4 ps | sign-off clocks, run 026 |
+| port skew | sign-off's bound | 23.2 ps, passes | sign-off clocks, run 026 |
+| clock insertion, clk / clk_reg | 350 / 420 ps | 338.6 / 353.3 ps at SS (clk 281.5 at TT, 252.5 at FF); run 023: 373.0 / 358.5 | `make check-clock`, run 026 |
+| clock skew per domain | 80 ps | 61.0 ps clk, 20.1 ps clk_reg at SS (clk 58.4 at TT, 57.8 at FF) | `make check-clock`, run 026 |
 | outline aspect (north-south / width) | 1.0 to 1.25 | 1.081 | `make check-floorplan`, run 023 |
 | starting utilization | 52% | **53.5%** (the die ceiling binds), 55.7% as placed | `make check-floorplan`, run 023 |
-| SLVT share | at most 25% of cells | 3.8% (2,536 of 66,461) | `make check-slvt`, run 023 |
+| SLVT share | at most 25% of cells | 3.8% (2,522 of 66,960) | `make check-slvt`, run 026 |
 | scan chains | at most 500 flops each, shift through every chain | 24 chains of 8,954 flops, longest 382 | `make check-floorplan`, `make check-scan`, run 023 |
-| static IR drop per rail | 3% | 12.6 mV (1.80%) on VDD, 11.3 mV (1.61%) on VSS | sign-off ir, run 023 |
-| power, sustained workload at TT | (130 mW estimated) | 61.6 mW (the macros' part rests on their views and the limits' figures, an estimate) | sign-off power, run 023 |
+| static IR drop per rail | 3% | 11.4 mV (1.63%) on the worse rail | sign-off ir, run 026 |
+| power, sustained workload at TT | (130 mW estimated) | 61.6 mW (the macros' part rests on their views and the limits' figures, an estimate) | sign-off power, run 026 |
 | no shape above M7 | none | none in the GDS or the hand-off LEF abstract; a LEF spoiled with an M8 pin shape and a V7 obstruction fails | `make check-gds`, `check-gds-bad`, run 023 |
-| routing, DRC, LVS | no marker; no class beyond a stock block's | 0 router markers; 0 DRC markers judged (311,315 in the 16 rules that stock blocks break too, 141 of 702 windows); LVS passes | sign-off routing, drc, lvs, run 023 |
+| routing, DRC, LVS | no marker; no class beyond a stock block's | 0 router markers; 0 DRC markers judged (311,282 in the 16 rules that stock blocks break too, 141 of 702 windows); LVS passes | sign-off routing, drc, lvs, run 026 |
 | four-state reset | no control output unknown after reset | pass | `make check-reset-x`, run 023 |
 
 ## Using the repository
