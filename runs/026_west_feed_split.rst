@@ -96,8 +96,10 @@ summaries, 66,960 cells.
    fast     func   clk      register    8765    194.7    225.4    252.5     57.8
    check_clock: PASS
 
-Both ``clk`` targets are met for the first time on a final layout (run 023: 373.0 ps, skew
-77.8 ps). The project's other checks pass, and every ``-bad`` target fails its spoiled input.
+Insertion, and skew over the registers, which the check judges, are met for the first time on a
+final layout (run 023: 373.0 ps, skew 77.8 ps). Over every sink of ``clk``, its 16 SRAM clock
+pins included (240.2 to 295.0 ps at SS, printed and not judged), the skew is 98.4 ps at SS,
+87.1 ps at TT and 82.0 ps at FF, against 80: listed in ``signoff/pending``. The project's other checks pass, and every ``-bad`` target fails its spoiled input.
 
 Sign-off command, second run (``runs/026_signoff.txt``): **SIGNOFF PASS**, 30 checks, record 48
 of 48. Setup +8.6 / +140.4 / +180.5 ps at SS / TT / FF (func), hold +18.3 / +6.6 / +1.7 ps;

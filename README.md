@@ -38,7 +38,9 @@ loads among copies of their driver before hold repair (`flow/eco.tcl`, SPREAD NE
   scan shift, four-state reset, SLVT share and layers in the GDS and the LEF.
 - Not run: a release run (`signoff run --release`) on this layout, and a clean `make signoff`
   of d908617 in one go.
-- Open, each in `signoff/pending` with its figure and reason: the starting utilization (53.5%
+- Open, each in `signoff/pending` with its figure and reason: the `clk` skew over every sink,
+  SRAM clock pins included (98.4 ps at SS against 80; 61.0 ps over the registers alone), the
+  starting utilization (53.5%
   against 52%, since the locked die ceiling binds), the cell count (66,960 against about
   50,000) and three surviving mutants (the bars are met).
 - The bench's twelve runs took 43 s in run 026's sign-off run, against the 40 s that the
@@ -125,7 +127,7 @@ sign-off run did not replace in this table; run 022 was the freeze's first, at 0
 | clock pin slew | 60 ps at TT | 52.4 ps | sign-off clocks, run 026 |
 | port skew | sign-off's bound | 23.2 ps, passes | sign-off clocks, run 026 |
 | clock insertion, clk / clk_reg | 350 / 420 ps | 338.6 / 353.3 ps at SS (clk 281.5 at TT, 252.5 at FF); run 023: 373.0 / 358.5 | `make check-clock`, run 026 |
-| clock skew per domain | 80 ps | 61.0 ps clk, 20.1 ps clk_reg at SS (clk 58.4 at TT, 57.8 at FF) | `make check-clock`, run 026 |
+| clock skew per domain | 80 ps | over the registers, which `make check-clock` judges: 61.0 ps clk, 20.1 ps clk_reg at SS (clk 58.4 at TT, 57.8 at FF). Over every sink of `clk`, its 16 SRAM clock pins included (240.2 to 295.0 ps at SS, printed by the check and not judged): **98.4** ps at SS, 87.1 at TT, 82.0 at FF, not met and listed | `make check-clock`, run 026 |
 | outline aspect (north-south / width) | 1.0 to 1.25 | 1.081 | `make check-floorplan`, run 023 |
 | starting utilization | 52% | **53.5%** (the die ceiling binds), 55.7% as placed | `make check-floorplan`, run 023 |
 | SLVT share | at most 25% of cells | 3.8% (2,522 of 66,960) | `make check-slvt`, run 026 |
