@@ -6,6 +6,7 @@ create_clock -name clk -period $clock_period [get_ports clk]
 
 # REGISTER CLOCK
 # With test_mode set, the divider's gate passes every clk edge, so both domains shift on one clock.
+# The clock is declared so for the whole mode, also while test_mode is timed as an input.
 create_generated_clock -name clk_reg -source [get_ports clk] -divide_by 1 -combinational \
   [get_pins *register_clock_gate.gate/GCLK]
 
@@ -17,8 +18,9 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # MODE
-# Scan shift: every flop takes its scan input, and the register clock runs at the core rate.
-set_case_analysis 1 [get_ports {test_mode scan_en}]
+# Scan shift and the change to capture. test_mode and scan_en are left free, so their paths to
+# every scan flop's SE pin, every clock gate's test enable and the register clock gate are timed
+# at the shift clock, with the budget of the scan ports below.
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

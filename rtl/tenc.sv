@@ -359,6 +359,7 @@ module tenc #(
   tenc_prev_compare prev_compare (
     .clk                 (clk),
     .rst                 (rst),
+    .rst_request         (rst_request),
     .scan_en             (scan_en),
     .init_busy           (port_stop),
     .beat_valid          (beat_valid),
@@ -590,6 +591,7 @@ module tenc #(
   tenc_cmd_format cmd_format (
     .clk             (clk),
     .rst             (rst),
+    .rst_request     (rst_request),
     .cache_cmd_valid (cache_cmd_valid),
     .cache_cmd       (cache_cmd),
     .cmd_space       (cmd_space),

@@ -2,6 +2,7 @@
 module tenc_cmd_format (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_request,                 // core reset in the next cycle
 
   input  logic        cache_cmd_valid,
   input  logic [36:0] cache_cmd,
@@ -47,6 +48,7 @@ module tenc_cmd_format (
   logic        fifo_in_ready;    // full is excluded by the credits
   /* verilator lint_on UNUSEDSIGNAL */
   logic [4:0]  fifo_count;
+  logic        fifo_rst;
 
   // MERGE
   // A queue command (copy-rect or frame end) goes first when both arrive, because a
@@ -111,12 +113,17 @@ module tenc_cmd_format (
                     insert_wide ? insert_cmd[15:0] : 16'd0,
                     insert_wide ? 13'd0 : insert_cmd[12:0]};
 
+  // The FIFO is reset a cycle ahead of the core, so m_cmd_tvalid falls in the edge in which the
+  // input readies do. No command then moves in a cycle of the reset, and every one that moves
+  // reaches the counters.
+  assign fifo_rst = rst || rst_request;
+
   tenc_fifo #(
     .WIDTH (50),
     .DEPTH (DEPTH)
   ) command_fifo (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (fifo_rst),
     .in_valid  (insert_valid),
     .in_ready  (fifo_in_ready),
     .in_data   (fifo_in),

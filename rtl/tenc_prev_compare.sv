@@ -2,6 +2,7 @@
 module tenc_prev_compare (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_request,         // core reset in the next cycle
   input  logic         scan_en,
   input  logic         init_busy,
 
@@ -286,7 +287,7 @@ module tenc_prev_compare (
   assign position_first = expected_y == 12'd0 && expected_band == 2'd0;
   assign row_state      = (stream_state == STREAM_LEAD && !lead_done) || stream_state == STREAM_ROWS;
   assign tile_state     = stream_state == STREAM_TILES;
-  assign head_early     = prev_head_first && !(row_state && position_first);
+  assign head_early     = prev_head_valid && prev_head_first && !(row_state && position_first);
   assign dest_ok        = prev_head_display == stream_display;
   assign field_ok       = prev_head_hash[43:32] == expected_y && prev_head_hash[45:44] == expected_band;
   assign head_pass      = (prev_head_row == row_state)
@@ -728,6 +729,7 @@ module tenc_prev_compare (
   logic        hash_in_valid;
   logic [67:0] hash_in_word;
   logic [4:0]  hash_count;
+  logic        hash_rst;
 
   assign hash_in_valid = tile_valid || row_valid;
   assign hash_in_word  = row_valid ? {1'b1, (row_y == 12'd0) && (row_band == 2'd0), row_display,
@@ -735,10 +737,13 @@ module tenc_prev_compare (
                                    : {2'b00, tile_display, tile_hash};
 
   // tuser and tdest leave the FIFO's reset bits, so no hash stream control output is unknown
-  // after reset.
+  // after reset. The FIFO is reset a cycle ahead of the core, so m_hash_tvalid falls in the edge
+  // in which the input readies do.
+  assign hash_rst = rst || rst_request;
+
   tenc_fifo #(.WIDTH(68), .DEPTH(HASH_DEPTH), .CLEAR_BITS(4)) hash_fifo (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (hash_rst),
     .in_valid  (hash_in_valid),
     .in_ready  (),
     .in_data   (hash_in_word),

@@ -599,6 +599,10 @@ module tenc_scroll #(
   logic       precompute_request;
   logic       precompute_grant;
   logic       precompute_busy;
+  logic [3:0] precompute_owed;           // of each band, ready and not granted
+  logic       precompute_room;
+  logic       scroll_hold_last;
+  logic       hold_standing;
   logic [1:0] pair_phase;                // 1: the read word arrives, 2: the write
   logic       pair_start;
   logic       pair_write;
@@ -616,10 +620,16 @@ module tenc_scroll #(
   assign load_ready = load_pending && pair_phase == 2'd0;
   assign side_ready = side_any && !load_pending && pair_phase == 2'd0;
 
-  assign precompute_grant = precompute_request && distance >= 4'd7 && pair_phase == 2'd0;
+  // A precompute needs seven cycles before the band row's last beat can reach the bus. With the
+  // hold up in this cycle and the last, the pixel input takes no beat in this cycle or the next,
+  // so the bus stands two cycles longer than distance counts.
+  assign hold_standing = scroll_hold && scroll_hold_last;
+  assign precompute_room = (distance >= 4'd7) || (hold_standing && distance >= 4'd5);
+
+  assign precompute_grant = precompute_request && precompute_room && pair_phase == 2'd0;
   assign load_issue = load_ready && !lookup_read;
   assign side_issue = side_ready && !lookup_read;
-  assign pair_start = pair_ready && !lookup_read && !(precompute_request && distance >= 4'd7);
+  assign pair_start = pair_ready && !lookup_read && !(precompute_request && precompute_room);
 
   always_comb begin
     case (issue_step)
@@ -975,12 +985,17 @@ module tenc_scroll #(
   // HOLD
   // Raised while a band row other than a band-stripe's first is within eight beats of its end
   // and the row word 128 rows below it (or the frame's last row) is not in. The beats already in
-  // flight then stop short of the band row's last beat, whose row event is the lookup.
+  // flight then stop short of the band row's last beat, whose row event is the lookup. Once the
+  // row word is in, the hold stays up until the band's precompute that it made ready is granted,
+  // which the standing bus allows (precompute_room).
   logic        hold_armed;
   logic [11:0] hold_y;
   logic [3:0]  hold_band;                 // one bit a band
   logic [11:0] needed_y;
   logic [1:0]  hold_met;                  // of each parity, the row is in or none will come
+  logic        hold_owed;                 // the held band's precompute is ready and not granted
+
+  assign hold_owed = |(precompute_owed & hold_band);
 
   assign needed_y = (beat_y + 12'd128 >= frame_height) ? frame_height - 12'd1 : beat_y + 12'd128;
 
@@ -988,12 +1003,15 @@ module tenc_scroll #(
     if (rst) begin
       hold_armed <= 1'b0;
       scroll_hold <= 1'b0;
+      scroll_hold_last <= 1'b0;
     end else begin
       if (beat_valid) begin
         hold_armed <= near_end && !beat_band_row_last && !beat_frame_first && !beat_fresh
                       && beat_y[3:0] != 4'd0;
       end
-      scroll_hold <= hold_armed && !hold_met[frame_parity];
+      scroll_hold <= hold_armed
+                     && (!hold_met[frame_parity] || (scroll_hold && hold_owed && distance >= 4'd5));
+      scroll_hold_last <= scroll_hold;
     end
   end
 
@@ -1069,6 +1087,7 @@ module tenc_scroll #(
     .precompute_request (precompute_request),
     .precompute_grant   (precompute_grant),
     .precompute_busy    (precompute_busy),
+    .precompute_owed    (precompute_owed),
     .dec_valid          (dec_valid),
     .dec_copy           (dec_copy),
     .dec_offset         (dec_offset),

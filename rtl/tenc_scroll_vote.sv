@@ -47,6 +47,7 @@ module tenc_scroll_vote #(
   output logic                  precompute_request,
   input  logic                  precompute_grant,
   output logic                  precompute_busy,   // a precompute read falls in the next three cycles
+  output logic [3:0]            precompute_owed,   // of each band, ready and not yet granted
 
   // DECISIONS
   output logic                  dec_valid,
@@ -359,6 +360,7 @@ module tenc_scroll_vote #(
   end
 
   assign precompute_request = (|sweep_ready) && !sweep_active && !row_valid && event_age >= 3'd4;
+  assign precompute_owed = sweep_ready;
   assign precompute_busy = sweep_active && sweep_step <= 3'd4;
 
   always_ff @(posedge clk) begin
