@@ -8,8 +8,8 @@
 # ones beside them (297 to 315 ps), while some north-west leaf buffers and clock-gate copies far
 # from their parents arrive late (400 to 441 ps).
 #
-# Each pass reads every register clock pin of the domain (SRAM clock pins aside: they are clocked
-# ahead on purpose) and compares its arrival with the domain's median:
+# Each pass reads every register clock pin of the domain (SRAM clock pins are brought up apart, see
+# sram_delay below) and compares its arrival with the domain's median:
 # - A leaf driver (buffer or clock gate) whose registers arrive more than the window after the
 #   median is hung one level higher, on the net that feeds its parent buffer, if its registers
 #   then still arrive no earlier than the window before the median. Trunk, centre and tap nets
@@ -277,5 +277,96 @@ proc clock_balance::run {domain window} {
       report $domain "after pass $index taken back"
       break
     }
+  }
+}
+
+# SRAM CLOCKS
+# Each SRAM takes its clock from its own access gate, which the tree builder hangs on the tree like
+# a register. The gates sit near the SRAMs' pins, high in the tree, so the SRAM clock pins arrived
+# from 295.7 to 392.6 ps against registers from 332.2 to 438.0 ps (run 027 at the placement
+# estimate), 142.3 ps across the domain. A small buffer between an SRAM's gate and its clock pin
+# is added while the pin arrives more than the window before the registers' median, one more a
+# pass, at most four passes.
+namespace eval clock_balance {
+  variable sram_buffer_cell BUFx2_ASAP7_75t_SL
+  variable sram_count 0
+}
+
+proc clock_balance::sram_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc clock_balance::sram_clock_iterm {inst} {
+  set iterm [$inst findITerm clk]
+  if {$iterm eq "NULL"} {
+    error "SRAM [$inst getName] has no clk pin"
+  }
+  return $iterm
+}
+
+proc clock_balance::sram_arrivals {} {
+  set found {}
+  foreach inst [sram_instances] {
+    lappend found [list $inst [pin_arrival [sram_clock_iterm $inst]]]
+  }
+  return $found
+}
+
+proc clock_balance::sram_report {domain label} {
+  set srams [lsort -real [lmap entry [sram_arrivals] {lindex $entry 1}]]
+  lassign [summary $domain] count earliest median latest
+  set low [expr {min([lindex $srams 0], $earliest)}]
+  set high [expr {max([lindex $srams end], $latest)}]
+  puts [format "SRAM CLOCKS %s %s: %d pins, %.1f to %.1f ps; every sink %.1f to %.1f, skew %.1f ps" \
+          $domain $label [llength $srams] [lindex $srams 0] [lindex $srams end] $low $high \
+          [expr {$high - $low}]]
+}
+
+proc clock_balance::sram_delay {domain window} {
+  variable sram_buffer_cell
+  variable sram_count
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $sram_buffer_cell]
+  sram_report $domain "from the tree"
+  for {set index 1} {$index <= 4} {incr index} {
+    lassign [summary $domain] count earliest median latest
+    set added 0
+    foreach entry [sram_arrivals] {
+      lassign $entry inst arrival
+      if {$arrival >= $median - $window} {
+        continue
+      }
+      set iterm [sram_clock_iterm $inst]
+      set net [$iterm getNet]
+      set driver [driver_of $iterm]
+      if {$driver eq ""} {
+        error "SRAM [$inst getName] clock net [$net getName] has no driving cell"
+      }
+      while {[$block findInst sram_clock_delay_[incr sram_count]] ne "NULL"} {}
+      set name sram_clock_delay_$sram_count
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation {*}[$driver getLocation]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_out]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $iterm disconnect
+      $iterm connect $output
+      incr added
+    }
+    if {$added == 0} {
+      break
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    sram_report $domain "after pass $index ($added buffers)"
   }
 }

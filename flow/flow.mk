@@ -184,9 +184,9 @@ check-clock: $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.spef
 	taskset -c $(FLOW_CPUS) tclsh scripts/check_clock.tcl -db $(FINAL_RESULTS)/6_final.odb \
 	  -spef $(FINAL_RESULTS)/6_final.spef -jobs 3
 
-# The check must fail on the final layout with four small buffers ahead of one leaf net of clk
-# and ahead of the whole register clock behind its gate (tests/cases/clock_bad.tcl): clk_reg,
-# which meets its 420 ps at every corner on the final layout, must then miss it at SS. The new
+# The check must fail on the final layout with six small buffers ahead of one SRAM clock pin of
+# clk and four ahead of the whole register clock behind its gate (tests/cases/clock_bad.tcl):
+# clk must then miss its skew and clk_reg its 420 ps at SS, both over every sink. The new
 # buffers' nets have no parasitics in the SPEF.
 CLOCK_BAD := $(FLOW_WORK)/clock_bad
 
@@ -197,10 +197,12 @@ check-clock-bad: $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.spef
 	if taskset -c $(FLOW_CPUS) tclsh scripts/check_clock.tcl -db $(CLOCK_BAD)/6_final.odb \
 	  -spef $(FINAL_RESULTS)/6_final.spef -jobs 3 > $(CLOCK_BAD)/check.log 2>&1; then \
 	  echo "check_clock passed a spoiled tree"; exit 1; fi
-	grep -q '^slow  *func  *clk_reg  *register .*FAIL insertion over 420' $(CLOCK_BAD)/check.log || \
+	grep -q '^slow  *func  *clk_reg  *all .*FAIL insertion over 420' $(CLOCK_BAD)/check.log || \
 	  { echo "check_clock missed the late register clock:"; cat $(CLOCK_BAD)/check.log; exit 1; }
-	@echo "check_clock failed the spoiled tree on clk_reg as it should:"
-	@grep 'clk_reg' $(CLOCK_BAD)/check.log
+	grep -q '^slow  *func  *clk  *all .*FAIL.* skew over 80' $(CLOCK_BAD)/check.log || \
+	  { echo "check_clock missed the late SRAM clock:"; cat $(CLOCK_BAD)/check.log; exit 1; }
+	@echo "check_clock failed the spoiled tree on clk and clk_reg as it should:"
+	@grep ' all ' $(CLOCK_BAD)/check.log
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, netlist and SPEF of the final layout, Liberty written in one session for each
@@ -253,10 +255,16 @@ signoff-build:
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory feed-points FEED_ODB=$(FINAL_RESULTS)/6_final.odb
 
+# The project's checks run beside the sign-off command, on cores of their own.
+CHECK_CPUS ?= $(FLOW_CPUS)
+
 signoff: signoff-build
 	status=0; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) FLOW_CPUS=$(CHECK_CPUS) > build/signoff_checks.log 2>&1 & \
+	checks=$$!; \
 	$(SIGNOFF) run signoff/tenc.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
+	wait $$checks || { status=1; echo "the project's checks failed (build/signoff_checks.log)"; }; \
+	cat build/signoff_checks.log; \
 	exit $$status
 
 # FLOORPLAN CHECKS

@@ -120,6 +120,10 @@ source $::env(TENC_SDC)
 log_cmd estimate_parasitics -placement
 clock_balance::report clk "west feed"
 
+# SRAM CLOCKS
+clock_balance::sram_delay clk 30
+clock_balance::report clk "SRAM clocks"
+
 # REPAIR
 # Setup only. With both corners in one session, the fast corner gets the slow corner's latency
 # up to the register clock gate, so clk_reg reached its registers 75.4 ps late at the fast corner

@@ -12,8 +12,9 @@ set corner_tags {slow SS typical TT fast FF}
 set modes {func shift}
 
 # MEASUREMENT
-# Register clock pins of each domain give the insertion (latest arrival) and the skew (latest
-# less earliest). SRAM clock pins are reported apart, since they are clocked ahead on purpose.
+# Every sink of a domain, register and SRAM clock pins alike, gives the insertion (latest arrival)
+# and the skew (latest less earliest), which are judged on the row "all". The rows of registers
+# and of SRAMs alone are printed beside it.
 proc measure {} {
   global root corner_tags
   set corner $::env(TENC_CLOCK_CORNER)
@@ -72,8 +73,10 @@ proc measure {} {
     set domain [get_name [lindex $clocks 0]]
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     set kind [expr {[dict exists $macros $cell] ? "macro" : "register"}]
-    dict lappend arrivals $kind,$domain $arrival
-    dict lappend names $kind,$domain [get_full_name $pin]
+    foreach group [list $kind all] {
+      dict lappend arrivals $group,$domain $arrival
+      dict lappend names $group,$domain [get_full_name $pin]
+    }
   }
 
   dict for {key values} $arrivals {
@@ -82,7 +85,7 @@ proc measure {} {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     puts [format "CLOCK %s %s %s %s %d %.1f %.1f %.1f" $corner $mode $kind $domain \
             [llength $values] [lindex $sorted 0] $mean [lindex $sorted end]]
-    if {$kind ne "register"} {
+    if {$kind eq "macro"} {
       continue
     }
     set order [lsort -real -indices $values]
@@ -242,7 +245,7 @@ foreach line [lsort $results] {
   lassign $line - corner mode kind domain count low mean high
   set skew [expr {$high - $low}]
   set verdict ""
-  if {$kind eq "register"} {
+  if {$kind eq "all"} {
     if {$high > [dict get $insertion_limits $domain]} {
       append verdict " insertion over [dict get $insertion_limits $domain]"
     }

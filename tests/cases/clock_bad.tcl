@@ -1,7 +1,7 @@
 read_db $::env(CLOCK_GOOD)
 set block [ord::get_db_block]
 
-# Four small buffers in front of the loads of a net, at its driver
+# Small buffers in front of the loads of a net, at its driver
 proc delay_loads {net count} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -29,18 +29,18 @@ proc delay_loads {net count} {
   }
 }
 
-# One leaf group of the core clock made late
-set leaf {}
-foreach net [$block getNets] {
-  if {[string match clknet_leaf_* [$net getName]]} {
-    set leaf $net
+# One SRAM clock of the core clock made late
+set sram {}
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set sram $inst
     break
   }
 }
-if {$leaf eq ""} {
-  error "no leaf net of the tree builder in $::env(CLOCK_GOOD)"
+if {$sram eq ""} {
+  error "no SRAM in $::env(CLOCK_GOOD)"
 }
-delay_loads $leaf 4
+delay_loads [[$sram findITerm clk] getNet] 6
 
 # The whole register clock made late behind its gate
 delay_loads [$block findNet clk_reg] 4
