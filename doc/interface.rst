@@ -425,6 +425,9 @@ The block takes ``s_prev`` words ahead of the pixels, but not without limit. It 
   frame's pixels have not started
 - the block is in a core reset or its init
 
+The input stage of ``s_prev`` holds up to two words, which it takes beyond these limits, though
+never in a core reset or its init.
+
 Once the current frame's words are all in and the current frame has passed its row H - 33, the
 block takes the next frame's first word and its row words of rows 0 to 127 before that frame's
 pixels start (the preload). It does so only when the display named by that first word has had

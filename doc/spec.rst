@@ -801,7 +801,7 @@ so only when the display named by that word's ``tdest`` has had an accepted fram
 reset, and it uses that frame's geometry and the display's side words for F. Words ahead of the
 ``tuser[0]`` word are dropped and set ``ERR_PREV`` as at a pixel frame start. The words are
 checked as usual (Previous-frame compare and the hash streams), and the first word that fails
-stops the preload and stays in ``s_prev``.
+stops the preload and stays at the head of the ``s_prev`` input stage.
 
 The wait for row H - 33 costs nothing in sustained traffic. A frame's last ``s_prev`` words are
 stripe S - 1's tile words, which wait for the release of stripe S - 3, whose last row is H - 33.
