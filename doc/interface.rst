@@ -401,14 +401,15 @@ decided as usual.
        last eight stripes the next frame's ``tuser[0]`` word fails instead, and the tiles
        compared before it may have used shifted hashes.
    * - a word with ``tuser[0]`` = 1 where a later word of the frame is due (frame sent short)
-     - not taken. It is the first failing word, the frame's remaining stripes are fresh and
-       complete without words, and the word starts the next frame.
+     - held in the input stage, not used for this frame. It is the first failing word, the
+       frame's remaining stripes are fresh and complete without words, and the word starts the
+       next frame.
    * - a word too many at the end of a frame
      - dropped ahead of the next frame's ``tuser[0]`` word, ``ERR_PREV`` set
    * - a wrong kind in a frame that is fresh from its start
      - ``ERR_PREV`` set, nothing else. Rows and bands are not checked there.
    * - words after a core reset
-     - dropped until one with ``tuser[0]`` = 1
+     - dropped until one with ``tuser[0]`` = 1, ``ERR_PREV`` set
 
 Pacing and stalls
 ^^^^^^^^^^^^^^^^^
@@ -737,7 +738,8 @@ Where requests meet
      - no command, no change to the cache
    * - core reset during a transfer on any stream
      - the transfer is cut off. Beats of the aborted frame that still arrive are dropped
-       (``ERR_SYNC``), ``s_prev`` words up to the next ``tuser`` are dropped.
+       (``ERR_SYNC``), ``s_prev`` words up to the next ``tuser[0]`` = 1 are dropped
+       (``ERR_PREV``).
    * - register reset during a frame
      - the frame completes as sampled, the next is dropped
    * - both resets released in one cycle
