@@ -289,7 +289,7 @@ Pixels (``s_pix``)
      - taken and dropped up to the next start-of-frame beat, no hashes, no commands,
        ``ERR_FRAME`` set
    * - frame that starts while ``CTRL.enable`` is 0
-     - taken and dropped the same way, no error
+     - taken and dropped the same way, no error, whatever the display's enable and geometry
    * - width not a multiple of 64 in 64 to 3840, or height not a multiple of 16 in 64 to 2160
      - out of range
 
