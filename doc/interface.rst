@@ -720,6 +720,8 @@ Where requests meet
        still held are looked up after it and miss.
    * - ``CTRL.flush`` written while a flush is busy
      - absorbed by the flush in progress, one ``CACHE_FLUSH``
+   * - core reset while ``CTRL.flush`` is written or busy
+     - absorbed by the clear after the reset, one ``CACHE_FLUSH``
    * - ``ERR`` cleared in the cycle of a new error of the same bit
      - the bit stays set
    * - register reset in the cycle of a write of ``CTRL.flush``
