@@ -589,8 +589,8 @@ The AXI4-Lite slave runs on ``clk_reg`` with 32-bit registers at word addresses.
    * - 0x04
      - ``CTRL``
      - RW
-     - [0] enable, sampled at each frame start. [1] flush, write 1 to start, reads 1 while
-       busy.
+     - [0] enable, sampled at each frame start. [1] flush, write 1 to start, reads 1 while a
+       flush is busy, also after a register reset.
      - 0
    * - 0x08
      - ``STATUS``
