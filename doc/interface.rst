@@ -722,8 +722,12 @@ Where requests meet
      - absorbed by the flush in progress, one ``CACHE_FLUSH``
    * - core reset while ``CTRL.flush`` is written or busy
      - absorbed by the clear after the reset, one ``CACHE_FLUSH``
-   * - ``ERR`` cleared in the cycle of a new error of the same bit
-     - the bit stays set
+   * - ``ERR`` cleared while a new error of the same bit arrives
+     - W is the ``clk`` edge of the write's later handshake (address or data). An error from a
+       beat or word taken at W - 1 or earlier is cleared, one taken at W + 2 or later stays set,
+       and for W and W + 1 the order is free. The error of an ``s_prev`` word that waits in the
+       input stage, or of a preload's failing word, which is checked at the next frame start,
+       comes later and may stay set though the word was taken before W.
    * - register reset in the cycle of a write of ``CTRL.flush``
      - order free, the flush happens or not
    * - a counter or ``DISP_FRAME`` read while it steps
