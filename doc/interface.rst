@@ -672,9 +672,10 @@ Both reset inputs are asynchronous and active low, and each is synchronized on `
    * - ``rst_n`` alone
      - Clears all core state: queue, FIFOs, frame counters, hash stream alignment, the scroll
        index's flags and known displays, and cache. Registers keep their values. ``s_pix_tready``
-       and ``s_prev_tready`` fall in the edge in which the internal core reset rises, so no beat is
-       taken in any cycle of the reset, and ``m_cmd_tvalid`` and ``m_hash_tvalid`` are 0. Commands
-       and hash words not yet taken are lost. The register clock stops while ``rst_n`` is asserted
+       and ``s_prev_tready`` fall in the edge in which the internal core reset rises, and
+       ``m_cmd_tvalid`` and ``m_hash_tvalid`` are 0 from that edge, so nothing moves on the
+       streams in any cycle of the reset. Every command that moves is counted. Commands and hash
+       words not yet taken are lost. The register clock stops while ``rst_n`` is asserted
        (``reg_clk_phase`` = 0), so the AXI4-Lite port neither takes nor completes a transfer, and a
        transfer in progress continues when the clock restarts. After the reset the block
        initializes (below), and the next frame of every display is fresh.
