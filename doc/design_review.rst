@@ -371,11 +371,11 @@ Findings
        after 64 x 64 stalls about 1,000 cycles, not 600.
      - medium
      - Row 0 of a band-stripe makes no bank read and is not held. The remaining stalls are
-       stated: about 80 cycles for 64 x 2160 after a 64-wide frame, about 90 for 3840 wide after
-       64 x 64.
-     - bench runs ``test=tall`` and ``test=text`` (back-to-back 64 x 2160) and ``test=latency``
-       (3840 after 64 x 64) print the stall cycles. The check against the stated figures is not
-       yet covered.
+       given as measured in the specification (Throughput at a frame start).
+     - bench runs ``test=tall`` and ``test=text`` (64 x 2160 after a fresh and after a scrolled
+       64 x 2160 frame) and ``test=latency`` (3840 x 64 after two 64 x 64 frames) print the stall
+       cycles. ``test=tall`` fails a stall over 100 cycles, ``test=latency`` one over 112, and
+       ``test=text`` none, so the measured figures are not yet held.
    * - V3-3
      - A fresh stripe's prefetch completes without any release. In a fresh 1024 x 2160 frame
        with ``m_cmd_tready`` low from row 16(s - 1) to past row 16s + 15, stripe s writes its 64

@@ -449,9 +449,8 @@ up, or, in a stripe that is not fresh, before the stripe's tile words are in. A 
 words must be in before the lookup of its second row, because row words of 128 rows further
 down follow them.
 
-The frame start stalls only where the preload has not finished. A 64-wide frame after another
-64-wide frame stalls about 80 cycles at 2,160 rows, and a 3840-wide frame after a 64 x 64 frame
-about 90 cycles (specification, section Scroll detector).
+The frame start stalls only where the preload has not finished. The measured stalls are given
+in the specification (section Throughput at a frame start).
 
 The preload is checked against the display named by its first word and that display's
 previous accepted geometry. At the next accepted pixel frame start it belongs to that frame when

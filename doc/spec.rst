@@ -49,11 +49,10 @@ the band's beats of one row.
 Throughput follows from the pixel path. At four pixels a cycle and 1.06 GHz the block takes
 4.24 Gpixel/s, twice the rate of the four displays. On the last row of a stripe a tile
 completes every four beats, so the block makes one tile decision every four cycles at most.
-The cache accepts a lookup every second cycle, twice that need. The planned stalls are the
-wait for last frame's first rows at the start of a frame that follows a much smaller one, about
-90 cycles for a 3840-wide frame after a 64 x 64 frame, and about 80 cycles at the start of a
-64 x 2160 frame that follows another 64-wide frame (Scroll detector, section Throughput at a
-frame start).
+The cache accepts a lookup every second cycle, twice that need. The planned stalls are at
+frame starts, where a frame may wait for the rest of the previous frame's first rows, as a
+64 x 2160 frame does after another 64-wide frame. Their measured figures are in section
+Throughput at a frame start (Scroll detector).
 
 Units and data flow
 -------------------
@@ -926,17 +925,57 @@ start stalls only when the preload has not finished:
 
 - 64 wide after another 64-wide frame: 32 band rows of 3 pairs give 96 pairs, of which one
   reads the side word and each new background run takes 1 to 3 more. At most 95 of the 128
-  words are in at the frame start, and row 1 waits for the rest. A 64-wide frame of more than
-  about 100 rows stalls, about 80 cycles at 2,160 rows, which is 3.991 pixels a cycle (V3-2).
-  The 16-cycle band row has no room for a fourth pair: 5 reads, 2 side-word writes and 3 pairs
-  fill it.
-- 3840 wide after a 64 x 64 frame: about 96 of the 512 words are in, and row 1 of band 0 waits
-  about 90 cycles.
+  words are in at the frame start, and row 1 waits for the rest, so a 64-wide frame of more
+  than about 100 rows stalls (V3-2). The 16-cycle band row has no room for a fourth pair: 5
+  reads, 2 side-word writes and 3 pairs fill it.
+- 3840 wide after a 64 x 64 frame: the preload behind the small frame takes only part of the
+  frame's first rows (up to 512 words), and the rest go in while row 0 passes.
 - A 64 x 64 frame after another takes 64 words in 96 pairs, and a frame after a 3840 x 2160
   frame finds its first rows in. Neither stalls.
 - A fresh frame waits for ``s_prev`` only if its first word has not come in by row 14 of its
   last stripe (Fresh frames), so the first frame of a display and a frame after a geometry
   change run at four pixels a cycle.
+
+The testbench measures the stall of a frame as the cycles in which a beat is offered and
+``s_pix_tready`` is low, with beats and ``s_prev`` words offered in every cycle. A frame of
+W x H pixels then takes W x H / 4 + stall cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 22 10 14
+
+   * - frame
+     - frame before it
+     - figure (bench run)
+     - stall cycles
+     - pixels a cycle
+   * - 64 x 2160, distinct rows
+     - the display's first frame (fresh)
+     - ``after_fresh`` (``tall``)
+     - 6
+     - 3.999
+   * - 64 x 2160, distinct rows
+     - 64 x 2160, scrolled
+     - ``back_to_back`` (``tall``)
+     - 94
+     - 3.989
+   * - 64 x 2160, text page
+     - the display's first frame (fresh)
+     - ``text_after_fresh`` (``text``)
+     - 28
+     - 3.997
+   * - 64 x 2160, text page
+     - 64 x 2160, scrolled
+     - ``text_back_to_back`` (``text``)
+     - 116
+     - 3.987
+   * - 3840 x 64
+     - two 64 x 64 frames of another display
+     - ``wide_after_small`` (``latency``)
+     - 0
+     - 4.000
+
+A 3840-wide frame of more than 64 rows after a small frame is not measured.
 
 Latency
 ^^^^^^^
@@ -2006,9 +2045,8 @@ Open points
   text pages, 61 of 61 on the crowded-background document, 98 of 98 and 53 of 53 on the mixed
   and edge pages, 380 of 380 around core resets and display changes and 22 of 22 at 3840 x 2160
   (run 017). The losses that remain by design are a CRC other than the background repeated more
-  than about 12 times in 290 rows, more than 48 background runs in 290 rows, the stall of a
-  large frame that follows a very small one, and 94 cycles at the start of a 64 x 2160 frame
-  that follows another 64-wide frame (116 on a text page).
+  than about 12 times in 290 rows, more than 48 background runs in 290 rows, and the
+  frame-start stalls (Throughput at a frame start).
 - The third version synthesizes to 7,620 um2 of standard cells against the 6,707 um2 that the
   die ceiling leaves at 52% (Size), so its outline starts at 53.4% (Floorplan). Its first
   placement missed setup by 434.9 ps in the detector's new logic; after a restructure its
@@ -2106,11 +2144,11 @@ runs below.
        and bottom of the display, and by 129 rows (no copy); a scroll by 16 with every row word
        ahead (no stall); back-to-back 64 x 2160 frames (stall figures); a core reset and a
        display change in mid-frame with scrolls before and after
-     - every agreeing band-stripe found; 94 stall cycles back to back (run 017)
+     - every agreeing band-stripe found, stall figures in Throughput at a frame start (run 017)
    * - ``test=text``
      - the same scrolls on text pages with 4 blank rows between lines and larger gaps, and a
        document whose grey page gaps are the longest run (crowded background CRC)
-     - every agreeing band-stripe found; 116 stall cycles back to back (run 017)
+     - every agreeing band-stripe found, stall figures in Throughput at a frame start (run 017)
    * - ``test=wide,rows=160``
      - a pair of 3840-wide frames with four bands, each band scrolled on its own and band 3 with
        new tiles, 160 rows high to keep the run short; both hash streams measured
