@@ -194,7 +194,8 @@ Clocks and resets
    * - ``s_axil_aresetn``
      - register reset, active low, asynchronous at the pin, at least 16 ``clk`` cycles
    * - ``test_mode``, ``scan_en``
-     - 0 and 0 in functional mode, 1 and 1 in scan shift, where both domains shift on ``clk``
+     - 0 and 0 in functional mode. In scan test ``test_mode`` is 1, so both domains shift on
+       ``clk``, and ``scan_en`` is 1 while shifting.
 
 - Both resets go through two-flop synchronizers on ``clk``. The constraints bound each reset
   from its pin by one core period (943 ps) and check no hold on it.
@@ -211,7 +212,13 @@ Port budgets
 Every port is registered at the boundary. A budget is the external delay that the block
 allows, in both directions, from the mean clock arrival at the block's port registers. The
 block's constraints assume a ``BUFx2_ASAP7_75t_R`` driver on every input and 10 fF on every
-output. In scan shift every port has 3 ns.
+output. In scan shift every port has 3 ns of the 10 ns shift clock.
+
+``test_mode`` and ``scan_en`` are set to 0 by case analysis in functional mode, so they have no
+budget there. The scan shift constraints leave them free, so that their paths to every scan
+flop's SE pin, every clock gate's test enable and the register clock gate are timed at the
+shift clock with the 3 ns of the scan ports, the change of ``scan_en`` between shift and capture
+included. Their shift-mode slack is not recorded here.
 
 The last two columns are the block's own figures on run 019's final layout in functional mode:
 the worst setup slack against the budget at SS, and the worst hold slack at FF, with a hold
@@ -260,12 +267,18 @@ a negative hold slack would be what the chip must add to its own minimum delay.
      - 940 ps
      - in +525.3, out +738.0
      - in +16.0, out +52.3
-   * - ``reg_clk_phase``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``reg_clk_phase``, ``scan_in``, ``scan_out``
      - south
      - ``clk``
      - 470 ps
      - in +174.5, out +138.7
      - in +16.2, out +50.4
+   * - ``test_mode``, ``scan_en``
+     - south
+     - ``clk``
+     - none (3 ns in scan shift)
+     - not timed
+     - not timed
 
 Registers
 ---------
@@ -296,9 +309,10 @@ are reordered by clock net after the tree.
    * - functional (``func``)
      - ``test_mode`` = 0, ``scan_en`` = 0, ``clk`` at 943 ps
    * - scan shift (``shift``)
-     - ``test_mode`` = 1, ``scan_en`` = 1, ``clk`` at 10 ns (100 MHz). The register clock's gate
-       has ``test_mode`` as its test enable, so both domains shift on every edge of ``clk``,
-       and the synthesized clock gates have ``scan_en`` as theirs.
+     - ``test_mode`` = 1, and ``scan_en`` = 1 while shifting, ``clk`` at 10 ns (100 MHz). The
+       register clock's gate has ``test_mode`` as its test enable, so both domains shift on
+       every edge of ``clk``, and the synthesized clock gates have ``scan_en`` as theirs. The
+       constraints leave both ports free and time them at 10 ns (Port budgets).
 
 Each mode has its own constraints (``tenc_func.sdc``, ``tenc_shift.sdc`` in the hand-off
 views), and sign-off times both. The register-clock flops have a chain of their own.

@@ -243,10 +243,14 @@ of output delay. Delays count from the mean clock arrival at the port registers.
      - south
      - ``clk_reg``
      - 940 ps
-   * - ``reg_clk_phase``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``reg_clk_phase``, ``scan_in``, ``scan_out``
      - south
      - ``clk``
      - 470 ps
+   * - ``test_mode``, ``scan_en``
+     - south
+     - ``clk``
+     - none, 0 in functional mode
    * - ``clk``, ``rst_n``
      - southwest corner
      -
