@@ -358,13 +358,17 @@ Findings
      - 64 x 2160 scrolled by +16: the precompute for the next row reads at E + 7, E + 9 and
        E + 11 and ends at E + 13, and a hold that waits for it stalls every row for 4 cycles, 56
        a stripe, about 3.3 pixels a cycle. The workload's second 64 x 64 frame would lose 252
-       cycles (3.994).
+       cycles (3.994). Without that wait, a held 64-wide band row stands five cycles before its
+       end, under the seven that a grant needs, so a row word that arrives at the hold never
+       gets its precompute and the band-stripe loses its copy.
      - high
-     - The hold waits for the row word only. Once the word is in, the precompute comes ahead of
-       new insert pairs and ends before the row's pre-read at every width. A decision without it
-       takes no F-hit bits.
+     - The hold waits for the row word, and a row word that arrives while it stands keeps it up
+       until the precompute is granted. A standing hold allows the grant at five cycles to the
+       row's end instead of seven. The precompute comes ahead of new insert pairs and ends
+       before the row's pre-read. A decision without it takes no F-hit bits.
      - bench run ``test=tall`` (64 x 2160 scrolled by +16 with the preload in before the pixels
-       start, no stall allowed)
+       start, no stall allowed). A row word that arrives at the hold point, with ``s_prev`` just
+       in time, has no bench case yet.
    * - V3-2
      - The preload runs in rows H - 32 to H - 1, 96 pairs at 64 wide, so at most 95 of 128 words
        are in and a 64 x 2160 frame after another stalls about 90 cycles (3.990). 3840 wide

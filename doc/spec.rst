@@ -629,7 +629,8 @@ Two rules pace the row words against the lookups of each band:
 - The detector raises its hold flag, so that the pixel input stalls, while the band row due next
   is within eight beats of its end, is not row 0 of its band-stripe, and lacks the row word of
   row min(y + 128, H - 1) of its band (IX-2, IX-3). Row 0 makes no bank read, so it is not held
-  (V3-2). The hold waits for the row word only, never for the background precompute (V3-1).
+  (V3-2). Once the row word is in, the hold stays up until the band's background precompute
+  that the word made ready has been granted (V3-1).
 
 A lookup of row y reaches last frame's rows from y - 128 on, and the row-m rule reaches the
 end of row 0's run one row further up, at y_m - 129 for o = -128. Rows are taken up to
@@ -709,9 +710,12 @@ slots are settled (E + 5) and the next row's row word of min(y + 128, H - 1) is 
 detector reads addresses 60, 61 and 62 and matches their entries with F. Stages B and C give
 each slot its F-hit bit for that row and, while the band-stripe is in an initial run of F, the
 uniform choice from 16 clamp units and a running best across the three reads. The results stay
-with the band until its next row (V3-5). The three reads come ahead of any new insert pair, so
-a row word that arrives at the hold point, eight beats before that row's end, starts them
-within three cycles, and they are done before that row's own pre-read (V3-1).
+with the band until its next row (V3-5). The three reads come ahead of any new insert pair. A
+grant needs seven cycles before the band row's last beat can reach the bus, or five while the
+hold has been up in this cycle and the one before, because the pixel input then takes no beat
+in this cycle or the next. The reads are therefore done before that row's own pre-read. A row
+word that arrives while the hold stands keeps the hold up until its precompute is granted, so
+the reads come before the row's pre-read also when ``s_prev`` is just in time (V3-1).
 The row needed, min(y + 128, H - 1), is registered together with the band's next row and the
 frame height that it was formed from, so that the request waits only on the compare with the
 rows in. A band whose next row or frame height changed in the cycle before makes no request in
