@@ -941,8 +941,8 @@ start stalls only when the preload has not finished:
   change run at four pixels a cycle.
 
 The testbench measures the stall of a frame as the cycles in which a beat is offered and
-``s_pix_tready`` is low, with beats and ``s_prev`` words offered in every cycle. A frame of
-W x H pixels then takes W x H / 4 + stall cycles.
+``s_pix_tready`` is low, with beats and ``s_prev`` words offered in every cycle and both
+output streams ready. A frame of W x H pixels then takes W x H / 4 + stall cycles.
 
 .. list-table::
    :header-rows: 1
