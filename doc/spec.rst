@@ -1353,8 +1353,11 @@ Modes
      - ``clk`` at 943 ps, ``clk_reg`` divided
    * - ``shift``
      - 1
-     - 1
+     - 1 while shifting
      - ``clk`` at 10 ns, the divider's gate passes every edge
+
+The ``func`` constraints hold both ports at 0. The ``shift`` constraints leave them free and
+time them as inputs at 10 ns (integration notes, section Port budgets).
 
 Floorplan
 ---------
