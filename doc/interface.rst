@@ -243,10 +243,14 @@ of output delay. Delays count from the mean clock arrival at the port registers.
      - south
      - ``clk_reg``
      - 940 ps
-   * - ``reg_clk_phase``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``reg_clk_phase``, ``scan_in``, ``scan_out``
      - south
      - ``clk``
      - 470 ps
+   * - ``test_mode``, ``scan_en``
+     - south
+     - ``clk``
+     - none, 0 in functional mode
    * - ``clk``, ``rst_n``
      - southwest corner
      -
@@ -289,7 +293,7 @@ Pixels (``s_pix``)
      - taken and dropped up to the next start-of-frame beat, no hashes, no commands,
        ``ERR_FRAME`` set
    * - frame that starts while ``CTRL.enable`` is 0
-     - taken and dropped the same way, no error
+     - taken and dropped the same way, no error, whatever the display's enable and geometry
    * - width not a multiple of 64 in 64 to 3840, or height not a multiple of 16 in 64 to 2160
      - out of range
 
@@ -401,14 +405,15 @@ decided as usual.
        last eight stripes the next frame's ``tuser[0]`` word fails instead, and the tiles
        compared before it may have used shifted hashes.
    * - a word with ``tuser[0]`` = 1 where a later word of the frame is due (frame sent short)
-     - not taken. It is the first failing word, the frame's remaining stripes are fresh and
-       complete without words, and the word starts the next frame.
+     - held in the input stage, not used for this frame. It is the first failing word, the
+       frame's remaining stripes are fresh and complete without words, and the word starts the
+       next frame.
    * - a word too many at the end of a frame
      - dropped ahead of the next frame's ``tuser[0]`` word, ``ERR_PREV`` set
    * - a wrong kind in a frame that is fresh from its start
      - ``ERR_PREV`` set, nothing else. Rows and bands are not checked there.
    * - words after a core reset
-     - dropped until one with ``tuser[0]`` = 1
+     - dropped until one with ``tuser[0]`` = 1, ``ERR_PREV`` set
 
 Pacing and stalls
 ^^^^^^^^^^^^^^^^^
@@ -424,6 +429,9 @@ The block takes ``s_prev`` words ahead of the pixels, but not without limit. It 
 - the words offered belong to the next frame beyond its row words of rows 0 to 127, and that
   frame's pixels have not started
 - the block is in a core reset or its init
+
+The input stage of ``s_prev`` holds up to two words, which it takes beyond these limits, though
+never in a core reset or its init.
 
 Once the current frame's words are all in and the current frame has passed its row H - 33, the
 block takes the next frame's first word and its row words of rows 0 to 127 before that frame's
@@ -445,9 +453,8 @@ up, or, in a stripe that is not fresh, before the stripe's tile words are in. A 
 words must be in before the lookup of its second row, because row words of 128 rows further
 down follow them.
 
-The frame start stalls only where the preload has not finished. A 64-wide frame after another
-64-wide frame stalls about 80 cycles at 2,160 rows, and a 3840-wide frame after a 64 x 64 frame
-about 90 cycles (specification, section Scroll detector).
+The frame start stalls only where the preload has not finished. The measured stalls are given
+in the specification (section Throughput at a frame start).
 
 The preload is checked against the display named by its first word and that display's
 previous accepted geometry. At the next accepted pixel frame start it belongs to that frame when
@@ -585,8 +592,8 @@ The AXI4-Lite slave runs on ``clk_reg`` with 32-bit registers at word addresses.
    * - 0x04
      - ``CTRL``
      - RW
-     - [0] enable, sampled at each frame start. [1] flush, write 1 to start, reads 1 while
-       busy.
+     - [0] enable, sampled at each frame start. [1] flush, write 1 to start, reads 1 while a
+       flush is busy, also after a register reset.
      - 0
    * - 0x08
      - ``STATUS``
@@ -668,9 +675,10 @@ Both reset inputs are asynchronous and active low, and each is synchronized on `
    * - ``rst_n`` alone
      - Clears all core state: queue, FIFOs, frame counters, hash stream alignment, the scroll
        index's flags and known displays, and cache. Registers keep their values. ``s_pix_tready``
-       and ``s_prev_tready`` fall in the edge in which the internal core reset rises, so no beat is
-       taken in any cycle of the reset, and ``m_cmd_tvalid`` and ``m_hash_tvalid`` are 0. Commands
-       and hash words not yet taken are lost. The register clock stops while ``rst_n`` is asserted
+       and ``s_prev_tready`` fall in the edge in which the internal core reset rises, and
+       ``m_cmd_tvalid`` and ``m_hash_tvalid`` are 0 from that edge, so nothing moves on the
+       streams in any cycle of the reset. Every command that moves is counted. Commands and hash
+       words not yet taken are lost. The register clock stops while ``rst_n`` is asserted
        (``reg_clk_phase`` = 0), so the AXI4-Lite port neither takes nor completes a transfer, and a
        transfer in progress continues when the clock restarts. After the reset the block
        initializes (below), and the next frame of every display is fresh.
@@ -716,8 +724,14 @@ Where requests meet
        still held are looked up after it and miss.
    * - ``CTRL.flush`` written while a flush is busy
      - absorbed by the flush in progress, one ``CACHE_FLUSH``
-   * - ``ERR`` cleared in the cycle of a new error of the same bit
-     - the bit stays set
+   * - core reset while ``CTRL.flush`` is written or busy
+     - absorbed by the clear after the reset, one ``CACHE_FLUSH``
+   * - ``ERR`` cleared while a new error of the same bit arrives
+     - W is the ``clk`` edge of the write's later handshake (address or data). An error from a
+       beat or word taken at W - 1 or earlier is cleared, one taken at W + 2 or later stays set,
+       and for W and W + 1 the order is free. The error of an ``s_prev`` word that waits in the
+       input stage, or of a preload's failing word, which is checked at the next frame start,
+       comes later and may stay set though the word was taken before W.
    * - register reset in the cycle of a write of ``CTRL.flush``
      - order free, the flush happens or not
    * - a counter or ``DISP_FRAME`` read while it steps
@@ -734,7 +748,8 @@ Where requests meet
      - no command, no change to the cache
    * - core reset during a transfer on any stream
      - the transfer is cut off. Beats of the aborted frame that still arrive are dropped
-       (``ERR_SYNC``), ``s_prev`` words up to the next ``tuser`` are dropped.
+       (``ERR_SYNC``), ``s_prev`` words up to the next ``tuser[0]`` = 1 are dropped
+       (``ERR_PREV``).
    * - register reset during a frame
      - the frame completes as sampled, the next is dropped
    * - both resets released in one cycle

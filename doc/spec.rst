@@ -49,11 +49,10 @@ the band's beats of one row.
 Throughput follows from the pixel path. At four pixels a cycle and 1.06 GHz the block takes
 4.24 Gpixel/s, twice the rate of the four displays. On the last row of a stripe a tile
 completes every four beats, so the block makes one tile decision every four cycles at most.
-The cache accepts a lookup every second cycle, twice that need. The planned stalls are the
-wait for last frame's first rows at the start of a frame that follows a much smaller one, about
-90 cycles for a 3840-wide frame after a 64 x 64 frame, and about 80 cycles at the start of a
-64 x 2160 frame that follows another 64-wide frame (Scroll detector, section Throughput at a
-frame start).
+The cache accepts a lookup every second cycle, twice that need. The planned stalls are at
+frame starts, where a frame may wait for the rest of the previous frame's first rows, as a
+64 x 2160 frame does after another 64-wide frame. Their measured figures are in section
+Throughput at a frame start (Scroll detector).
 
 Units and data flow
 -------------------
@@ -630,7 +629,8 @@ Two rules pace the row words against the lookups of each band:
 - The detector raises its hold flag, so that the pixel input stalls, while the band row due next
   is within eight beats of its end, is not row 0 of its band-stripe, and lacks the row word of
   row min(y + 128, H - 1) of its band (IX-2, IX-3). Row 0 makes no bank read, so it is not held
-  (V3-2). The hold waits for the row word only, never for the background precompute (V3-1).
+  (V3-2). Once the row word is in, the hold stays up until the band's background precompute
+  that the word made ready has been granted (V3-1).
 
 A lookup of row y reaches last frame's rows from y - 128 on, and the row-m rule reaches the
 end of row 0's run one row further up, at y_m - 129 for o = -128. Rows are taken up to
@@ -710,9 +710,12 @@ slots are settled (E + 5) and the next row's row word of min(y + 128, H - 1) is 
 detector reads addresses 60, 61 and 62 and matches their entries with F. Stages B and C give
 each slot its F-hit bit for that row and, while the band-stripe is in an initial run of F, the
 uniform choice from 16 clamp units and a running best across the three reads. The results stay
-with the band until its next row (V3-5). The three reads come ahead of any new insert pair, so
-a row word that arrives at the hold point, eight beats before that row's end, starts them
-within three cycles, and they are done before that row's own pre-read (V3-1).
+with the band until its next row (V3-5). The three reads come ahead of any new insert pair. A
+grant needs seven cycles before the band row's last beat can reach the bus, or five while the
+hold has been up in this cycle and the one before, because the pixel input then takes no beat
+in this cycle or the next. The reads are therefore done before that row's own pre-read. A row
+word that arrives while the hold stands keeps the hold up until its precompute is granted, so
+the reads come before the row's pre-read also when ``s_prev`` is just in time (V3-1).
 The row needed, min(y + 128, H - 1), is registered together with the band's next row and the
 frame height that it was formed from, so that the request waits only on the compare with the
 rows in. A band whose next row or frame height changed in the cycle before makes no request in
@@ -801,7 +804,7 @@ so only when the display named by that word's ``tdest`` has had an accepted fram
 reset, and it uses that frame's geometry and the display's side words for F. Words ahead of the
 ``tuser[0]`` word are dropped and set ``ERR_PREV`` as at a pixel frame start. The words are
 checked as usual (Previous-frame compare and the hash streams), and the first word that fails
-stops the preload and stays in ``s_prev``.
+stops the preload and stays at the head of the ``s_prev`` input stage.
 
 The wait for row H - 33 costs nothing in sustained traffic. A frame's last ``s_prev`` words are
 stripe S - 1's tile words, which wait for the release of stripe S - 3, whose last row is H - 33.
@@ -926,17 +929,57 @@ start stalls only when the preload has not finished:
 
 - 64 wide after another 64-wide frame: 32 band rows of 3 pairs give 96 pairs, of which one
   reads the side word and each new background run takes 1 to 3 more. At most 95 of the 128
-  words are in at the frame start, and row 1 waits for the rest. A 64-wide frame of more than
-  about 100 rows stalls, about 80 cycles at 2,160 rows, which is 3.991 pixels a cycle (V3-2).
-  The 16-cycle band row has no room for a fourth pair: 5 reads, 2 side-word writes and 3 pairs
-  fill it.
-- 3840 wide after a 64 x 64 frame: about 96 of the 512 words are in, and row 1 of band 0 waits
-  about 90 cycles.
+  words are in at the frame start, and row 1 waits for the rest, so a 64-wide frame of more
+  than about 100 rows stalls (V3-2). The 16-cycle band row has no room for a fourth pair: 5
+  reads, 2 side-word writes and 3 pairs fill it.
+- 3840 wide after a 64 x 64 frame: the preload behind the small frame takes only part of the
+  frame's first rows (up to 512 words), and the rest go in while row 0 passes.
 - A 64 x 64 frame after another takes 64 words in 96 pairs, and a frame after a 3840 x 2160
   frame finds its first rows in. Neither stalls.
 - A fresh frame waits for ``s_prev`` only if its first word has not come in by row 14 of its
   last stripe (Fresh frames), so the first frame of a display and a frame after a geometry
   change run at four pixels a cycle.
+
+The testbench measures the stall of a frame as the cycles in which a beat is offered and
+``s_pix_tready`` is low, with beats and ``s_prev`` words offered in every cycle and both
+output streams ready. A frame of W x H pixels then takes W x H / 4 + stall cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 22 10 14
+
+   * - frame
+     - frame before it
+     - figure (bench run)
+     - stall cycles
+     - pixels a cycle
+   * - 64 x 2160, distinct rows
+     - the display's first frame (fresh)
+     - ``after_fresh`` (``tall``)
+     - 6
+     - 3.999
+   * - 64 x 2160, distinct rows
+     - 64 x 2160, scrolled
+     - ``back_to_back`` (``tall``)
+     - 94
+     - 3.989
+   * - 64 x 2160, text page
+     - the display's first frame (fresh)
+     - ``text_after_fresh`` (``text``)
+     - 28
+     - 3.997
+   * - 64 x 2160, text page
+     - 64 x 2160, scrolled
+     - ``text_back_to_back`` (``text``)
+     - 116
+     - 3.987
+   * - 3840 x 64
+     - two 64 x 64 frames of another display
+     - ``wide_after_small`` (``latency``)
+     - 0
+     - 4.000
+
+A 3840-wide frame of more than 64 rows after a small frame is not measured.
 
 Latency
 ^^^^^^^
@@ -1310,8 +1353,11 @@ Modes
      - ``clk`` at 943 ps, ``clk_reg`` divided
    * - ``shift``
      - 1
-     - 1
+     - 1 while shifting
      - ``clk`` at 10 ns, the divider's gate passes every edge
+
+The ``func`` constraints hold both ports at 0. The ``shift`` constraints leave them free and
+time them as inputs at 10 ns (integration notes, section Port budgets).
 
 Floorplan
 ---------
@@ -2006,9 +2052,8 @@ Open points
   text pages, 61 of 61 on the crowded-background document, 98 of 98 and 53 of 53 on the mixed
   and edge pages, 380 of 380 around core resets and display changes and 22 of 22 at 3840 x 2160
   (run 017). The losses that remain by design are a CRC other than the background repeated more
-  than about 12 times in 290 rows, more than 48 background runs in 290 rows, the stall of a
-  large frame that follows a very small one, and 94 cycles at the start of a 64 x 2160 frame
-  that follows another 64-wide frame (116 on a text page).
+  than about 12 times in 290 rows, more than 48 background runs in 290 rows, and the
+  frame-start stalls (Throughput at a frame start).
 - The third version synthesizes to 7,620 um2 of standard cells against the 6,707 um2 that the
   die ceiling leaves at 52% (Size), so its outline starts at 53.4% (Floorplan). Its first
   placement missed setup by 434.9 ps in the detector's new logic; after a restructure its
@@ -2106,11 +2151,11 @@ runs below.
        and bottom of the display, and by 129 rows (no copy); a scroll by 16 with every row word
        ahead (no stall); back-to-back 64 x 2160 frames (stall figures); a core reset and a
        display change in mid-frame with scrolls before and after
-     - every agreeing band-stripe found; 94 stall cycles back to back (run 017)
+     - every agreeing band-stripe found, stall figures in Throughput at a frame start (run 017)
    * - ``test=text``
      - the same scrolls on text pages with 4 blank rows between lines and larger gaps, and a
        document whose grey page gaps are the longest run (crowded background CRC)
-     - every agreeing band-stripe found; 116 stall cycles back to back (run 017)
+     - every agreeing band-stripe found, stall figures in Throughput at a frame start (run 017)
    * - ``test=wide,rows=160``
      - a pair of 3840-wide frames with four bands, each band scrolled on its own and band 3 with
        new tiles, 160 rows high to keep the run short; both hash streams measured
