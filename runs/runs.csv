@@ -50,3 +50,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,core_area_um2,cells
 026_west_feed_split,2026-12-29,a6ad4d2,grt,0.11,,,0,,65306,
 026_west_feed_split,2026-12-29,a6ad4d2,finish,-89.7,-1817.7,-19.7,0,0,65306,66497
 026_west_feed_split,2026-12-29,d908617,final,8.6,0.0,1.7,0,0,65306,66960
+027_clean_signoff,2026-12-30,20b73ca,grt,0.0,,,0,,65306,
+027_clean_signoff,2026-12-30,20b73ca,finish,-43.1,-207.4,-42.0,0,0,65306,69144
+027_clean_signoff,2026-12-30,20b73ca,final,10.3,0.0,7.8,0,0,65306,69991
