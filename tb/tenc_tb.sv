@@ -1323,6 +1323,7 @@ module tenc_tb;
     end
     data = prev_current.word(is_row, ready);
     if (!ready && !prev_leftover) return;
+    if (!prev_offer_allowed(is_row)) return;
     s_prev_tvalid = 1;
     s_prev_tuser = {is_row, prev_current.sent == 0};
     s_prev_tdata = data;
@@ -1473,8 +1474,8 @@ module tenc_tb;
                          f.agree[k] ? $sformatf("stand in last frame at offset %0d", f.agree_offset[k]) : "stand in last frame at no offset in range",
                          f.rows_text(sy, band)));
         if (row_offset != f.offset[k])
-          fail($sformatf("COPY_RECT stripe %0d band %0d in %s: offset %0d, expected %0d (%s)", sy, band, frame_name(f), row_offset, f.offset[k],
-                         f.rows_text(sy, band)));
+          fail($sformatf("COPY_RECT stripe %0d band %0d in %s: offset %0d, expected %0d (%s; %s)", sy, band, frame_name(f), row_offset,
+                         f.offset[k], f.rows_text(sy, band), prev_timing_text()));
         if (f.copy_seen[k]) fail($sformatf("second COPY_RECT for stripe %0d band %0d in %s", sy, band, frame_name(f)));
         f.copy_seen[k] = 1;
         problem = client.copy_rect(f, sy, band, row_offset);
@@ -1490,6 +1491,7 @@ module tenc_tb;
         k = sy * 4 + tx / 64;
         if (kind == CMD_NEW_TILE) kind_name = "NEW_TILE";
         else kind_name = "CACHE_REF";
+        if (f.held[t] && f.copy[k]) fail(copy_lost_text(f, sy, tx / 64, kind_name));
         if (!f.held[t] || f.copy[k])
           fail($sformatf("%s for stripe %0d tile %0d of %s, which must send nothing (%s)", kind_name, sy, tx, frame_name(f),
                          held_text(f, sy, tx)));
@@ -3180,6 +3182,92 @@ module tenc_tb;
     expect_reg(REG_ERR, 32'h0, 32'h7, "ERR after two whole frames");
     end_run();
   endtask
+
+  // S_PREV AT THE HOLD POINT
+  // The row words of rows 128 on, which the lookups wait for, can come at a share of the rate that
+  // the pixels need, one word a band row (a credit that grows every cycle and holds one word at
+  // most), or each only once the pixels wait at the band row that needs it. Either way they come in
+  // while the detector holds the pixels for them. The other words are offered in every cycle.
+  real         prev_rate_share = 0.0;      // 0 for a word in every cycle
+  real         prev_credit = 0.0;
+  bench_frame  prev_late_frame = null;     // the frame whose row words wait for the hold
+  bit          late_waiting = 0;           // a pixel beat of a frame waits in this cycle
+  int          late_wait_index = 0;
+  int          late_wait_cycles = 0;
+  int          late_held_rows = 0;         // band rows, not the first of their band-stripe, stalled near their end
+  int          late_row_words = 0;         // held-back row words offered at the band row that needs them
+  bench_frame  late_held_frame = null;
+  int          late_held_key = -1;
+
+  always @(sample_point) begin
+    int x;
+    int y;
+    int band;
+    late_waiting = judging && !finished && s_pix_tvalid && !s_pix_tready && pix_phase == PIX_FRAME && !core_quiet();
+    if (!late_waiting) late_wait_cycles = 0;
+    else begin
+      late_wait_cycles++;
+      late_wait_index = pix_index;
+      x = pix_index % (pix_frame.width / 4);
+      y = pix_index / (pix_frame.width / 4);
+      band = x / 256;
+      if (y % 16 != 0 && 256 * band + pix_frame.band_beats(band) - x <= 12
+          && (pix_frame != late_held_frame || 4 * y + band != late_held_key)) begin
+        late_held_rows++;
+        late_held_frame = pix_frame;
+        late_held_key = 4 * y + band;
+      end
+    end
+  end
+
+  function automatic bit prev_offer_allowed(bit is_row);
+    bench_frame f = prev_current.target;
+    int row;
+    int band;
+    int wait_row;
+    int wait_band;
+    if (prev_leftover || !is_row || prev_current.phase != 2) return 1;
+    if (prev_rate_share > 0.0) begin
+      prev_credit += prev_rate_share * real'(f.bands) / real'(f.width / 4);
+      if (prev_credit > 1.0) prev_credit = 1.0;
+      if (prev_credit < 1.0) return 0;
+      prev_credit -= 1.0;
+    end
+    if (f != prev_late_frame || pix_frame != f) return 1;
+
+    // a row word of rows 128 on waits until the pixels stand at its band row 128 above
+    row = prev_current.row_pointer / prev_current.bands;
+    band = prev_current.row_pointer % prev_current.bands;
+    if (!late_waiting) return 0;
+    wait_row = late_wait_index / (f.width / 4);
+    wait_band = (late_wait_index % (f.width / 4)) / 256;
+    if (4 * wait_row + wait_band < 4 * (row - 128) + band) begin
+      if (late_wait_cycles > 4000 && !finished) begin
+        finished = 1;
+        $display("ERROR at %0t ns, cycle %0d, test %s: s_pix has waited %0d cycles at row %0d band %0d of %s, while the host holds back the row word of row %0d band %0d, which no band row above row %0d needs",
+                 $realtime, cycle, test_name, late_wait_cycles, wait_row, wait_band, frame_name(f), row, band, row - 128);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      return 0;
+    end
+    if (wait_row == row - 128 && wait_band == band) late_row_words++;
+    return 1;
+  endfunction
+
+  function automatic string prev_timing_text();
+    if (prev_late_frame != null) return "s_prev holds each row word back until the pixels wait at the band row that needs it";
+    if (prev_rate_share > 0.0) return $sformatf("s_prev row words at %.2f of the rate that the pixels need", prev_rate_share);
+    return "s_prev offered in every cycle";
+  endfunction
+
+  // A tile command where the model copies. The message names the s_prev timing, because no
+  // decision may depend on it.
+  function automatic string copy_lost_text(bench_frame f, int sy, int band, string kind_name);
+    int k = sy * 4 + band;
+    return $sformatf("%s for stripe %0d band %0d of %s, whose rows agree: the model copies them at offset %0d, so its COPY_RECT is due at any s_prev timing (%s; %s)",
+                     kind_name, sy, band, frame_name(f), f.offset[k], f.rows_text(sy, band), prev_timing_text());
+  endfunction
 
   // REGISTERS
   task automatic run_registers();
