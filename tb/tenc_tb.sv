@@ -3009,6 +3009,7 @@ module tenc_tb;
     wait_quiet();
 
     foreach (beyond.copy_seen[k]) if (beyond.copy_seen[k]) fail($sformatf("COPY_RECT for stripe %0d band %0d of a scroll by 129 rows", k / 4, k % 4));
+    background_at_hold(2, 3);
     end_run();
   endtask
 
@@ -3268,6 +3269,139 @@ module tenc_tb;
     return $sformatf("%s for stripe %0d band %0d of %s, whose rows agree: the model copies them at offset %0d, so its COPY_RECT is due at any s_prev timing (%s; %s)",
                      kind_name, sy, band, frame_name(f), f.offset[k], f.rows_text(sy, band), prev_timing_text());
   endfunction
+
+  // The decision rests on the background precompute: a row after row m with the background CRC
+  // takes its F-hit bits, and a band-stripe wholly of the background CRC takes the uniform choice.
+  function automatic bit needs_precompute(bench_frame f, int sy, int band);
+    logic [31:0] first = f.row_crc[16 * sy * 4 + band];
+    int m = 16;
+    for (int r = 15; r > 0; r--) if (f.row_crc[(16 * sy + r) * 4 + band] != first) m = r;
+    if (m == 16) return first == f.background[band];
+    for (int r = m + 1; r < 16; r++) if (f.row_crc[(16 * sy + r) * 4 + band] == f.background[band]) return 1;
+    return 0;
+  endfunction
+
+  // Copied band-stripes with held tiles whose decision rests on the precompute
+  function automatic int copies_on_precompute(bench_frame f, int first_stripe, int last_stripe);
+    int count = 0;
+    for (int sy = first_stripe; sy <= last_stripe && sy < f.stripes; sy++) begin
+      for (int band = 0; band < f.bands; band++) begin
+        if (f.copy[sy * 4 + band] && f.held_count[sy * 4 + band] > 0 && needs_precompute(f, sy, band)) count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic bench_frame replay(bench_frame source);
+    bench_frame f = maker.new_frame(source.display, source.width, source.height);
+    f.pix = source.pix;
+    f.hash = source.hash;
+    f.row_crc = source.row_crc;
+    f.dirty = source.dirty;
+    f.dirty_beat = source.dirty_beat;
+    return f;
+  endfunction
+
+  // BACKGROUND ROWS AT THE HOLD POINT, 64 WIDE
+  // Two displays whose copies rest on the background precompute. One shows a long document of
+  // distinct rows with a rule row every eight rows, scrolled by odd offsets. The rule rows crowd
+  // their bucket, so from the third frame on the rule row is the background CRC and every
+  // band-stripe has rule rows after its row m. The other shows blank pages with a block of 24 to 60
+  // text rows that moves, and the band-stripes that the block leaves take the uniform choice.
+  // The frames run with s_prev in every cycle and then, after a core reset, with its row words at
+  // 0.85 of the rate that the pixels need, so that each row word comes in while the pixels wait at
+  // the hold point. Both runs must send the same COPY_RECT commands.
+  task automatic background_at_hold(input int document_display, input int page_display);
+    int document_start [8] = '{130, 223, 186, 247, 132, 161, 248, 197};
+    int block_top [4] = '{100, 44, 150, 60};
+    int block_rows [4] = '{40, 52, 24, 60};
+    int block_first [4] = '{0, 0, 20, 10};
+    frame_record document;
+    frame_record text;
+    bench_frame previous;
+    bench_frame f;
+    bench_frame first_run [$];
+    bench_frame second_run [$];
+    logic [31:0] blank;
+    int resting [2];
+    int copies;
+    int held_rows;
+    configure(document_display, 64, 272);
+    configure(page_display, 64, 288);
+
+    // the document's frames
+    document = new(document_display, 64, 528);
+    maker.fill_random(document, 0, 528, 0, 64);
+    for (int y = 8; y < 528; y += 8) maker.copy_rows(document, document, y, y + 1, 0, 64, -y);
+    previous = null;
+    foreach (document_start[n]) begin
+      f = maker.new_frame(document_display, 64, 272);
+      maker.copy_rows(f, document, 0, 272, 0, 64, document_start[n]);
+      maker.finish_frame(f, previous);
+      first_run.push_back(f);
+      previous = f;
+    end
+
+    // the pages' frames
+    text = new(page_display, 64, 80);
+    maker.fill_random(text, 0, 80, 0, 64);
+    previous = null;
+    foreach (block_top[n]) begin
+      f = maker.new_frame(page_display, 64, 288);
+      for (int y = 0; y < 288; y++) maker.blank_row(f, y, 0, 64);
+      maker.copy_rows(f, text, block_top[n], block_top[n] + block_rows[n], 0, 64, block_first[n] - block_top[n]);
+      maker.finish_frame(f, previous);
+      first_run.push_back(f);
+      previous = f;
+    end
+
+    foreach (first_run[i]) send(first_run[i]);
+    wait_quiet();
+    pix_hold = 1;
+    pulse_core_reset(CORE_RESET_CYCLES);
+    pix_hold = 0;
+    held_rows = late_held_rows;
+    prev_rate_share = 0.85;
+    prev_credit = 0.0;
+    foreach (first_run[i]) begin
+      f = replay(first_run[i]);
+      second_run.push_back(f);
+      send(f);
+    end
+    wait_quiet();
+    prev_rate_share = 0.0;
+    held_rows = late_held_rows - held_rows;
+
+    // the same COPY_RECT commands at both timings
+    resting = '{0, 0};
+    copies = 0;
+    foreach (first_run[i]) begin
+      for (int sy = 0; sy < first_run[i].stripes; sy++) begin
+        if (first_run[i].copy_seen[4 * sy] != second_run[i].copy_seen[4 * sy])
+          fail($sformatf("stripe %0d band 0 of %s: %s with s_prev in every cycle, %s with its row words at 0.85 of the rate that the pixels need (%s)",
+                         sy, frame_name(second_run[i]), first_run[i].copy_seen[4 * sy] ? "COPY_RECT" : "tile commands",
+                         second_run[i].copy_seen[4 * sy] ? "COPY_RECT" : "tile commands", second_run[i].rows_text(sy, 0)));
+        copies += second_run[i].copy_seen[4 * sy];
+      end
+      resting[i < 8 ? 0 : 1] += copies_on_precompute(second_run[i], 0, second_run[i].stripes - 1);
+    end
+    $display("NOTE background rows at the hold point: %0d band rows held near their end, %0d COPY_RECT in each run, %0d of them resting on the precompute in the document and %0d on the pages",
+             held_rows, copies, resting[0], resting[1]);
+
+    blank = second_run[8].row_crc[0];
+    for (int n = 2; n < 8; n++) begin
+      if (second_run[n].background[0] != first_run[0].row_crc[6 * 4])
+        fail($sformatf("bench set-up: %s has background CRC %08h, not the rule row's %08h", frame_name(second_run[n]),
+                       second_run[n].background[0], first_run[0].row_crc[6 * 4]));
+    end
+    for (int n = 9; n < 12; n++) begin
+      if (second_run[n].background[0] != blank)
+        fail($sformatf("bench set-up: %s has background CRC %08h, not the blank row's %08h", frame_name(second_run[n]),
+                       second_run[n].background[0], blank));
+    end
+    if (resting[0] < 20 || resting[1] < 8 || held_rows < 1000)
+      fail($sformatf("bench set-up: %0d and %0d copies rest on the precompute, %0d band rows held near their end", resting[0], resting[1], held_rows));
+  endtask
 
   // REGISTERS
   task automatic run_registers();
