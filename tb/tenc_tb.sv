@@ -2677,7 +2677,7 @@ module tenc_tb;
     bench_frame h;
     bench_frame k;
     bench_frame z;
-    start_run(300000);
+    start_run(400000);
     configure(0, 1792, 64);
     configure(1, 64, 64);
     configure(2, 64, 64);
@@ -2743,6 +2743,7 @@ module tenc_tb;
     send(k);
     narrow_last_band(3);
     misaligned_row(1);
+    bands_back_to_back(2);
     end_run();
   endtask
 
@@ -3401,6 +3402,49 @@ module tenc_tb;
     end
     if (resting[0] < 20 || resting[1] < 8 || held_rows < 1000)
       fail($sformatf("bench set-up: %0d and %0d copies rest on the precompute, %0d band rows held near their end", resting[0], resting[1], held_rows));
+  endtask
+
+  // BANDS BACK TO BACK
+  // A 1088x160 display, whose band 1 row of 16 beats follows band 0's row at once, so band 1 waits
+  // at its hold point while band 0's row event still uses the bank. The first frame has single blank
+  // rows every five rows and a blank gap at rows 60 to 79, its longest run, so the blank row is the
+  // second frame's background CRC. In stripes 0 and 1 the second frame has, in each band, one
+  // band-stripe with blank rows after its row m and one wholly blank. Its row words of rows 128 on
+  // come only once the pixels wait at the band row that needs them.
+  task automatic bands_back_to_back(input int d);
+    bench_frame a;
+    bench_frame b;
+    int words_before;
+    configure(d, 1088, 160);
+    a = maker.new_frame(d, 1088, 160);
+    maker.fill_random(a, 0, 160, 0, 1088);
+    for (int y = 3; y < 160; y += 5) maker.blank_row(a, y, 0, 1088);
+    for (int y = 60; y < 80; y++) maker.blank_row(a, y, 0, 1088);
+    maker.finish_frame(a, null);
+    send(a);
+
+    b = maker.new_frame(d, 1088, 160);
+    maker.copy_all(b, a);
+    maker.copy_rows(b, a, 0, 16, 0, 1024, 37);
+    for (int y = 16; y < 32; y++) maker.blank_row(b, y, 0, 1024);
+    for (int y = 0; y < 16; y++) maker.blank_row(b, y, 1024, 1088);
+    maker.copy_rows(b, a, 16, 32, 1024, 1088, -9);
+    maker.finish_frame(b, a);
+    wait_quiet();
+    words_before = late_row_words;
+    prev_late_frame = b;
+    send(b);
+    wait_quiet();
+    prev_late_frame = null;
+
+    $display("NOTE bands back to back: %0d row words came at the hold point, %0d copies rest on the precompute",
+             late_row_words - words_before, copies_on_precompute(b, 0, 1));
+    if (!(b.copy[0] && b.offset[0] == 37 && b.copy[1] && b.uniform[1] && b.offset[1] == 60
+          && b.copy[4] && b.uniform[4] && b.offset[4] == 44 && b.copy[5] && b.offset[5] == -9)
+        || copies_on_precompute(b, 0, 1) != 4 || late_row_words - words_before < 40)
+      fail($sformatf("bench set-up: the 1088-wide frame is modelled with copies %0d %0d %0d %0d at %0d %0d %0d %0d, %0d resting on the precompute, %0d row words at the hold point",
+                     b.copy[0], b.copy[1], b.copy[4], b.copy[5], b.offset[0], b.offset[1], b.offset[4], b.offset[5],
+                     copies_on_precompute(b, 0, 1), late_row_words - words_before));
   endtask
 
   // REGISTERS
