@@ -3117,9 +3117,10 @@ module tenc_tb;
   endtask
 
   // FULL WIDTH
-  // One pair of 3840-wide frames, 2160 rows high unless +rows says otherwise. The first is a text page
+  // Three 3840-wide frames, 2160 rows high unless +rows says otherwise. The first is a text page
   // with a picture in band 2, and in the second each band scrolls on its own, band 3 also with a few
-  // new tiles. Both hash streams are measured over the second frame.
+  // new tiles. Both hash streams are measured over the second frame. The third takes its row words
+  // at the hold point (FULL WIDTH AT THE HOLD POINT).
   task automatic run_wide();
     bench_frame page;
     bench_frame f;
@@ -3131,7 +3132,7 @@ module tenc_tb;
     real rate;
     string text;
     if (!$value$plusargs("rows=%d", rows)) rows = 2160;
-    start_run(2 * 960 * rows + 400000);
+    start_run(3 * 960 * rows + 400000);
     configure(0, 3840, rows);
     write_reg(REG_CTRL, 32'h1);
     page = maker.new_frame(0, 3840, rows);
@@ -3181,7 +3182,8 @@ module tenc_tb;
     if (text != "4.000")
       run_problem = $sformatf("the second 3840x%0d frame took %0d cycles for %0d beats, %s pixels a cycle, required 4.000 (%s)", rows,
                               wide_last_cycle - wide_first_cycle + 1, wide_beats, text, f.stall_text());
-    expect_reg(REG_ERR, 32'h0, 32'h7, "ERR after two whole frames");
+    wide_rows_at_hold(f);
+    expect_reg(REG_ERR, 32'h0, 32'h7, "ERR after three whole frames");
     end_run();
   endtask
 
@@ -3445,6 +3447,36 @@ module tenc_tb;
       fail($sformatf("bench set-up: the 1088-wide frame is modelled with copies %0d %0d %0d %0d at %0d %0d %0d %0d, %0d resting on the precompute, %0d row words at the hold point",
                      b.copy[0], b.copy[1], b.copy[4], b.copy[5], b.offset[0], b.offset[1], b.offset[4], b.offset[5],
                      copies_on_precompute(b, 0, 1), late_row_words - words_before));
+  endtask
+
+  // FULL WIDTH AT THE HOLD POINT
+  // A third frame of the full-width display, each band scrolled on its own, whose row words of rows
+  // 128 on come only once the pixels wait at the band row that needs them. Every band row that
+  // needs one of them waits there, but a band-stripe's first, and the text's blank rows after row m
+  // rest on the precompute.
+  task automatic wide_rows_at_hold(input bench_frame previous);
+    bench_frame f;
+    int band_offset [4] = '{21, 45, 77, 101};
+    int whole [$] = '{0};
+    int one_offset [$];
+    int words_before;
+    f = maker.new_frame(previous.display, previous.width, previous.height);
+    for (int band = 0; band < 4; band++) begin
+      one_offset = '{band_offset[band]};
+      maker.scroll_columns(f, previous, maker.band_x0(band), maker.band_x1(f, band), whole, one_offset, 1);
+    end
+    maker.finish_frame(f, previous);
+    wait_quiet();
+    words_before = late_row_words;
+    prev_late_frame = f;
+    send(f);
+    wait_quiet();
+    prev_late_frame = null;
+    $display("NOTE full width at the hold point: %0d row words came at the hold point, %0d copies in stripes 0 and 1 rest on the precompute",
+             late_row_words - words_before, copies_on_precompute(f, 0, 1));
+    if (copies_on_precompute(f, 0, 1) < 4 || late_row_words - words_before < 100)
+      fail($sformatf("bench set-up: %0d copies in stripes 0 and 1 of the third full-width frame rest on the precompute, %0d row words came at the hold point",
+                     copies_on_precompute(f, 0, 1), late_row_words - words_before));
   endtask
 
   // REGISTERS
