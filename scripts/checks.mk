@@ -2,7 +2,7 @@ CHECKS_WORK := $(abspath build/checks)
 CHECKS_ODB ?= $(abspath $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb))
 CHECKS_OPENROAD = timeout 600 openroad -no_init -threads 1 -exit
 
-.PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad check-slvt check-slvt-bad
+.PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad check-slvt check-slvt-bad check-copy-every
 
 # SCAN SHIFT
 check-scan:
@@ -66,3 +66,12 @@ check-slvt-bad:
 	  { echo "check_slvt failed for another reason:"; cat $(CHECKS_WORK)/slvt_bad/check.log; exit 1; }
 	@echo "check_slvt failed the spoiled database as it should:"
 	@cat $(CHECKS_WORK)/slvt_bad/check.log
+
+# COPY-RECTS OF DISTINCT ROWS
+# The bench's copy_every run, outside sign-off, since it fails while the index loses a copy.
+COPY_EVERY_CPUS ?= 0
+COPY_EVERY_SEEDS ?= 1 2 3 4 5 6
+
+check-copy-every:
+	COPY_EVERY_WORK=$(CHECKS_WORK)/copy_every COPY_EVERY_CPUS=$(COPY_EVERY_CPUS) COPY_EVERY_SEEDS="$(COPY_EVERY_SEEDS)" \
+	  scripts/copy_every.sh

@@ -1994,6 +1994,7 @@ module tenc_tb;
       "tall":         run_tall();
       "text":         run_text();
       "wide":         run_wide();
+      "copy_every":   run_copy_every();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -3477,6 +3478,84 @@ module tenc_tb;
     if (copies_on_precompute(f, 0, 1) < 4 || late_row_words - words_before < 100)
       fail($sformatf("bench set-up: %0d copies in stripes 0 and 1 of the third full-width frame rest on the precompute, %0d row words came at the hold point",
                      copies_on_precompute(f, 0, 1), late_row_words - words_before));
+  endtask
+
+  // COPY-RECTS OF DISTINCT ROWS
+  // Not a sign-off run (+test=copy_every +seed=N, +frames=N to shorten it). A 64x256 display of
+  // random rows, so that every row has its own CRC-32C in whatever bucket it falls, and each frame
+  // scrolled by a random offset from -120 to 120 rows with s_prev in every cycle. Every band-stripe
+  // whose rows stand in last frame must be copied. The index drops a row that finds its bucket
+  // full, and the model drops it too, so the run counts the loss against the pixels themselves.
+  task automatic run_copy_every();
+    int frames;
+    int row_offset;
+    bench_frame f;
+    bench_frame previous;
+    bench_frame sent_frames [$];
+    int agreeing;
+    int lost;
+    int model_lost;
+    int tile_commands;
+    int several;
+    int offsets;
+    int k;
+    bit same;
+    string first_lost;
+    if (!$value$plusargs("frames=%d", frames)) frames = 160;
+    start_run(longint'(frames) * 6000 + 100000);
+    configure(0, 64, 256);
+    write_reg(REG_CTRL, 32'h1);
+    f = maker.distinct_page(0, 64, 256);
+    send(f);
+    sent_frames.push_back(f);
+    for (int n = 0; n < frames; n++) begin
+      do row_offset = int'($urandom_range(240)) - 120; while (row_offset == 0);
+      f = maker.scroll_all(f, row_offset);
+      send(f);
+      sent_frames.push_back(f);
+    end
+    wait_quiet();
+
+    // agreeing band-stripes, each at exactly one offset
+    agreeing = 0;
+    lost = 0;
+    model_lost = 0;
+    tile_commands = 0;
+    several = 0;
+    first_lost = "";
+    for (int i = 1; i < sent_frames.size(); i++) begin
+      f = sent_frames[i];
+      previous = sent_frames[i - 1];
+      for (int sy = 0; sy < f.stripes; sy++) begin
+        k = 4 * sy;
+        if (!(f.agree[k] && f.due[k])) continue;
+        offsets = 0;
+        for (int o = -128; o <= 128; o++) begin
+          if (o == 0 || 16 * sy + o < 0 || 16 * sy + 15 + o >= f.height) continue;
+          same = 1;
+          for (int r = 0; r < 16 && same; r++) same = (f.row_crc[(16 * sy + r) * 4] == previous.row_crc[(16 * sy + r + o) * 4]);
+          offsets += same;
+        end
+        several += (offsets != 1);
+        agreeing++;
+        model_lost += !f.copy[k];
+        if (f.copy_seen[k]) continue;
+        lost++;
+        for (int tx = 0; tx < f.tiles_wide; tx++) tile_commands += f.tile_seen[sy * f.tiles_wide + tx];
+        $display("NOTE lost: stripe %0d of %s, whose rows stand in last frame at offset %0d (%s)", sy, frame_name(f),
+                 f.agree_offset[k], f.rows_text(sy, 0));
+        if (first_lost == "") first_lost = $sformatf("stripe %0d of %s at offset %0d", sy, frame_name(f), f.agree_offset[k]);
+      end
+    end
+    $display("COPY_EVERY seed %0d: %0d frames, %0d agreeing band-stripes, %0d lost (%0d tile commands), %0d lost by the model, ratio %.2e",
+             seed, frames, agreeing, lost, tile_commands, model_lost, (agreeing > 0) ? real'(lost) / real'(agreeing) : 0.0);
+    if (several > 0 || agreeing < frames)
+      run_problem = $sformatf("bench set-up: %0d agreeing band-stripes in %0d frames, %0d of them not at exactly one offset",
+                              agreeing, frames, several);
+    else if (lost > 0)
+      run_problem = $sformatf("%0d of %0d agreeing band-stripes got %0d tile commands instead of a COPY_RECT; the first is %s",
+                              lost, agreeing, tile_commands, first_lost);
+    end_run();
   endtask
 
   // REGISTERS
