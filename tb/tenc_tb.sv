@@ -1323,6 +1323,7 @@ module tenc_tb;
     end
     data = prev_current.word(is_row, ready);
     if (!ready && !prev_leftover) return;
+    if (!prev_offer_allowed(is_row)) return;
     s_prev_tvalid = 1;
     s_prev_tuser = {is_row, prev_current.sent == 0};
     s_prev_tdata = data;
@@ -1473,8 +1474,8 @@ module tenc_tb;
                          f.agree[k] ? $sformatf("stand in last frame at offset %0d", f.agree_offset[k]) : "stand in last frame at no offset in range",
                          f.rows_text(sy, band)));
         if (row_offset != f.offset[k])
-          fail($sformatf("COPY_RECT stripe %0d band %0d in %s: offset %0d, expected %0d (%s)", sy, band, frame_name(f), row_offset, f.offset[k],
-                         f.rows_text(sy, band)));
+          fail($sformatf("COPY_RECT stripe %0d band %0d in %s: offset %0d, expected %0d (%s; %s)", sy, band, frame_name(f), row_offset,
+                         f.offset[k], f.rows_text(sy, band), prev_timing_text()));
         if (f.copy_seen[k]) fail($sformatf("second COPY_RECT for stripe %0d band %0d in %s", sy, band, frame_name(f)));
         f.copy_seen[k] = 1;
         problem = client.copy_rect(f, sy, band, row_offset);
@@ -1490,6 +1491,7 @@ module tenc_tb;
         k = sy * 4 + tx / 64;
         if (kind == CMD_NEW_TILE) kind_name = "NEW_TILE";
         else kind_name = "CACHE_REF";
+        if (f.held[t] && f.copy[k]) fail(copy_lost_text(f, sy, tx / 64, kind_name));
         if (!f.held[t] || f.copy[k])
           fail($sformatf("%s for stripe %0d tile %0d of %s, which must send nothing (%s)", kind_name, sy, tx, frame_name(f),
                          held_text(f, sy, tx)));
@@ -1992,6 +1994,7 @@ module tenc_tb;
       "tall":         run_tall();
       "text":         run_text();
       "wide":         run_wide();
+      "copy_every":   run_copy_every();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -2675,7 +2678,7 @@ module tenc_tb;
     bench_frame h;
     bench_frame k;
     bench_frame z;
-    start_run(300000);
+    start_run(400000);
     configure(0, 1792, 64);
     configure(1, 64, 64);
     configure(2, 64, 64);
@@ -2741,6 +2744,7 @@ module tenc_tb;
     send(k);
     narrow_last_band(3);
     misaligned_row(1);
+    bands_back_to_back(2);
     end_run();
   endtask
 
@@ -3007,6 +3011,7 @@ module tenc_tb;
     wait_quiet();
 
     foreach (beyond.copy_seen[k]) if (beyond.copy_seen[k]) fail($sformatf("COPY_RECT for stripe %0d band %0d of a scroll by 129 rows", k / 4, k % 4));
+    background_at_hold(2, 3);
     end_run();
   endtask
 
@@ -3113,9 +3118,10 @@ module tenc_tb;
   endtask
 
   // FULL WIDTH
-  // One pair of 3840-wide frames, 2160 rows high unless +rows says otherwise. The first is a text page
+  // Three 3840-wide frames, 2160 rows high unless +rows says otherwise. The first is a text page
   // with a picture in band 2, and in the second each band scrolls on its own, band 3 also with a few
-  // new tiles. Both hash streams are measured over the second frame.
+  // new tiles. Both hash streams are measured over the second frame. The third takes its row words
+  // at the hold point (FULL WIDTH AT THE HOLD POINT).
   task automatic run_wide();
     bench_frame page;
     bench_frame f;
@@ -3127,7 +3133,7 @@ module tenc_tb;
     real rate;
     string text;
     if (!$value$plusargs("rows=%d", rows)) rows = 2160;
-    start_run(2 * 960 * rows + 400000);
+    start_run(3 * 960 * rows + 400000);
     configure(0, 3840, rows);
     write_reg(REG_CTRL, 32'h1);
     page = maker.new_frame(0, 3840, rows);
@@ -3177,7 +3183,378 @@ module tenc_tb;
     if (text != "4.000")
       run_problem = $sformatf("the second 3840x%0d frame took %0d cycles for %0d beats, %s pixels a cycle, required 4.000 (%s)", rows,
                               wide_last_cycle - wide_first_cycle + 1, wide_beats, text, f.stall_text());
-    expect_reg(REG_ERR, 32'h0, 32'h7, "ERR after two whole frames");
+    wide_rows_at_hold(f);
+    expect_reg(REG_ERR, 32'h0, 32'h7, "ERR after three whole frames");
+    end_run();
+  endtask
+
+  // S_PREV AT THE HOLD POINT
+  // The row words of rows 128 on, which the lookups wait for, can come at a share of the rate that
+  // the pixels need, one word a band row (a credit that grows every cycle and holds one word at
+  // most), or each only once the pixels wait at the band row that needs it. Either way they come in
+  // while the detector holds the pixels for them. The other words are offered in every cycle.
+  real         prev_rate_share = 0.0;      // 0 for a word in every cycle
+  real         prev_credit = 0.0;
+  bench_frame  prev_late_frame = null;     // the frame whose row words wait for the hold
+  bit          late_waiting = 0;           // a pixel beat of a frame waits in this cycle
+  int          late_wait_index = 0;
+  int          late_wait_cycles = 0;
+  int          late_held_rows = 0;         // band rows, not the first of their band-stripe, stalled near their end
+  int          late_row_words = 0;         // held-back row words offered at the band row that needs them
+  bench_frame  late_held_frame = null;
+  int          late_held_key = -1;
+
+  always @(sample_point) begin
+    int x;
+    int y;
+    int band;
+    late_waiting = judging && !finished && s_pix_tvalid && !s_pix_tready && pix_phase == PIX_FRAME && !core_quiet();
+    if (!late_waiting) late_wait_cycles = 0;
+    else begin
+      late_wait_cycles++;
+      late_wait_index = pix_index;
+      x = pix_index % (pix_frame.width / 4);
+      y = pix_index / (pix_frame.width / 4);
+      band = x / 256;
+      if (y % 16 != 0 && 256 * band + pix_frame.band_beats(band) - x <= 12
+          && (pix_frame != late_held_frame || 4 * y + band != late_held_key)) begin
+        late_held_rows++;
+        late_held_frame = pix_frame;
+        late_held_key = 4 * y + band;
+      end
+    end
+  end
+
+  function automatic bit prev_offer_allowed(bit is_row);
+    bench_frame f = prev_current.target;
+    int row;
+    int band;
+    int wait_row;
+    int wait_band;
+    if (prev_leftover || !is_row || prev_current.phase != 2) return 1;
+    if (prev_rate_share > 0.0) begin
+      prev_credit += prev_rate_share * real'(f.bands) / real'(f.width / 4);
+      if (prev_credit > 1.0) prev_credit = 1.0;
+      if (prev_credit < 1.0) return 0;
+      prev_credit -= 1.0;
+    end
+    if (f != prev_late_frame || pix_frame != f) return 1;
+
+    // a row word of rows 128 on waits until the pixels stand at its band row 128 above
+    row = prev_current.row_pointer / prev_current.bands;
+    band = prev_current.row_pointer % prev_current.bands;
+    if (!late_waiting) return 0;
+    wait_row = late_wait_index / (f.width / 4);
+    wait_band = (late_wait_index % (f.width / 4)) / 256;
+    if (4 * wait_row + wait_band < 4 * (row - 128) + band) begin
+      if (late_wait_cycles > 4000 && !finished) begin
+        finished = 1;
+        $display("ERROR at %0t ns, cycle %0d, test %s: s_pix has waited %0d cycles at row %0d band %0d of %s, while the host holds back the row word of row %0d band %0d, which no band row above row %0d needs",
+                 $realtime, cycle, test_name, late_wait_cycles, wait_row, wait_band, frame_name(f), row, band, row - 128);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      return 0;
+    end
+    if (wait_row == row - 128 && wait_band == band) late_row_words++;
+    return 1;
+  endfunction
+
+  function automatic string prev_timing_text();
+    if (prev_late_frame != null) return "s_prev holds each row word back until the pixels wait at the band row that needs it";
+    if (prev_rate_share > 0.0) return $sformatf("s_prev row words at %.2f of the rate that the pixels need", prev_rate_share);
+    return "s_prev offered in every cycle";
+  endfunction
+
+  // A tile command where the model copies. The message names the s_prev timing, because no
+  // decision may depend on it.
+  function automatic string copy_lost_text(bench_frame f, int sy, int band, string kind_name);
+    int k = sy * 4 + band;
+    return $sformatf("%s for stripe %0d band %0d of %s, whose rows agree: the model copies them at offset %0d, so its COPY_RECT is due at any s_prev timing (%s; %s)",
+                     kind_name, sy, band, frame_name(f), f.offset[k], f.rows_text(sy, band), prev_timing_text());
+  endfunction
+
+  // The decision rests on the background precompute: a row after row m with the background CRC
+  // takes its F-hit bits, and a band-stripe wholly of the background CRC takes the uniform choice.
+  function automatic bit needs_precompute(bench_frame f, int sy, int band);
+    logic [31:0] first = f.row_crc[16 * sy * 4 + band];
+    int m = 16;
+    for (int r = 15; r > 0; r--) if (f.row_crc[(16 * sy + r) * 4 + band] != first) m = r;
+    if (m == 16) return first == f.background[band];
+    for (int r = m + 1; r < 16; r++) if (f.row_crc[(16 * sy + r) * 4 + band] == f.background[band]) return 1;
+    return 0;
+  endfunction
+
+  // Copied band-stripes with held tiles whose decision rests on the precompute
+  function automatic int copies_on_precompute(bench_frame f, int first_stripe, int last_stripe);
+    int count = 0;
+    for (int sy = first_stripe; sy <= last_stripe && sy < f.stripes; sy++) begin
+      for (int band = 0; band < f.bands; band++) begin
+        if (f.copy[sy * 4 + band] && f.held_count[sy * 4 + band] > 0 && needs_precompute(f, sy, band)) count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic bench_frame replay(bench_frame source);
+    bench_frame f = maker.new_frame(source.display, source.width, source.height);
+    f.pix = source.pix;
+    f.hash = source.hash;
+    f.row_crc = source.row_crc;
+    f.dirty = source.dirty;
+    f.dirty_beat = source.dirty_beat;
+    return f;
+  endfunction
+
+  // BACKGROUND ROWS AT THE HOLD POINT, 64 WIDE
+  // Two displays whose copies rest on the background precompute. One shows a long document of
+  // distinct rows with a rule row every eight rows, scrolled by odd offsets. The rule rows crowd
+  // their bucket, so from the third frame on the rule row is the background CRC and every
+  // band-stripe has rule rows after its row m. The other shows blank pages with a block of 24 to 60
+  // text rows that moves, and the band-stripes that the block leaves take the uniform choice.
+  // The frames run with s_prev in every cycle and then, after a core reset, with its row words at
+  // 0.85 of the rate that the pixels need, so that each row word comes in while the pixels wait at
+  // the hold point. Both runs must send the same COPY_RECT commands.
+  task automatic background_at_hold(input int document_display, input int page_display);
+    int document_start [8] = '{130, 223, 186, 247, 132, 161, 248, 197};
+    int block_top [4] = '{100, 44, 150, 60};
+    int block_rows [4] = '{40, 52, 24, 60};
+    int block_first [4] = '{0, 0, 20, 10};
+    frame_record document;
+    frame_record text;
+    bench_frame previous;
+    bench_frame f;
+    bench_frame first_run [$];
+    bench_frame second_run [$];
+    logic [31:0] blank;
+    int resting [2];
+    int copies;
+    int held_rows;
+    configure(document_display, 64, 272);
+    configure(page_display, 64, 288);
+
+    // the document's frames
+    document = new(document_display, 64, 528);
+    maker.fill_random(document, 0, 528, 0, 64);
+    for (int y = 8; y < 528; y += 8) maker.copy_rows(document, document, y, y + 1, 0, 64, -y);
+    previous = null;
+    foreach (document_start[n]) begin
+      f = maker.new_frame(document_display, 64, 272);
+      maker.copy_rows(f, document, 0, 272, 0, 64, document_start[n]);
+      maker.finish_frame(f, previous);
+      first_run.push_back(f);
+      previous = f;
+    end
+
+    // the pages' frames
+    text = new(page_display, 64, 80);
+    maker.fill_random(text, 0, 80, 0, 64);
+    previous = null;
+    foreach (block_top[n]) begin
+      f = maker.new_frame(page_display, 64, 288);
+      for (int y = 0; y < 288; y++) maker.blank_row(f, y, 0, 64);
+      maker.copy_rows(f, text, block_top[n], block_top[n] + block_rows[n], 0, 64, block_first[n] - block_top[n]);
+      maker.finish_frame(f, previous);
+      first_run.push_back(f);
+      previous = f;
+    end
+
+    foreach (first_run[i]) send(first_run[i]);
+    wait_quiet();
+    pix_hold = 1;
+    pulse_core_reset(CORE_RESET_CYCLES);
+    pix_hold = 0;
+    held_rows = late_held_rows;
+    prev_rate_share = 0.85;
+    prev_credit = 0.0;
+    foreach (first_run[i]) begin
+      f = replay(first_run[i]);
+      second_run.push_back(f);
+      send(f);
+    end
+    wait_quiet();
+    prev_rate_share = 0.0;
+    held_rows = late_held_rows - held_rows;
+
+    // the same COPY_RECT commands at both timings
+    resting = '{0, 0};
+    copies = 0;
+    foreach (first_run[i]) begin
+      for (int sy = 0; sy < first_run[i].stripes; sy++) begin
+        if (first_run[i].copy_seen[4 * sy] != second_run[i].copy_seen[4 * sy])
+          fail($sformatf("stripe %0d band 0 of %s: %s with s_prev in every cycle, %s with its row words at 0.85 of the rate that the pixels need (%s)",
+                         sy, frame_name(second_run[i]), first_run[i].copy_seen[4 * sy] ? "COPY_RECT" : "tile commands",
+                         second_run[i].copy_seen[4 * sy] ? "COPY_RECT" : "tile commands", second_run[i].rows_text(sy, 0)));
+        copies += second_run[i].copy_seen[4 * sy];
+      end
+      resting[i < 8 ? 0 : 1] += copies_on_precompute(second_run[i], 0, second_run[i].stripes - 1);
+    end
+    $display("NOTE background rows at the hold point: %0d band rows held near their end, %0d COPY_RECT in each run, %0d of them resting on the precompute in the document and %0d on the pages",
+             held_rows, copies, resting[0], resting[1]);
+
+    blank = second_run[8].row_crc[0];
+    for (int n = 2; n < 8; n++) begin
+      if (second_run[n].background[0] != first_run[0].row_crc[6 * 4])
+        fail($sformatf("bench set-up: %s has background CRC %08h, not the rule row's %08h", frame_name(second_run[n]),
+                       second_run[n].background[0], first_run[0].row_crc[6 * 4]));
+    end
+    for (int n = 9; n < 12; n++) begin
+      if (second_run[n].background[0] != blank)
+        fail($sformatf("bench set-up: %s has background CRC %08h, not the blank row's %08h", frame_name(second_run[n]),
+                       second_run[n].background[0], blank));
+    end
+    if (resting[0] < 20 || resting[1] < 8 || held_rows < 1000)
+      fail($sformatf("bench set-up: %0d and %0d copies rest on the precompute, %0d band rows held near their end", resting[0], resting[1], held_rows));
+  endtask
+
+  // BANDS BACK TO BACK
+  // A 1088x160 display, whose band 1 row of 16 beats follows band 0's row at once, so band 1 waits
+  // at its hold point while band 0's row event still uses the bank. The first frame has single blank
+  // rows every five rows and a blank gap at rows 60 to 79, its longest run, so the blank row is the
+  // second frame's background CRC. In stripes 0 and 1 the second frame has, in each band, one
+  // band-stripe with blank rows after its row m and one wholly blank. Its row words of rows 128 on
+  // come only once the pixels wait at the band row that needs them.
+  task automatic bands_back_to_back(input int d);
+    bench_frame a;
+    bench_frame b;
+    int words_before;
+    configure(d, 1088, 160);
+    a = maker.new_frame(d, 1088, 160);
+    maker.fill_random(a, 0, 160, 0, 1088);
+    for (int y = 3; y < 160; y += 5) maker.blank_row(a, y, 0, 1088);
+    for (int y = 60; y < 80; y++) maker.blank_row(a, y, 0, 1088);
+    maker.finish_frame(a, null);
+    send(a);
+
+    b = maker.new_frame(d, 1088, 160);
+    maker.copy_all(b, a);
+    maker.copy_rows(b, a, 0, 16, 0, 1024, 37);
+    for (int y = 16; y < 32; y++) maker.blank_row(b, y, 0, 1024);
+    for (int y = 0; y < 16; y++) maker.blank_row(b, y, 1024, 1088);
+    maker.copy_rows(b, a, 16, 32, 1024, 1088, -9);
+    maker.finish_frame(b, a);
+    wait_quiet();
+    words_before = late_row_words;
+    prev_late_frame = b;
+    send(b);
+    wait_quiet();
+    prev_late_frame = null;
+
+    $display("NOTE bands back to back: %0d row words came at the hold point, %0d copies rest on the precompute",
+             late_row_words - words_before, copies_on_precompute(b, 0, 1));
+    if (!(b.copy[0] && b.offset[0] == 37 && b.copy[1] && b.uniform[1] && b.offset[1] == 60
+          && b.copy[4] && b.uniform[4] && b.offset[4] == 44 && b.copy[5] && b.offset[5] == -9)
+        || copies_on_precompute(b, 0, 1) != 4 || late_row_words - words_before < 40)
+      fail($sformatf("bench set-up: the 1088-wide frame is modelled with copies %0d %0d %0d %0d at %0d %0d %0d %0d, %0d resting on the precompute, %0d row words at the hold point",
+                     b.copy[0], b.copy[1], b.copy[4], b.copy[5], b.offset[0], b.offset[1], b.offset[4], b.offset[5],
+                     copies_on_precompute(b, 0, 1), late_row_words - words_before));
+  endtask
+
+  // FULL WIDTH AT THE HOLD POINT
+  // A third frame of the full-width display, each band scrolled on its own, whose row words of rows
+  // 128 on come only once the pixels wait at the band row that needs them. Every band row that
+  // needs one of them waits there, but a band-stripe's first, and the text's blank rows after row m
+  // rest on the precompute.
+  task automatic wide_rows_at_hold(input bench_frame previous);
+    bench_frame f;
+    int band_offset [4] = '{21, 45, 77, 101};
+    int whole [$] = '{0};
+    int one_offset [$];
+    int words_before;
+    f = maker.new_frame(previous.display, previous.width, previous.height);
+    for (int band = 0; band < 4; band++) begin
+      one_offset = '{band_offset[band]};
+      maker.scroll_columns(f, previous, maker.band_x0(band), maker.band_x1(f, band), whole, one_offset, 1);
+    end
+    maker.finish_frame(f, previous);
+    wait_quiet();
+    words_before = late_row_words;
+    prev_late_frame = f;
+    send(f);
+    wait_quiet();
+    prev_late_frame = null;
+    $display("NOTE full width at the hold point: %0d row words came at the hold point, %0d copies in stripes 0 and 1 rest on the precompute",
+             late_row_words - words_before, copies_on_precompute(f, 0, 1));
+    if (copies_on_precompute(f, 0, 1) < 4 || late_row_words - words_before < 100)
+      fail($sformatf("bench set-up: %0d copies in stripes 0 and 1 of the third full-width frame rest on the precompute, %0d row words came at the hold point",
+                     copies_on_precompute(f, 0, 1), late_row_words - words_before));
+  endtask
+
+  // COPY-RECTS OF DISTINCT ROWS
+  // Not a sign-off run (+test=copy_every +seed=N, +frames=N to shorten it). A 64x256 display of
+  // random rows, so that every row has its own CRC-32C in whatever bucket it falls, and each frame
+  // scrolled by a random offset from -120 to 120 rows with s_prev in every cycle. Every band-stripe
+  // whose rows stand in last frame must be copied. The index drops a row that finds its bucket
+  // full, and the model drops it too, so the run counts the loss against the pixels themselves.
+  task automatic run_copy_every();
+    int frames;
+    int row_offset;
+    bench_frame f;
+    bench_frame previous;
+    bench_frame sent_frames [$];
+    int agreeing;
+    int lost;
+    int model_lost;
+    int tile_commands;
+    int several;
+    int offsets;
+    int k;
+    bit same;
+    string first_lost;
+    if (!$value$plusargs("frames=%d", frames)) frames = 160;
+    start_run(longint'(frames) * 6000 + 100000);
+    configure(0, 64, 256);
+    write_reg(REG_CTRL, 32'h1);
+    f = maker.distinct_page(0, 64, 256);
+    send(f);
+    sent_frames.push_back(f);
+    for (int n = 0; n < frames; n++) begin
+      do row_offset = int'($urandom_range(240)) - 120; while (row_offset == 0);
+      f = maker.scroll_all(f, row_offset);
+      send(f);
+      sent_frames.push_back(f);
+    end
+    wait_quiet();
+
+    // agreeing band-stripes, each at exactly one offset
+    agreeing = 0;
+    lost = 0;
+    model_lost = 0;
+    tile_commands = 0;
+    several = 0;
+    first_lost = "";
+    for (int i = 1; i < sent_frames.size(); i++) begin
+      f = sent_frames[i];
+      previous = sent_frames[i - 1];
+      for (int sy = 0; sy < f.stripes; sy++) begin
+        k = 4 * sy;
+        if (!(f.agree[k] && f.due[k])) continue;
+        offsets = 0;
+        for (int o = -128; o <= 128; o++) begin
+          if (o == 0 || 16 * sy + o < 0 || 16 * sy + 15 + o >= f.height) continue;
+          same = 1;
+          for (int r = 0; r < 16 && same; r++) same = (f.row_crc[(16 * sy + r) * 4] == previous.row_crc[(16 * sy + r + o) * 4]);
+          offsets += same;
+        end
+        several += (offsets != 1);
+        agreeing++;
+        model_lost += !f.copy[k];
+        if (f.copy_seen[k]) continue;
+        lost++;
+        for (int tx = 0; tx < f.tiles_wide; tx++) tile_commands += f.tile_seen[sy * f.tiles_wide + tx];
+        $display("NOTE lost: stripe %0d of %s, whose rows stand in last frame at offset %0d (%s)", sy, frame_name(f),
+                 f.agree_offset[k], f.rows_text(sy, 0));
+        if (first_lost == "") first_lost = $sformatf("stripe %0d of %s at offset %0d", sy, frame_name(f), f.agree_offset[k]);
+      end
+    end
+    $display("COPY_EVERY seed %0d: %0d frames, %0d agreeing band-stripes, %0d lost (%0d tile commands), %0d lost by the model, ratio %.2e",
+             seed, frames, agreeing, lost, tile_commands, model_lost, (agreeing > 0) ? real'(lost) / real'(agreeing) : 0.0);
+    if (several > 0 || agreeing < frames)
+      run_problem = $sformatf("bench set-up: %0d agreeing band-stripes in %0d frames, %0d of them not at exactly one offset",
+                              agreeing, frames, several);
+    else if (lost > 0)
+      run_problem = $sformatf("%0d of %0d agreeing band-stripes got %0d tile commands instead of a COPY_RECT; the first is %s",
+                              lost, agreeing, tile_commands, first_lost);
     end_run();
   endtask
 
