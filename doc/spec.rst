@@ -784,7 +784,9 @@ Capacity and losses:
 - Distinct rows: a scrolled band-stripe loses its copy when any of its 16 source rows is lost, so
   about 7.5 x 10^-4 of scrolled band-stripes are not copied. The 60 buckets, against 64 in the
   second version, double this, and free the four addresses that hold background runs and side
-  words.
+  words. On 64 x 256 displays of random rows scrolled by -120 to 120 rows, 160 frames for each
+  of six seeds, 12 of 11,262 agreeing band-stripes (1.1 x 10^-3) got tile commands, and the
+  reference model drops the same rows (``make check-copy-every``, 9aa6b3d).
 - Background rows take one background entry a run. More than 48 live background runs in a band
   are not kept, which takes a line pitch under about 6 rows, or rows that alternate.
 - Another CRC that repeats more often than about 12 times in 290 rows fills its bucket (a
@@ -2051,9 +2053,12 @@ Open points
   offers, with no wrong copy-rect: 494 of 494 on 64 x 2160 pages of distinct rows, 603 of 603 on
   text pages, 61 of 61 on the crowded-background document, 98 of 98 and 53 of 53 on the mixed
   and edge pages, 380 of 380 around core resets and display changes and 22 of 22 at 3840 x 2160
-  (run 017). The losses that remain by design are a CRC other than the background repeated more
-  than about 12 times in 290 rows, more than 48 background runs in 290 rows, and the
-  frame-start stalls (Throughput at a frame start).
+  (run 017). The losses that remain by design are a full bucket of distinct rows (about one
+  scrolled band-stripe in 1,000, Range), a CRC other than the background repeated more than
+  about 12 times in 290 rows, more than 48 background runs in 290 rows, and the frame-start
+  stalls (Throughput at a frame start). The sign-off bench's cases avoid the first, so they
+  find every band-stripe they offer, and the requirement of a copy-rect for every agreeing
+  band-stripe is not met.
 - The third version synthesizes to 7,620 um2 of standard cells against the 6,707 um2 that the
   die ceiling leaves at 52% (Size), so its outline starts at 53.4% (Floorplan). Its first
   placement missed setup by 434.9 ps in the detector's new logic; after a restructure its
@@ -2141,7 +2146,8 @@ runs below.
      - stray beats and hash words ahead of the first frame, copy-rects from and into the first and
        last stripes of both bands at 1792 wide, the 64 x 64 display scrolled at both ends, hashes
        under the wrong display, a disabled display's frame, and the error bits with their clears
-     - pass
+     - pass; a 1088-wide frame whose row words come only at the hold point gets the model's
+       copy-rects
    * - ``test=registers``
      - unmapped addresses, writes to read-only registers, ``DISP_GEOM`` byte strobes, a write
        with no strobe, status, counters and error bits around a frame, and the flush busy flags
@@ -2150,7 +2156,10 @@ runs below.
      - 64 x 2160 pages of distinct rows scrolled by 1, 16, 48 and 128 rows both ways, at the top
        and bottom of the display, and by 129 rows (no copy); a scroll by 16 with every row word
        ahead (no stall); back-to-back 64 x 2160 frames (stall figures); a core reset and a
-       display change in mid-frame with scrolls before and after
+       display change in mid-frame with scrolls before and after; a 64 x 272 document whose
+       background row moves by odd offsets and 64 x 288 blank pages with a moving text block,
+       run again after a core reset with row words at 0.85 of the pixel rate, where the
+       copy-rects must be the same
      - every agreeing band-stripe found, stall figures in Throughput at a frame start (run 017)
    * - ``test=text``
      - the same scrolls on text pages with 4 blank rows between lines and larger gaps, and a
@@ -2158,7 +2167,8 @@ runs below.
      - every agreeing band-stripe found, stall figures in Throughput at a frame start (run 017)
    * - ``test=wide,rows=160``
      - a pair of 3840-wide frames with four bands, each band scrolled on its own and band 3 with
-       new tiles, 160 rows high to keep the run short; both hash streams measured
+       new tiles, 160 rows high to keep the run short; both hash streams measured; a third
+       3840-wide frame whose row words come only at the hold point
      - 4.000 pixels a cycle, at most one word a cycle on both streams (run 017)
 
 Every run passes on the RTL at 8 candidates (run 017). The 3840-wide pair runs at 160 rows in

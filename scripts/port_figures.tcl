@@ -1,5 +1,5 @@
-# Run with tclsh. Prints the block's own timing at its ports in functional mode: for each port
-# group of the constraints, the worst setup and hold slack of its inputs and of its outputs
+# Run with tclsh. Prints the block's own timing at its ports in one mode (functional unless
+# -mode shift is given): for each port group of the constraints, the worst setup and hold slack of its inputs and of its outputs
 # against the group's budget, at each corner, on the final layout and its extracted parasitics.
 # The integration notes take their port table from it. It judges nothing; sign-off times the
 # same paths. The SPEF path may hold TAG, which each corner's session reads as SS, TT or FF
@@ -9,14 +9,20 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 set corner_tags {slow SS typical TT fast FF}
 
-# Port groups as constraints/func.sdc budgets them (ps)
-set groups {
+# Port groups as each mode's constraints budget them (ps)
+dict set mode_groups func {
   s_pix     {s_pix_*}                                     380
   s_prev    {s_prev_*}                                    520
   m_hash    {m_hash_*}                                    470
   m_cmd     {m_cmd_*}                                     425
   s_axil    {s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r*} 940
   test      {reg_clk_phase test_mode scan_en scan_in* scan_out*} 470
+}
+dict set mode_groups shift {
+  streams   {s_pix_* s_prev_* m_hash_* m_cmd_*}           3000
+  s_axil    {s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r*} 3000
+  scan      {reg_clk_phase scan_in* scan_out*}            3000
+  test      {test_mode scan_en}                           3000
 }
 
 proc worst {kind args} {
@@ -28,8 +34,10 @@ proc worst {kind args} {
 }
 
 proc measure {} {
-  global root corner_tags groups
+  global root corner_tags mode_groups
   set corner $::env(TENC_PORT_CORNER)
+  set mode $::env(TENC_PORT_MODE)
+  set groups [dict get $mode_groups $mode]
   set tag [dict get $corner_tags $corner]
   set kit $root/build/kit/asap7
   foreach file [lsort [glob -directory $kit/lib/NLDM asap7sc7p5t_*VT_${tag}_nldm_*]] {
@@ -52,7 +60,7 @@ proc measure {} {
   # registers, which the constraints read as they are sourced.
   read_spef [string map [list TAG $tag] $::env(TENC_PORT_SPEF)]
   set ::clock_tree_built 1
-  read_sdc $root/constraints/func.sdc
+  read_sdc $root/constraints/$mode.sdc
 
   foreach {name patterns budget} $groups {
     set ports [get_ports $patterns]
@@ -82,13 +90,15 @@ if {[info exists ::env(TENC_PORT_WORKER)]} {
 set database ""
 set spef ""
 set corners {slow typical fast}
+set mode func
 foreach {option value} $argv {
   switch -- $option {
     -db { set database [file normalize $value] }
     -spef { set spef [file normalize $value] }
     -corners { set corners $value }
+    -mode { set mode $value }
     default {
-      puts stderr "usage: tclsh port_figures.tcl -db FILE -spef FILE \[-corners LIST\]"
+      puts stderr "usage: tclsh port_figures.tcl -db FILE -spef FILE \[-corners LIST\] \[-mode func|shift\]"
       exit 2
     }
   }
@@ -108,7 +118,12 @@ foreach file $inputs {
 set env(TENC_PORT_WORKER) 1
 set env(TENC_PORT_DB) $database
 set env(TENC_PORT_SPEF) $spef
-set log_dir [file join $root build ports]
+if {![dict exists $mode_groups $mode]} {
+  puts stderr "unknown mode $mode"
+  exit 2
+}
+set env(TENC_PORT_MODE) $mode
+set log_dir [file join $root build ports $mode]
 file mkdir $log_dir
 set channels {}
 foreach corner $corners {
