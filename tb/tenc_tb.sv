@@ -685,7 +685,7 @@ module tenc_tb;
   import tenc_model_pkg::*;
   import tenc_bench_pkg::*;
 
-  localparam int RESET_ACT_CYCLES = 6;     // pin to quiet outputs, with margin for the synchronizer
+  localparam int RESET_ACT_CYCLES = 4;     // two synchronizer edges and the edge in which the core reset rises
   localparam int INIT_CYCLES = 2048;       // cache clear after a core reset
   localparam int CORE_RESET_CYCLES = 8;
   localparam int REG_RESET_CYCLES = 16;
@@ -981,10 +981,10 @@ module tenc_tb;
       core_low = 0;
     end
     if (judging && !finished && core_quiet()) begin
-      if (s_pix_tready !== 1'b0) fail("s_pix_tready is not 0 while the core is in reset or initializing");
-      if (s_prev_tready !== 1'b0) fail("s_prev_tready is not 0 while the core is in reset or initializing");
-      if (m_hash_tvalid !== 1'b0) fail("m_hash_tvalid is not 0 while the core is in reset or initializing");
-      if (m_cmd_tvalid !== 1'b0) fail("m_cmd_tvalid is not 0 while the core is in reset or initializing");
+      if (s_pix_tready !== 1'b0) fail({"s_pix_tready is not 0 ", quiet_text()});
+      if (s_prev_tready !== 1'b0) fail({"s_prev_tready is not 0 ", quiet_text()});
+      if (m_hash_tvalid !== 1'b0) fail({"m_hash_tvalid is not 0 ", quiet_text()});
+      if (m_cmd_tvalid !== 1'b0) fail({"m_cmd_tvalid is not 0 ", quiet_text()});
     end
 
     // register reset
@@ -1013,6 +1013,13 @@ module tenc_tb;
   function automatic bit core_quiet();
     if (core_low >= RESET_ACT_CYCLES) return 1;
     return core_acted && (cycle - core_release_cycle < INIT_CYCLES);
+  endfunction
+
+  function automatic string quiet_text();
+    if (core_low > 0)
+      return $sformatf("after clk edge %0d counted from the fall of rst_n, while the core is in reset (the core reset rises and the input readies fall in edge %0d)",
+                       core_low - 1, RESET_ACT_CYCLES - 1);
+    return $sformatf("%0d cycles after rst_n rose, while the core is in reset or initializing", cycle - core_release_cycle);
   endfunction
 
   function automatic bit reg_quiet();
@@ -1060,7 +1067,6 @@ module tenc_tb;
     if (index != null) index.clear();
     flush_expected = 1;
     flush_first = 1;
-    counters_known = (core_resets == 1);
   endfunction
 
   function automatic void reg_reset_acted();
