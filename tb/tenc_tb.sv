@@ -2202,6 +2202,7 @@ module tenc_tb;
     send(a);
     send(b);
     wait_quiet();
+    reset_while_draining(2);
 
     // register reset in each core cycle of a write, then of a read
     for (int k = 0; k < 12; k++) begin
@@ -2237,6 +2238,62 @@ module tenc_tb;
     b = maker.evolve(b);
     send(b);
     end_run();
+  endtask
+
+  // RESET WHILE DRAINING
+  // A 1024x64 frame fills the command FIFO behind a stalled m_cmd at the end of its stripe 0,
+  // while m_hash collects row words. m_cmd_tready then stays 1, and rst_n falls a few cycles
+  // later while commands still move, at another spacing in each pass. m_hash_tready rises just
+  // before the edge in which the core reset rises. The reset monitor checks that nothing moves
+  // from that edge on, and here every command that moved must be counted.
+  task automatic reset_while_draining(input int d);
+    int spacing [6] = '{0, 1, 2, 4, 7, 11};
+    int hold = 200;
+    logic [7:0] address [4] = '{REG_CNT_NEW, REG_CNT_REF, REG_CNT_COPY, REG_CNT_FRAME};
+    string name [4] = '{"CNT_NEW", "CNT_REF", "CNT_COPY", "CNT_FRAME"};
+    logic [31:0] start_count [4];
+    logic [31:0] end_count [4];
+    int unsigned seen [4];
+    int unsigned moved [4];
+    int total;
+    bench_frame f;
+    int id;
+    configure(d, 1024, 64);
+    reg_sync();
+    foreach (spacing[n]) begin
+      f = maker.fresh_content(d, 1024, 64);
+      send(f);
+      id = trigger_frame.size();
+      add_trigger(f, band_end_beat(f, 0, 0) - 40, hold);
+      wait_trigger(id);
+      hash_ready_percent = 0;
+      foreach (address[i]) read_reg(address[i], start_count[i]);
+      seen = '{count_new, count_ref, count_copy, count_frame};
+
+      while (cycle < cmd_hold_until) @(negedge clk);
+      repeat (spacing[n]) @(negedge clk);
+      pix_hold = 1;
+      rst_n = 0;
+      repeat (2) @(negedge clk);
+      if (!m_hash_tvalid) fail("bench set-up: m_hash holds no word at the core reset");
+      hash_ready_percent = 100;
+      repeat (CORE_RESET_CYCLES - 2) @(negedge clk);
+      rst_n = 1;
+      while (flush_expected != 0) @(negedge clk);
+
+      moved = '{count_new - seen[0], count_ref - seen[1], count_copy - seen[2], count_frame - seen[3]};
+      total = moved[0] + moved[1] + moved[2] + moved[3];
+      if (total < spacing[n] + 3)
+        fail($sformatf("bench set-up: %0d commands moved in the %0d cycles from the rise of m_cmd_tready to the edge in which the readies fall",
+                       total, spacing[n] + 3));
+      foreach (address[i]) read_reg(address[i], end_count[i]);
+      foreach (address[i]) begin
+        if (end_count[i] - start_count[i] != moved[i])
+          fail($sformatf("%s stepped by %0d over a core reset %0d cycles after m_cmd_tready rose, while %0d of its commands moved (%0d commands in all)",
+                         name[i], end_count[i] - start_count[i], spacing[n], moved[i], total));
+      end
+      pix_hold = 0;
+    end
   endtask
 
   // BACKPRESSURE
