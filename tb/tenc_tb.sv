@@ -41,6 +41,9 @@ package tenc_bench_pkg;
     int          last_stall_beat;
     int          words_before_start;  // s_prev words of the frame taken before its first beat
     logic [31:0] background [4];    // the background CRC that the model gives the frame
+    bench_frame  reference;         // the same frame sent before, whose commands it must repeat
+    logic [63:0] copy_command [];   // [sy*4 + band]
+    logic [63:0] tile_command [];   // [sy*tiles_wide + tx]
 
     function new(int d, int w, int h);
       super.new(d, w, h);
@@ -55,6 +58,9 @@ package tenc_bench_pkg;
       last_stall_beat = -1;
       words_before_start = 0;
       foreach (background[b]) background[b] = '0;
+      reference = null;
+      copy_command = new[stripes * 4];
+      tile_command = new[tiles_wide * stripes];
     endfunction
 
     function string stall_text();
@@ -267,6 +273,18 @@ package tenc_bench_pkg;
 
     function void copy_all(frame_record f, frame_record source);
       f.pix = source.pix;
+    endfunction
+
+    // The same pixels, hashes and dirty flags, to be sent again.
+    function bench_frame repeat_frame(bench_frame source);
+      bench_frame f = new_frame(source.display, source.width, source.height);
+      f.pix = source.pix;
+      f.hash = source.hash;
+      f.row_crc = source.row_crc;
+      f.dirty = source.dirty;
+      f.dirty_beat = source.dirty_beat;
+      f.reference = source;
+      return f;
     endfunction
 
     function void put_pattern(frame_record f, int sy, int tx, int p);
@@ -1473,6 +1491,8 @@ module tenc_tb;
           fail($sformatf("COPY_RECT %016h has nonzero unused bits", data));
         k = sy * 4 + band;
         if (sy >= f.stripes || band >= f.bands) fail($sformatf("COPY_RECT %016h outside %s", data, frame_name(f)));
+        problem = repeat_problem(f, k, -1, data);
+        if (problem != "") fail(problem);
         if (!f.copy[k] || f.held_count[k] == 0)
           fail($sformatf("COPY_RECT stripe %0d band %0d offset %0d in %s: expected %s (%0d held tiles; the rows %s; %s)",
                          sy, band, row_offset, frame_name(f), f.copy[k] ? "a copy" : "no copy", f.held_count[k],
@@ -1483,6 +1503,7 @@ module tenc_tb;
                          f.rows_text(sy, band)));
         if (f.copy_seen[k]) fail($sformatf("second COPY_RECT for stripe %0d band %0d in %s", sy, band, frame_name(f)));
         f.copy_seen[k] = 1;
+        f.copy_command[k] = data;
         problem = client.copy_rect(f, sy, band, row_offset);
         if (problem != "") fail(problem);
         count_copy++;
@@ -1496,6 +1517,8 @@ module tenc_tb;
         k = sy * 4 + tx / 64;
         if (kind == CMD_NEW_TILE) kind_name = "NEW_TILE";
         else kind_name = "CACHE_REF";
+        problem = repeat_problem(f, k, t, data);
+        if (problem != "") fail(problem);
         if (!f.held[t] || f.copy[k])
           fail($sformatf("%s for stripe %0d tile %0d of %s, which must send nothing (%s)", kind_name, sy, tx, frame_name(f),
                          held_text(f, sy, tx)));
@@ -1503,6 +1526,7 @@ module tenc_tb;
         if (tx <= f.last_tx[k])
           fail($sformatf("stripe %0d tile %0d of %s sent after tile %0d of its band-stripe", sy, tx, frame_name(f), f.last_tx[k]));
         f.tile_seen[t] = 1;
+        f.tile_command[t] = data;
         f.last_tx[k] = tx;
         if (kind == CMD_NEW_TILE) begin
           problem = client.new_tile(f, sy, tx, slot);
@@ -1521,6 +1545,8 @@ module tenc_tb;
         if (data[57:32] != '0 || data[15:0] != '0) fail($sformatf("FRAME_END %016h has nonzero unused bits", data));
         if (int'(data[31:16]) != (f.number & 16'hFFFF))
           fail($sformatf("FRAME_END for display %0d carries frame %0d, expected %0d", display, data[31:16], f.number));
+        problem = missing_repeats(f);
+        if (problem != "") fail(problem);
         problem = missing_commands(f);
         if (problem != "") fail($sformatf("FRAME_END of %s before %s", frame_name(f), problem));
         problem = client.frame_end(f);
@@ -1533,6 +1559,47 @@ module tenc_tb;
       default: ;
     endcase
   endtask
+
+  // COMMANDS OF A REPEATED FRAME
+  // A frame sent again from the same state after a core reset must get exactly the commands it
+  // got the first time, whatever the stream timing.
+  function automatic string command_text(logic [63:0] data);
+    case (data[63:60])
+      4'd0:          return "no command";
+      CMD_COPY_RECT: return $sformatf("COPY_RECT offset %0d", $signed(data[28:16]));
+      CMD_CACHE_REF: return $sformatf("CACHE_REF slot %0d", data[12:0]);
+      CMD_NEW_TILE:  return $sformatf("NEW_TILE slot %0d", data[12:0]);
+      default:       return $sformatf("command %016h", data);
+    endcase
+  endfunction
+
+  function automatic string repeat_problem(bench_frame f, int k, int t, logic [63:0] data);
+    bench_frame r = f.reference;
+    logic [63:0] earlier;
+    string place;
+    if (r == null) return "";
+    earlier = (t < 0 || r.copy_command[k] != '0) ? r.copy_command[k] : r.tile_command[t];
+    if (data == earlier) return "";
+    place = (t < 0) ? $sformatf("stripe %0d band %0d", k / 4, k % 4) : $sformatf("stripe %0d tile %0d", t / f.tiles_wide, t % f.tiles_wide);
+    return $sformatf("%s of %s got %s, and %s when the same frame was sent before (%s)", place, frame_name(f), command_text(data),
+                     command_text(earlier), f.rows_text(k / 4, k % 4));
+  endfunction
+
+  function automatic string missing_repeats(bench_frame f);
+    bench_frame r = f.reference;
+    if (r == null) return "";
+    foreach (r.copy_command[k]) begin
+      if (r.copy_command[k] != f.copy_command[k])
+        return $sformatf("FRAME_END of %s with no %s for stripe %0d band %0d, which it got when sent before", frame_name(f),
+                         command_text(r.copy_command[k]), k / 4, k % 4);
+    end
+    foreach (r.tile_command[t]) begin
+      if (r.tile_command[t] != f.tile_command[t])
+        return $sformatf("FRAME_END of %s with no %s for stripe %0d tile %0d, which it got when sent before", frame_name(f),
+                         command_text(r.tile_command[t]), t / f.tiles_wide, t % f.tiles_wide);
+    end
+    return "";
+  endfunction
 
   // The client's slot must hold the referenced tile's own pixels.
   function automatic string slot_pixels(bench_frame f, int sy, int tx, int slot);
@@ -2476,7 +2543,7 @@ module tenc_tb;
     int true_row;
     bit clash;
     int tries;
-    start_run(400000);
+    start_run(640000);
     configure(0, 256, 256);
     configure(1, 256, 64);
     configure(2, 64, 64);
@@ -2577,7 +2644,57 @@ module tenc_tb;
     row_not_kept(2);
     full_buckets(2);
     last_band_tail(1);
+    preload_with_gaps(0);
     end_run();
+  endtask
+
+  // PRELOAD WITH GAPS
+  // Ten 128x288 frames of distinct rows. Each frame holds a block of 16 rows at rows 122 and 156,
+  // and the next frame shows it at rows 64 to 79, where offsets 58 and 92 both agree. The frames
+  // run after a core reset with s_prev offered in every cycle, then after another with s_prev
+  // offered at about 0.85 of the rate that the pixels need, and must get the same commands.
+  task automatic preload_with_gaps(input int d);
+    bench_frame first [10];
+    bench_frame f;
+    bench_frame previous;
+    int beats;
+    configure(d, 128, 288);
+    write_reg(REG_ERR, 32'h7);
+    wait_quiet();
+    pix_hold = 1;
+    pulse_core_reset(CORE_RESET_CYCLES);
+    pix_hold = 0;
+    previous = null;
+    foreach (first[n]) begin
+      first[n] = maker.new_frame(d, 128, 288);
+      maker.fill_random(first[n], 0, 288, 0, 128);
+      if (previous != null) maker.copy_rows(first[n], previous, 64, 80, 0, 128, 58);
+      maker.copy_rows(first[n], first[n], 156, 172, 0, 128, -34);
+      maker.finish_frame(first[n], previous);
+      send(first[n]);
+      previous = first[n];
+    end
+    wait_quiet();
+    expect_reg(REG_ERR, 32'h0, 32'h4, "ERR_PREV after frames with s_prev in every cycle");
+    for (int n = 1; n < 10; n++) begin
+      if (!(first[n].copy[16] && first[n].offset[16] inside {58, 92}))
+        fail($sformatf("bench set-up: stripe 4 of %s is modelled as copy %0d at offset %0d, meant a copy at 58 or 92", frame_name(first[n]),
+                       first[n].copy[16], first[n].offset[16]));
+    end
+
+    beats = first[0].width / 4 * first[0].height;
+    prev_idle_percent = 100 - (85 * first[0].word_count() + beats / 2) / beats;
+    reg_sync();
+    pix_hold = 1;
+    pulse_core_reset(CORE_RESET_CYCLES);
+    pix_hold = 0;
+    foreach (first[n]) begin
+      f = maker.repeat_frame(first[n]);
+      send(f);
+    end
+    wait_quiet();
+    prev_idle_percent = 0;
+    expect_reg(REG_ERR, 32'h0, 32'h4, "ERR_PREV after frames with s_prev at 0.85 of the rate that the pixels need");
   endtask
 
   // ROW NOT KEPT
