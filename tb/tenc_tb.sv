@@ -41,6 +41,9 @@ package tenc_bench_pkg;
     int          last_stall_beat;
     int          words_before_start;  // s_prev words of the frame taken before its first beat
     logic [31:0] background [4];    // the background CRC that the model gives the frame
+    bench_frame  reference;         // the same frame sent before, whose commands it must repeat
+    logic [63:0] copy_command [];   // [sy*4 + band]
+    logic [63:0] tile_command [];   // [sy*tiles_wide + tx]
 
     function new(int d, int w, int h);
       super.new(d, w, h);
@@ -55,6 +58,9 @@ package tenc_bench_pkg;
       last_stall_beat = -1;
       words_before_start = 0;
       foreach (background[b]) background[b] = '0;
+      reference = null;
+      copy_command = new[stripes * 4];
+      tile_command = new[tiles_wide * stripes];
     endfunction
 
     function string stall_text();
@@ -267,6 +273,18 @@ package tenc_bench_pkg;
 
     function void copy_all(frame_record f, frame_record source);
       f.pix = source.pix;
+    endfunction
+
+    // The same pixels, hashes and dirty flags, to be sent again.
+    function bench_frame repeat_frame(bench_frame source);
+      bench_frame f = new_frame(source.display, source.width, source.height);
+      f.pix = source.pix;
+      f.hash = source.hash;
+      f.row_crc = source.row_crc;
+      f.dirty = source.dirty;
+      f.dirty_beat = source.dirty_beat;
+      f.reference = source;
+      return f;
     endfunction
 
     function void put_pattern(frame_record f, int sy, int tx, int p);
@@ -685,7 +703,7 @@ module tenc_tb;
   import tenc_model_pkg::*;
   import tenc_bench_pkg::*;
 
-  localparam int RESET_ACT_CYCLES = 6;     // pin to quiet outputs, with margin for the synchronizer
+  localparam int RESET_ACT_CYCLES = 4;     // two synchronizer edges and the edge in which the core reset rises
   localparam int INIT_CYCLES = 2048;       // cache clear after a core reset
   localparam int CORE_RESET_CYCLES = 8;
   localparam int REG_RESET_CYCLES = 16;
@@ -981,10 +999,10 @@ module tenc_tb;
       core_low = 0;
     end
     if (judging && !finished && core_quiet()) begin
-      if (s_pix_tready !== 1'b0) fail("s_pix_tready is not 0 while the core is in reset or initializing");
-      if (s_prev_tready !== 1'b0) fail("s_prev_tready is not 0 while the core is in reset or initializing");
-      if (m_hash_tvalid !== 1'b0) fail("m_hash_tvalid is not 0 while the core is in reset or initializing");
-      if (m_cmd_tvalid !== 1'b0) fail("m_cmd_tvalid is not 0 while the core is in reset or initializing");
+      if (s_pix_tready !== 1'b0) fail({"s_pix_tready is not 0 ", quiet_text()});
+      if (s_prev_tready !== 1'b0) fail({"s_prev_tready is not 0 ", quiet_text()});
+      if (m_hash_tvalid !== 1'b0) fail({"m_hash_tvalid is not 0 ", quiet_text()});
+      if (m_cmd_tvalid !== 1'b0) fail({"m_cmd_tvalid is not 0 ", quiet_text()});
     end
 
     // register reset
@@ -1013,6 +1031,13 @@ module tenc_tb;
   function automatic bit core_quiet();
     if (core_low >= RESET_ACT_CYCLES) return 1;
     return core_acted && (cycle - core_release_cycle < INIT_CYCLES);
+  endfunction
+
+  function automatic string quiet_text();
+    if (core_low > 0)
+      return $sformatf("after clk edge %0d counted from the fall of rst_n, while the core is in reset (the core reset rises and the input readies fall in edge %0d)",
+                       core_low - 1, RESET_ACT_CYCLES - 1);
+    return $sformatf("%0d cycles after rst_n rose, while the core is in reset or initializing", cycle - core_release_cycle);
   endfunction
 
   function automatic bit reg_quiet();
@@ -1060,7 +1085,6 @@ module tenc_tb;
     if (index != null) index.clear();
     flush_expected = 1;
     flush_first = 1;
-    counters_known = (core_resets == 1);
   endfunction
 
   function automatic void reg_reset_acted();
@@ -1468,6 +1492,8 @@ module tenc_tb;
           fail($sformatf("COPY_RECT %016h has nonzero unused bits", data));
         k = sy * 4 + band;
         if (sy >= f.stripes || band >= f.bands) fail($sformatf("COPY_RECT %016h outside %s", data, frame_name(f)));
+        problem = repeat_problem(f, k, -1, data);
+        if (problem != "") fail(problem);
         if (!f.copy[k] || f.held_count[k] == 0)
           fail($sformatf("COPY_RECT stripe %0d band %0d offset %0d in %s: expected %s (%0d held tiles; the rows %s; %s)",
                          sy, band, row_offset, frame_name(f), f.copy[k] ? "a copy" : "no copy", f.held_count[k],
@@ -1478,6 +1504,7 @@ module tenc_tb;
                          f.offset[k], f.rows_text(sy, band), prev_timing_text()));
         if (f.copy_seen[k]) fail($sformatf("second COPY_RECT for stripe %0d band %0d in %s", sy, band, frame_name(f)));
         f.copy_seen[k] = 1;
+        f.copy_command[k] = data;
         problem = client.copy_rect(f, sy, band, row_offset);
         if (problem != "") fail(problem);
         count_copy++;
@@ -1491,6 +1518,8 @@ module tenc_tb;
         k = sy * 4 + tx / 64;
         if (kind == CMD_NEW_TILE) kind_name = "NEW_TILE";
         else kind_name = "CACHE_REF";
+        problem = repeat_problem(f, k, t, data);
+        if (problem != "") fail(problem);
         if (f.held[t] && f.copy[k]) fail(copy_lost_text(f, sy, tx / 64, kind_name));
         if (!f.held[t] || f.copy[k])
           fail($sformatf("%s for stripe %0d tile %0d of %s, which must send nothing (%s)", kind_name, sy, tx, frame_name(f),
@@ -1499,6 +1528,7 @@ module tenc_tb;
         if (tx <= f.last_tx[k])
           fail($sformatf("stripe %0d tile %0d of %s sent after tile %0d of its band-stripe", sy, tx, frame_name(f), f.last_tx[k]));
         f.tile_seen[t] = 1;
+        f.tile_command[t] = data;
         f.last_tx[k] = tx;
         if (kind == CMD_NEW_TILE) begin
           problem = client.new_tile(f, sy, tx, slot);
@@ -1517,6 +1547,8 @@ module tenc_tb;
         if (data[57:32] != '0 || data[15:0] != '0) fail($sformatf("FRAME_END %016h has nonzero unused bits", data));
         if (int'(data[31:16]) != (f.number & 16'hFFFF))
           fail($sformatf("FRAME_END for display %0d carries frame %0d, expected %0d", display, data[31:16], f.number));
+        problem = missing_repeats(f);
+        if (problem != "") fail(problem);
         problem = missing_commands(f);
         if (problem != "") fail($sformatf("FRAME_END of %s before %s", frame_name(f), problem));
         problem = client.frame_end(f);
@@ -1529,6 +1561,47 @@ module tenc_tb;
       default: ;
     endcase
   endtask
+
+  // COMMANDS OF A REPEATED FRAME
+  // A frame sent again from the same state after a core reset must get exactly the commands it
+  // got the first time, whatever the stream timing.
+  function automatic string command_text(logic [63:0] data);
+    case (data[63:60])
+      4'd0:          return "no command";
+      CMD_COPY_RECT: return $sformatf("COPY_RECT offset %0d", $signed(data[28:16]));
+      CMD_CACHE_REF: return $sformatf("CACHE_REF slot %0d", data[12:0]);
+      CMD_NEW_TILE:  return $sformatf("NEW_TILE slot %0d", data[12:0]);
+      default:       return $sformatf("command %016h", data);
+    endcase
+  endfunction
+
+  function automatic string repeat_problem(bench_frame f, int k, int t, logic [63:0] data);
+    bench_frame r = f.reference;
+    logic [63:0] earlier;
+    string place;
+    if (r == null) return "";
+    earlier = (t < 0 || r.copy_command[k] != '0) ? r.copy_command[k] : r.tile_command[t];
+    if (data == earlier) return "";
+    place = (t < 0) ? $sformatf("stripe %0d band %0d", k / 4, k % 4) : $sformatf("stripe %0d tile %0d", t / f.tiles_wide, t % f.tiles_wide);
+    return $sformatf("%s of %s got %s, and %s when the same frame was sent before (%s)", place, frame_name(f), command_text(data),
+                     command_text(earlier), f.rows_text(k / 4, k % 4));
+  endfunction
+
+  function automatic string missing_repeats(bench_frame f);
+    bench_frame r = f.reference;
+    if (r == null) return "";
+    foreach (r.copy_command[k]) begin
+      if (r.copy_command[k] != f.copy_command[k])
+        return $sformatf("FRAME_END of %s with no %s for stripe %0d band %0d, which it got when sent before", frame_name(f),
+                         command_text(r.copy_command[k]), k / 4, k % 4);
+    end
+    foreach (r.tile_command[t]) begin
+      if (r.tile_command[t] != f.tile_command[t])
+        return $sformatf("FRAME_END of %s with no %s for stripe %0d tile %0d, which it got when sent before", frame_name(f),
+                         command_text(r.tile_command[t]), t / f.tiles_wide, t % f.tiles_wide);
+    end
+    return "";
+  endfunction
 
   // The client's slot must hold the referenced tile's own pixels.
   function automatic string slot_pixels(bench_frame f, int sy, int tx, int slot);
@@ -2063,7 +2136,7 @@ module tenc_tb;
       send(f[d]);
     end
     wait_quiet();
-    frame_start_figure(f[0], "wide_after_small", 90);
+    frame_start_figure(f[0], "wide_after_small", STALL_WIDE_AFTER_SMALL);
     for (int d = 0; d < 3; d++) begin
       for (int sy = 0; sy < 3; sy++) begin
         if (f[d].copy[sy * 4 + f[d].bands - 2])
@@ -2199,6 +2272,7 @@ module tenc_tb;
     send(a);
     send(b);
     wait_quiet();
+    reset_while_draining(2);
 
     // register reset in each core cycle of a write, then of a read
     for (int k = 0; k < 12; k++) begin
@@ -2234,6 +2308,62 @@ module tenc_tb;
     b = maker.evolve(b);
     send(b);
     end_run();
+  endtask
+
+  // RESET WHILE DRAINING
+  // A 1024x64 frame fills the command FIFO behind a stalled m_cmd at the end of its stripe 0,
+  // while m_hash collects row words. m_cmd_tready then stays 1, and rst_n falls a few cycles
+  // later while commands still move, at another spacing in each pass. m_hash_tready rises just
+  // before the edge in which the core reset rises. The reset monitor checks that nothing moves
+  // from that edge on, and here every command that moved must be counted.
+  task automatic reset_while_draining(input int d);
+    int spacing [6] = '{0, 1, 2, 4, 7, 11};
+    int hold = 200;
+    logic [7:0] address [4] = '{REG_CNT_NEW, REG_CNT_REF, REG_CNT_COPY, REG_CNT_FRAME};
+    string name [4] = '{"CNT_NEW", "CNT_REF", "CNT_COPY", "CNT_FRAME"};
+    logic [31:0] start_count [4];
+    logic [31:0] end_count [4];
+    int unsigned seen [4];
+    int unsigned moved [4];
+    int total;
+    bench_frame f;
+    int id;
+    configure(d, 1024, 64);
+    reg_sync();
+    foreach (spacing[n]) begin
+      f = maker.fresh_content(d, 1024, 64);
+      send(f);
+      id = trigger_frame.size();
+      add_trigger(f, band_end_beat(f, 0, 0) - 40, hold);
+      wait_trigger(id);
+      hash_ready_percent = 0;
+      foreach (address[i]) read_reg(address[i], start_count[i]);
+      seen = '{count_new, count_ref, count_copy, count_frame};
+
+      while (cycle < cmd_hold_until) @(negedge clk);
+      repeat (spacing[n]) @(negedge clk);
+      pix_hold = 1;
+      rst_n = 0;
+      repeat (2) @(negedge clk);
+      if (!m_hash_tvalid) fail("bench set-up: m_hash holds no word at the core reset");
+      hash_ready_percent = 100;
+      repeat (CORE_RESET_CYCLES - 2) @(negedge clk);
+      rst_n = 1;
+      while (flush_expected != 0) @(negedge clk);
+
+      moved = '{count_new - seen[0], count_ref - seen[1], count_copy - seen[2], count_frame - seen[3]};
+      total = moved[0] + moved[1] + moved[2] + moved[3];
+      if (total < spacing[n] + 3)
+        fail($sformatf("bench set-up: %0d commands moved in the %0d cycles from the rise of m_cmd_tready to the edge in which the readies fall",
+                       total, spacing[n] + 3));
+      foreach (address[i]) read_reg(address[i], end_count[i]);
+      foreach (address[i]) begin
+        if (end_count[i] - start_count[i] != moved[i])
+          fail($sformatf("%s stepped by %0d over a core reset %0d cycles after m_cmd_tready rose, while %0d of its commands moved (%0d commands in all)",
+                         name[i], end_count[i] - start_count[i], spacing[n], moved[i], total));
+      end
+      pix_hold = 0;
+    end
   endtask
 
   // BACKPRESSURE
@@ -2416,7 +2546,7 @@ module tenc_tb;
     int true_row;
     bit clash;
     int tries;
-    start_run(400000);
+    start_run(640000);
     configure(0, 256, 256);
     configure(1, 256, 64);
     configure(2, 64, 64);
@@ -2517,7 +2647,57 @@ module tenc_tb;
     row_not_kept(2);
     full_buckets(2);
     last_band_tail(1);
+    preload_with_gaps(0);
     end_run();
+  endtask
+
+  // PRELOAD WITH GAPS
+  // Ten 128x288 frames of distinct rows. Each frame holds a block of 16 rows at rows 122 and 156,
+  // and the next frame shows it at rows 64 to 79, where offsets 58 and 92 both agree. The frames
+  // run after a core reset with s_prev offered in every cycle, then after another with s_prev
+  // offered at about 0.85 of the rate that the pixels need, and must get the same commands.
+  task automatic preload_with_gaps(input int d);
+    bench_frame first [10];
+    bench_frame f;
+    bench_frame previous;
+    int beats;
+    configure(d, 128, 288);
+    write_reg(REG_ERR, 32'h7);
+    wait_quiet();
+    pix_hold = 1;
+    pulse_core_reset(CORE_RESET_CYCLES);
+    pix_hold = 0;
+    previous = null;
+    foreach (first[n]) begin
+      first[n] = maker.new_frame(d, 128, 288);
+      maker.fill_random(first[n], 0, 288, 0, 128);
+      if (previous != null) maker.copy_rows(first[n], previous, 64, 80, 0, 128, 58);
+      maker.copy_rows(first[n], first[n], 156, 172, 0, 128, -34);
+      maker.finish_frame(first[n], previous);
+      send(first[n]);
+      previous = first[n];
+    end
+    wait_quiet();
+    expect_reg(REG_ERR, 32'h0, 32'h4, "ERR_PREV after frames with s_prev in every cycle");
+    for (int n = 1; n < 10; n++) begin
+      if (!(first[n].copy[16] && first[n].offset[16] inside {58, 92}))
+        fail($sformatf("bench set-up: stripe 4 of %s is modelled as copy %0d at offset %0d, meant a copy at 58 or 92", frame_name(first[n]),
+                       first[n].copy[16], first[n].offset[16]));
+    end
+
+    beats = first[0].width / 4 * first[0].height;
+    prev_idle_percent = 100 - (85 * first[0].word_count() + beats / 2) / beats;
+    reg_sync();
+    pix_hold = 1;
+    pulse_core_reset(CORE_RESET_CYCLES);
+    pix_hold = 0;
+    foreach (first[n]) begin
+      f = maker.repeat_frame(first[n]);
+      send(f);
+    end
+    wait_quiet();
+    prev_idle_percent = 0;
+    expect_reg(REG_ERR, 32'h0, 32'h4, "ERR_PREV after frames with s_prev at 0.85 of the rate that the pixels need");
   endtask
 
   // ROW NOT KEPT
@@ -2910,15 +3090,17 @@ module tenc_tb;
   // FRAME START STALLS
   // Frames of one display back to back, the first of them fresh or not: the preload of the second can
   // start only once the first has passed row H-33, so a frame start may wait for the rest of its
-  // first rows. The specification gives about 80 cycles for a 64x2160 frame after another 64-wide
-  // frame and about 90 for a 3840-wide frame after a 64x64 frame. A stall more than a quarter above
-  // that fails.
-  task automatic frame_start_figure(input bench_frame f, input string name, input int stated);
+  // first rows. A stall over the specification's figure for its case fails.
+  localparam int STALL_WIDE_AFTER_SMALL = 0;      // 3840 wide after 64x64 frames
+  localparam int STALL_NARROW = 94;               // 64x2160 after another 64-wide frame
+  localparam int STALL_TEXT = 116;                // the same on text pages
+
+  task automatic frame_start_figure(input bench_frame f, input string name, input int limit);
     $display("FIGURE %s_stall_cycles %0d", name, f.stall_cycles);
     $display("NOTE %s: %s", frame_name(f), f.stall_text());
-    if (stated > 0 && 4 * f.stall_cycles > 5 * stated && run_problem == "")
-      run_problem = $sformatf("%s: %s stalled %0d cycles, the specification gives about %0d (%s)", name, frame_name(f), f.stall_cycles,
-                              stated, f.stall_text());
+    if (f.stall_cycles > limit && run_problem == "")
+      run_problem = $sformatf("figure %s_stall_cycles is %0d, over the specification's %0d cycles: %s stalled at its start (%s)", name,
+                              f.stall_cycles, limit, frame_name(f), f.stall_text());
   endtask
 
   // The frame before has ended and the block has taken this frame's first rows before its pixels
@@ -2970,8 +3152,8 @@ module tenc_tb;
     beyond = scroll_step(f, whole, one_offset, 0, "beyond");
     f = beyond;
     wait_quiet();
-    frame_start_figure(first, "after_fresh", 80);
-    frame_start_figure(second, "back_to_back", 80);
+    frame_start_figure(first, "after_fresh", STALL_NARROW);
+    frame_start_figure(second, "back_to_back", STALL_NARROW);
 
     // a scroll by 16 rows with every row word ahead, then a core reset in mid-frame, with scrolls
     // before and after it
@@ -3028,8 +3210,8 @@ module tenc_tb;
     send(f);
     offset_scrolls(f, 1, "text", first, second);
     wait_quiet();
-    frame_start_figure(first, "text_after_fresh", 0);
-    frame_start_figure(second, "text_back_to_back", 0);
+    frame_start_figure(first, "text_after_fresh", STALL_TEXT);
+    frame_start_figure(second, "text_back_to_back", STALL_TEXT);
     one_offset = '{16};
     f = maker.scroll_regions(f, whole, one_offset, 1);
     f.scroll_case = "text";
