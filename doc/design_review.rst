@@ -367,8 +367,10 @@ Findings
        row's end instead of seven. The precompute comes ahead of new insert pairs and ends
        before the row's pre-read. A decision without it takes no F-hit bits.
      - bench run ``test=tall`` (64 x 2160 scrolled by +16 with the preload in before the pixels
-       start, no stall allowed). A row word that arrives at the hold point, with ``s_prev`` just
-       in time, has no bench case yet.
+       start, no stall allowed). Row words that arrive at the hold point: ``test=tall`` (a 64 x 272
+       document and 64 x 288 blank pages with ``s_prev`` at 0.85 of the pixel rate),
+       ``test=geometry`` (1088 wide) and ``test=wide`` (3840 wide), where a tile command for a
+       band-stripe that the model copies fails.
    * - V3-2
      - The preload runs in rows H - 32 to H - 1, 96 pairs at 64 wide, so at most 95 of 128 words
        are in and a 64 x 2160 frame after another stalls about 90 cycles (3.990). 3840 wide
@@ -378,8 +380,8 @@ Findings
        given as measured in the specification (Throughput at a frame start).
      - bench runs ``test=tall`` and ``test=text`` (64 x 2160 after a fresh and after a scrolled
        64 x 2160 frame) and ``test=latency`` (3840 x 64 after two 64 x 64 frames) print the stall
-       cycles. ``test=tall`` fails a stall over 100 cycles, ``test=latency`` one over 112, and
-       ``test=text`` none, so the measured figures are not yet held.
+       cycles, and each fails a stall over the specification's figure (94, 116 on text pages, 0
+       at 3840 wide).
    * - V3-3
      - A fresh stripe's prefetch completes without any release. In a fresh 1024 x 2160 frame
        with ``m_cmd_tready`` low from row 16(s - 1) to past row 16s + 15, stripe s writes its 64

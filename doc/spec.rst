@@ -2124,7 +2124,9 @@ runs below.
      - a core reset alone mid-frame, a register reset alone mid-frame, both resets at their
        minimum lengths at a random skew of up to 8 cycles mid-frame, each with a beat or a
        register write in the first cycle after, and a register reset in each core cycle of a
-       write (12 cycles) and of a read (10 cycles)
+       write (12 cycles) and of a read (10 cycles); a core reset at six spacings while a full
+       command FIFO drains, after which each counter must have stepped for exactly the commands
+       that moved
      - pass
    * - ``test=backpressure,seed=1``
      - idle cycles on both input streams, ``m_hash`` and ``m_cmd`` ready in 70% of cycles,
@@ -2140,7 +2142,9 @@ runs below.
    * - ``test=scroll``
      - scrolls by 21 and -37 rows at 256 rows, a scroll by 19 rows on a 64 x 1024 display, a
        first row that matches six earlier rows so that the copy is found only in the sixth slot,
-       and rows from two frames back, which must give no copy
+       and rows from two frames back, which must give no copy; ten 128 x 288 frames whose
+       band-stripe agrees at two offsets, sent again after a core reset with ``s_prev`` at about
+       0.85 of the pixel rate, where every command must be the same
      - pass, every agreeing band-stripe found (run 017)
    * - ``test=geometry``
      - stray beats and hash words ahead of the first frame, copy-rects from and into the first and
