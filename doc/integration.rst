@@ -9,8 +9,8 @@ design behind the block is in the specification, and its port behaviour in the i
 specification.
 
 The block is not signed off (Open items). The views below are built from the final layout:
-the main run's routed database after the ECO stage (``make eco``). Figures are those of run 019,
-``make signoff`` from a clean checkout of the frozen RTL, unless another run is named.
+the main run's routed database after the ECO stage (``make eco``). Figures are those of run 027,
+``make signoff`` from a clean checkout, unless another run is named.
 
 Hand-off views
 --------------
@@ -176,16 +176,15 @@ Clocks and resets
      - at the boundary
    * - ``clk``
      - core clock, 943 ps in functional mode and 10 ns in scan shift. The root buffer sits at
-       the pin. Insertion target 350 ps at the slow corner, skew 80 ps. Run 019's final layout,
-       from the pin to the register clock pins (``make check-clock``): 327.4 to 399.1 ps at SS,
-       269.9 to 329.6 ps at TT and 240.3 to 293.7 ps at FF, so 71.7, 59.7 and 53.4 ps of skew;
-       the macros' clock pins 303.4 to 356.3 ps at SS. The insertion misses its target at SS
-       (Open items). For the chip's clock balance take the insertion from the Liberty views,
-       which carry the block's own tree inside every arc.
+       the pin. Insertion target 350 ps at the slow corner, skew 80 ps. Run 027's final layout,
+       from the pin to every sink, registers and the macros' clock pins alike (``make
+       check-clock``): 262.9 to 336.7 ps at SS, 217.7 to 279.7 ps at TT and 194.6 to 252.2 ps
+       at FF, so 73.8, 62.0 and 57.6 ps of skew. For the chip's clock balance take the
+       insertion from the Liberty views, which carry the block's own tree inside every arc.
    * - ``clk_reg``
      - not a port. ``clk`` divided by two inside the block, the AXI4-Lite port's clock, with an
-       insertion target of 420 ps; 378.2 to 385.8 ps at SS, 306.1 to 317.3 ps at TT and 267.4
-       to 281.1 ps at FF (run 019). The card's AXI4-Lite master runs on the register clock and
+       insertion target of 420 ps; 339.7 to 361.4 ps at SS, 280.0 to 302.5 ps at TT and 249.5
+       to 273.5 ps at FF. The card's AXI4-Lite master runs on the register clock and
        finds its rising edges from ``reg_clk_phase``, a registered output that is 1 in the core
        cycle whose closing edge is a register-clock rising edge. In the handed-off SDC it is a
        generated clock at the clock gate's output.
@@ -218,7 +217,8 @@ output. In scan shift every port has 3 ns of the 10 ns shift clock.
 budget there. The scan shift constraints leave them free, so that their paths to every scan
 flop's SE pin, every clock gate's test enable and the register clock gate are timed at the
 shift clock with the 3 ns of the scan ports, the change of ``scan_en`` between shift and capture
-included. Their shift-mode slack is not recorded here.
+included. In run 027 the shift mode's worst setup slack at SS is +526.9 ps (on ``rst_n``), so
+theirs is at least that.
 
 The last two columns are the block's own figures on run 019's final layout in functional mode:
 the worst setup slack against the budget at SS, and the worst hold slack at FF, with a hold
@@ -295,7 +295,7 @@ Scan
 
 Every flop is a muxed-D scan flop, stitched into 24 chains after placement, ``scan_in[k]`` to
 ``scan_out[k]`` for k = 0 to 23 on the south edge. Chains hold at most 450 flops by the flow's
-rule: the final layout has 8,962 flops in chains of at most 382 (run 019). The ASAP7
+rule: the final layout has 8,955 flops in chains of at most 382. The ASAP7
 scan flop's output is QN, so every chain inverts between neighbours, and the pattern generator
 must follow the chain order that the build writes (``tenc_scan_chains.txt``), since the chains
 are reordered by clock net after the tree.
@@ -427,23 +427,19 @@ and the logic added to these figures.
 Open items
 ----------
 
-The block is not signed off. Run 019 (``make signoff`` from a clean checkout of the frozen RTL)
-passes sign-off slack at every corner in both modes (setup +10.1 ps at SS, hold +4.3 ps at FF),
-electrical (no pin over the slew or capacitance limit), clocks, routing, DRC, LVS, IR (11.4 mV,
-1.63%, at the M7 feed points on the sustained workload's activity; the chip grid's own drop up
-to the feed points comes on top), power (61.7 mW at TT, 46.1 mW of it the macros' estimate) and
-the bench on the final netlist. Open, each in ``signoff/pending``:
+The block is not signed off. Run 027 (``make signoff`` from a clean checkout) passes sign-off
+slack at every corner in both modes (setup +10.3 ps at SS, hold +7.8 ps at FF), electrical,
+clocks, routing, DRC, LVS, IR (11.3 mV, 1.61%, at the M7 feed points on the sustained
+workload's activity; the chip grid's own drop up to the feed points comes on top), power
+(61.8 mW at TT, 46.1 mW of it the macros' estimate), the comparison of the final netlist with
+the RTL and the bench on the final netlist. Open, each in ``signoff/pending``:
 
-- The sign-off comparison of the final netlist with the RTL, register by register, fails on 31
-  registers of the scroll vote and the hash stream's ``tuser``. The final netlist equals the
-  synthesized one and passes the bench, so the difference lies between the RTL and synthesis:
-  synthesis re-encodes three state registers and drops one constant register bit, which the
-  comparison cannot pair. Until a build without them passes, the netlist is not shown equal to
-  the RTL.
-- ``clk`` reaches its latest register at 399.1 ps at SS against 350 (Clocks and resets).
-- The outline starts at 53.6%, not 52%, since the die keeps to the locked ceiling of 67,600 um2
+- A band-stripe whose rows agree loses its copy-rect when one of its rows found its index
+  bucket full, about one in 1,000 on random rows (specification, Range). The stream stays
+  correct, since tile commands are sent instead.
+- The outline starts at 53.5%, not 52%, since the die keeps to the locked ceiling of 67,600 um2
   (specification, section Floorplan).
-- The block holds 67,426 standard cells against the plan's about 50,000.
+- The block holds 69,991 standard cells against the plan's about 50,000.
 
 Cache keys with tag 0 and tag 1 alias, a known and accepted weakness that does not break the
 stream (specification, section Open points).
