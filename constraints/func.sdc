@@ -22,8 +22,8 @@ if {![info exists ::env(FLOW_SCAN_FREE)]} {
   # repair also sees the shift paths.
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 } else {
-  # In the flow only: scan_en and test_mode change at the shift clock, so their setup to the SE pins
-  # and clock gate enables is timed by the shift mode at 10 ns, not here. Hold stays.
+  # In the flow only: scan_en and test_mode change at the shift clock, 10 ns, never within a core
+  # cycle, so their setup to every scan flop is left to the shift mode. Hold stays.
   set_false_path -setup -from [get_ports {test_mode scan_en}]
   # SI pins keep their setup check at the core clock. Holding scan_en at 0 does not remove the
   # scan flop's SI to CLK check, so sign-off's functional mode times every SI path at 943 ps

@@ -41,6 +41,15 @@ clean clone with an empty build folder and an empty home folder. During the ECO 
 clone was brought forward by two commits that changed only the documents and the testbench,
 which the flow does not read. The sign-off command's bench therefore ran the later testbench.
 
+Afterwards the final layout was lost and built again. In the rebuilt checkout ``make
+layout-picture`` ran the ECO stage, because ``flow/eco.tcl`` was newer than the final GDS, and
+it was stopped after it had cleared the eco results. ``make eco FLOW_CPUS=8-14 FLOW_THREADS=7``
+at 01b0a41 made them again from the run's routed database. The per-corner final summaries
+match the run's to the printed digit: setup +10.3 ps at SS, hold +7.8 ps at FF, 69,991 cells,
+6,838 hold buffers, 57.2%. The layout picture and the figures recorded in ``runs/signoff.csv``
+come from this rebuilt layout, and the sign-off summary and the project's checks come from the
+run itself.
+
 ======================  ==========  =======================================================
 stage                   ended       figures
 ======================  ==========  =======================================================
