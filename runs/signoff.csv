@@ -32,16 +32,16 @@ tenc,bench_wide_hash_words_per_cycle,0.0198
 tenc,bench_wide_pixels_per_cycle,4
 tenc,bench_wide_prev_peak_words_per_cycle,0.5
 tenc,bench_wide_prev_words_per_cycle,0.0112
-tenc,cell_area_um2,9529.53
+tenc,cell_area_um2,9816.8
 tenc,core_area_um2,65306.3
 tenc,die_area_um2,67534.6
 tenc,excepted_endpoints,8
-tenc,exceptions,6
-tenc,hold_slack_ns,0.008429
+tenc,exceptions,5
+tenc,hold_slack_ns,0.007849
 tenc,max_delays_ns,0.943
 tenc,period_ns,0.943
-tenc,power_mw,61.5072
-tenc,setup_slack_ns,0.009415
-tenc,synth_cells,59765
-tenc,timed_endpoints,40434
-tenc,wire_length_um,593675
+tenc,power_mw,61.7968
+tenc,setup_slack_ns,0.010265
+tenc,synth_cells,60471
+tenc,timed_endpoints,49919
+tenc,wire_length_um,618967
