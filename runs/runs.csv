@@ -53,3 +53,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,core_area_um2,cells
 027_clean_signoff,2026-12-30,20b73ca,grt,0.0,,,0,,65306,
 027_clean_signoff,2026-12-30,20b73ca,finish,-43.1,-207.4,-42.0,0,0,65306,69144
 027_clean_signoff,2026-12-30,20b73ca,final,10.3,0.0,7.8,0,0,65306,69991
+028_clean_signoff,2026-12-30,20b73ca,grt,0.0,,,0,,65306,
+028_clean_signoff,2026-12-30,20b73ca,finish,-43.1,-207.4,-42.0,0,0,65306,69144
+028_clean_signoff,2026-12-30,20b73ca,final,10.3,0.0,7.8,0,0,65306,69991

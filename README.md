@@ -12,7 +12,7 @@ cut to M1-M7, at 1.06 GHz (943 ps) at the slow corner, with 16 fakeram macros.
 Final layout of run 027 (the final report's routing image as `make layout-picture` converts
 it): macros in green, logic in the south and west.
 
-## Current build: run 027
+## Current build: runs 027 and 028
 
 The RTL is the third freeze with three mends at the ports (9027084; specification, RTL
 freeze): the output valids fall with the readies at a core reset, a preload stops only at a
@@ -27,13 +27,22 @@ over every sink (`runs/027_clean_signoff.rst`).
   stage by two commits of documents and testbench only. The tree it ran from did not reach
   main and is rebuilt in 9027084 and 20b73ca (RTL and SDC byte-identical by the sign-off
   report's digests; the SRAM clock step written again and replayed to the same arrivals).
-- Sign-off command in that run: **SIGNOFF FAIL** (`runs/027_signoff.txt`) on `crossings` (the
+- Run 028 (`runs/028_clean_signoff.rst`), `make signoff` from a clean clone of the rebuilt
+  tree (20b73ca), brought forward to fbe47e4 as its sign-off command started, gave base and
+  final databases byte-identical to run 027's. Its sign-off command read **SIGNOFF FAIL**
+  (`runs/028_signoff.txt`) on `gatesim` and `rtl`, both listed here as misses with no cause
+  traced. In `gatesim` the bench's new check that frames sent again after a core reset get the
+  same commands fails in the `scroll` run on both netlists, though it passes on the RTL. The
+  `rtl` check finds `m_hash_tuser[0]` and 2,003 registers different from the RTL, where run 027
+  passed it on the same RTL and netlist with the earlier testbench. The other 28 checks pass,
+  crossings in both modes and record 48 of 48 among them.
+- Sign-off command in run 027: **SIGNOFF FAIL** (`runs/027_signoff.txt`) on `crossings` (the
   reset crossing, now reached in shift mode, was listed for func mode only; it is now listed
   for both) and on `record` (figures moved from run 026's). Every other check passed: `rtl` 7
   of 7, setup +10.3 ps at SS, hold +7.8 ps at FF, clocks, electrical, routing, DRC, LVS, IR,
   power, gatesim, equiv, bench, coverage and mutants (93% and 95%).
 - The project's checks all pass, and each fails its spoiled input (`runs/027_checks.txt`).
-- Open, each in `signoff/pending` with its figure and reason: copy-rect losses by design
+- Open: the `gatesim` and `rtl` failures of run 028 (above). Also open, each in `signoff/pending` with its figure and reason: copy-rect losses by design
   (12 of 11,262 agreeing band-stripes of random rows, `make check-copy-every`), the starting utilization (53.5% against 52%, since the locked die ceiling binds),
   the cell count (69,991 against about 50,000) and three surviving mutants (the bars are met).
 - The bench's twelve runs take about 43 s, against the 40 s that the sign-off command asks for.
@@ -52,14 +61,14 @@ runs.
 
 | target (the specification's) | limit | measured | run |
 | --- | --- | --- | --- |
-| bench on the RTL and the final netlist | every run passes | 12 of 12 runs on the RTL; 24 of 24 gate-level items | sign-off bench and gatesim, run 027 |
+| bench on the RTL and the final netlist | every run passes | **not met**: 12 of 12 runs on the RTL; 22 of 24 gate-level items, `scroll` failing on both netlists with the current testbench (24 of 24 in run 027 with the earlier one) | sign-off bench and gatesim, run 028 |
 | sustained throughput | 4 pixels a cycle | 4.000 (workload and 3840 x 2160 runs) | sign-off bench, run 027 |
 | frame-start stalls | as the specification gives them | 94 cycles for 64 x 2160 after a 64-wide frame (116 on a text page), 0 for 3840 x 64 after small frames | sign-off bench, run 027 |
 | band-stripe's first command after its last beat | at most 10 cycles | 9 | bench `test=latency`, sign-off bench, run 027 |
 | agreeing band-stripes sent as copy-rects | every one, no wrong copy-rect | **not met**: 12 of 11,262 agreeing band-stripes of random rows (1.07 x 10^-3) got tile commands instead of a copy-rect, each a row that found its index bucket full, as the reference model also drops it. The sign-off bench's cases find every one they offer: 494 of 494 distinct, 603 of 603 text, 61 of 61 crowded, 98 of 98 pages, 53 of 53 edges, 380 of 380 around resets, 22 of 22 at 3840 wide, 13 of 13 ruled lines, and the same copy-rects with `s_prev` at 0.85 of the pixel rate or held to the hold point | `make check-copy-every` (seeds 1 to 6) at 9aa6b3d; sign-off bench, run 027 |
 | mutants caught, all / control | 85% / 70% | 93% / 95% (28 of 30, 19 of 20) | sign-off mutants, run 027 |
 | line and branch coverage | 90% | 99.5% lines, 99.4% branches (two listed exclusions) | sign-off coverage, run 027 |
-| final netlist against the RTL | every register equal | every register, output and macro input equal (7 of 7); the final netlist equals the synthesized one (equiv) | sign-off rtl and equiv, run 027 |
+| final netlist against the RTL | every register equal | **not met in run 028**: 2,003 registers and `m_hash_tuser[0]` differ (run 027, same RTL and netlist, earlier testbench: 7 of 7); the final netlist equals the synthesized one (equiv) | sign-off rtl and equiv, runs 027 and 028 |
 | cells as placed | about 50,000 (ceiling 100,000) | **69,991** in the final layout, 8,955 flops and 6,838 hold buffers among them (60,471 synthesized) | the flow's final summary, run 027 |
 | macros placed | 16, at least 27,200 um2 | 16, 27,252 um2 | sign-off placement and macros, run 027 |
 | setup at SS, TT and FF, both modes, extracted | slack not negative | +10.3 ps at SS, +150.7 at TT, +180.5 at FF (func); shift +526.9 at SS | sign-off slack, run 027 |
