@@ -52,7 +52,11 @@ and record, 48 of 48 against the figures recorded from run 027's identical layou
   from the RTL. Run 027 passed this check 7 of 7 on byte-identical RTL and a byte-identical final
   netlist. The inputs that changed between the two runs are the testbench and the documents.
 
-Neither failure was traced before this record was written. The first step is to learn which
+``signoff run signoff/tenc.toml -j 12 --only rtl,gatesim`` was run again on the same build at
+fbe47e4, and ``rtl`` then passed 7 of 7 in 529 s, with the notes of run 027. So the check gave
+two verdicts on identical inputs. In the failed run it had left 146 registers of the RTL and 18
+of the netlist without a partner, and it took 2,731 s beside the other checks. The cause is
+not known. Neither failure was traced before this record was written. The first step is to learn which
 inputs of the ``rtl`` check the testbench reaches, and to read the gate-level ``scroll`` log
 against the RTL run at the cycle of the failure.
 

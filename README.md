@@ -34,7 +34,8 @@ over every sink (`runs/027_clean_signoff.rst`).
   traced. In `gatesim` the bench's new check that frames sent again after a core reset get the
   same commands fails in the `scroll` run on both netlists, though it passes on the RTL. The
   `rtl` check finds `m_hash_tuser[0]` and 2,003 registers different from the RTL, where run 027
-  passed it on the same RTL and netlist with the earlier testbench. The other 28 checks pass,
+  passed it on the same RTL and netlist with the earlier testbench. Run again alone on the same
+  build at fbe47e4, `rtl` passed 7 of 7, so its verdict did not repeat on identical inputs. The other 28 checks pass,
   crossings in both modes and record 48 of 48 among them.
 - Sign-off command in run 027: **SIGNOFF FAIL** (`runs/027_signoff.txt`) on `crossings` (the
   reset crossing, now reached in shift mode, was listed for func mode only; it is now listed
