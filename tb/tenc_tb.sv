@@ -61,6 +61,8 @@ package tenc_bench_pkg;
       reference = null;
       copy_command = new[stripes * 4];
       tile_command = new[tiles_wide * stripes];
+      foreach (copy_command[k]) copy_command[k] = '0;
+      foreach (tile_command[t]) tile_command[t] = '0;
     endfunction
 
     function string stall_text();
