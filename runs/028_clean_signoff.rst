@@ -63,3 +63,6 @@ against the RTL run at the cycle of the failure.
 The project's checks all pass, and each fails its spoiled input (``runs/028_checks.txt``), with
 the same figures as run 027 (``clk`` 73.8 ps of skew over every sink at SS, 336.7 ps
 insertion).
+
+The ``gatesim`` failure is traced in ``runs/029_clean_signoff.rst``: it was the bench's, a record of
+commands that was not cleared.

@@ -9,10 +9,10 @@ cut to M1-M7, at 1.06 GHz (943 ps) at the slow corner, with 16 fakeram macros.
 
 ![layout](runs/layout.png)
 
-Final layout of run 027 (the final report's routing image as `make layout-picture` converts
+Final layout of runs 027 and 029, byte-identical (run 027's final report's routing image as `make layout-picture` converts
 it): macros in green, logic in the south and west.
 
-## Current build: runs 027 and 028
+## Current build: run 029
 
 The RTL is the third freeze with three mends at the ports (9027084; specification, RTL
 freeze): the output valids fall with the readies at a core reset, a preload stops only at a
@@ -22,31 +22,25 @@ run 026 the constraints time `test_mode` and `scan_en` in shift mode, and the fl
 16 SRAM clock pins of `clk` up to the registers after the tree, so that the skew is judged
 over every sink (`runs/027_clean_signoff.rst`).
 
-- Build: run 027, `make signoff` from a clean clone with an empty home folder on 12 pinned
-  cores, 4 h 41 min to the sign-off verdict. The clone was brought forward during the ECO
-  stage by two commits of documents and testbench only. The tree it ran from did not reach
-  main and is rebuilt in 9027084 and 20b73ca (RTL and SDC byte-identical by the sign-off
-  report's digests; the SRAM clock step written again and replayed to the same arrivals).
-- Run 028 (`runs/028_clean_signoff.rst`), `make signoff` from a clean clone of the rebuilt
-  tree (20b73ca), brought forward to fbe47e4 as its sign-off command started, gave base and
-  final databases byte-identical to run 027's. Its sign-off command read **SIGNOFF FAIL**
-  (`runs/028_signoff.txt`) on `gatesim` and `rtl`, both listed here as misses with no cause
-  traced. In `gatesim` the bench's new check that frames sent again after a core reset get the
-  same commands fails in the `scroll` run on both netlists, though it passes on the RTL. The
-  `rtl` check finds `m_hash_tuser[0]` and 2,003 registers different from the RTL, where run 027
-  passed it on the same RTL and netlist with the earlier testbench. Run again alone on the same
-  build at fbe47e4, `rtl` passed 7 of 7, so its verdict did not repeat on identical inputs. The other 28 checks pass,
-  crossings in both modes and record 48 of 48 among them.
-- Sign-off command in run 027: **SIGNOFF FAIL** (`runs/027_signoff.txt`) on `crossings` (the
-  reset crossing, now reached in shift mode, was listed for func mode only; it is now listed
-  for both) and on `record` (figures moved from run 026's). Every other check passed: `rtl` 7
-  of 7, setup +10.3 ps at SS, hold +7.8 ps at FF, clocks, electrical, routing, DRC, LVS, IR,
-  power, gatesim, equiv, bench, coverage and mutants (93% and 95%).
-- The project's checks all pass, and each fails its spoiled input (`runs/027_checks.txt`).
-- Open: the `gatesim` and `rtl` failures of run 028 (above). Also open, each in `signoff/pending` with its figure and reason: copy-rect losses by design
+- Build: run 029 (`runs/029_clean_signoff.rst`), `make signoff` from a clean clone of 1be2dce
+  with an empty home folder on 12 pinned cores, 4 h 42 min to the sign-off verdict. Its placed,
+  tree, routed and final databases and its final netlist are byte-identical to those of runs
+  027 and 028. The commits after 1be2dce change only records and documents.
+- Sign-off command: **SIGNOFF PASS** (`runs/029_signoff.txt`), 30 checks passed (frozen,
+  antenna, levels and faults do not apply): `gatesim` 24 of 24, `rtl` 7 of 7, setup +10.3 ps
+  at SS, hold +7.8 ps at FF, crossings in both modes, clocks, electrical, routing, DRC, LVS, IR,
+  power, equiv, bench, coverage, mutants (93% and 95%) and record 48 of 48.
+- The project's checks all pass, and each fails its spoiled input (`runs/029_checks.txt`).
+- Run 028 (`runs/028_clean_signoff.rst`), the same layout with the testbench before 1be2dce,
+  read SIGNOFF FAIL on `gatesim` and `rtl`. The `gatesim` failure was the bench's: a frame's
+  record of its commands was not cleared, and the gate-level runs' random initial values showed
+  it (1be2dce). The `rtl` check failed there once (2,003 registers and `m_hash_tuser[0]`) and
+  has passed three times since on the same RTL and netlist; the cause of that one verdict is
+  not known.
+- Open, each in `signoff/pending` with its figure and reason: copy-rect losses by design
   (12 of 11,262 agreeing band-stripes of random rows, `make check-copy-every`), the starting utilization (53.5% against 52%, since the locked die ceiling binds),
   the cell count (69,991 against about 50,000) and three surviving mutants (the bars are met).
-- The bench's twelve runs take about 43 s, against the 40 s that the sign-off command asks for.
+- The bench's twelve runs took 52 s in run 029, beside the other checks, against the 40 s that the sign-off command asks for.
 
 Earlier builds and their records are in runs/ (run 026, `runs/026_west_feed_split.rst`; run
 023, the clean build that first met setup and hold with the third freeze; release 1.0, run 019,
@@ -62,33 +56,33 @@ runs.
 
 | target (the specification's) | limit | measured | run |
 | --- | --- | --- | --- |
-| bench on the RTL and the final netlist | every run passes | **not met**: 12 of 12 runs on the RTL; 22 of 24 gate-level items, `scroll` failing on both netlists with the current testbench (24 of 24 in run 027 with the earlier one) | sign-off bench and gatesim, run 028 |
-| sustained throughput | 4 pixels a cycle | 4.000 (workload and 3840 x 2160 runs) | sign-off bench, run 027 |
-| frame-start stalls | as the specification gives them | 94 cycles for 64 x 2160 after a 64-wide frame (116 on a text page), 0 for 3840 x 64 after small frames | sign-off bench, run 027 |
-| band-stripe's first command after its last beat | at most 10 cycles | 9 | bench `test=latency`, sign-off bench, run 027 |
+| bench on the RTL and the final netlist | every run passes | 12 of 12 runs on the RTL; 24 of 24 gate-level items (both netlists, four start states) | sign-off bench and gatesim, run 029 |
+| sustained throughput | 4 pixels a cycle | 4.000 (workload and 3840 x 2160 runs) | sign-off bench, run 029 |
+| frame-start stalls | as the specification gives them | 94 cycles for 64 x 2160 after a 64-wide frame (116 on a text page), 0 for 3840 x 64 after small frames | sign-off bench, run 029 |
+| band-stripe's first command after its last beat | at most 10 cycles | 9 | bench `test=latency`, sign-off bench, run 029 |
 | agreeing band-stripes sent as copy-rects | every one, no wrong copy-rect | **not met**: 12 of 11,262 agreeing band-stripes of random rows (1.07 x 10^-3) got tile commands instead of a copy-rect, each a row that found its index bucket full, as the reference model also drops it. The sign-off bench's cases find every one they offer: 494 of 494 distinct, 603 of 603 text, 61 of 61 crowded, 98 of 98 pages, 53 of 53 edges, 380 of 380 around resets, 22 of 22 at 3840 wide, 13 of 13 ruled lines, and the same copy-rects with `s_prev` at 0.85 of the pixel rate or held to the hold point | `make check-copy-every` (seeds 1 to 6) at 9aa6b3d; sign-off bench, run 027 |
-| mutants caught, all / control | 85% / 70% | 93% / 95% (28 of 30, 19 of 20) | sign-off mutants, run 027 |
-| line and branch coverage | 90% | 99.5% lines, 99.4% branches (two listed exclusions) | sign-off coverage, run 027 |
-| final netlist against the RTL | every register equal | **not met in run 028**: 2,003 registers and `m_hash_tuser[0]` differ (run 027, same RTL and netlist, earlier testbench: 7 of 7); the final netlist equals the synthesized one (equiv) | sign-off rtl and equiv, runs 027 and 028 |
-| cells as placed | about 50,000 (ceiling 100,000) | **69,991** in the final layout, 8,955 flops and 6,838 hold buffers among them (60,471 synthesized) | the flow's final summary, run 027 |
-| macros placed | 16, at least 27,200 um2 | 16, 27,252 um2 | sign-off placement and macros, run 027 |
-| setup at SS, TT and FF, both modes, extracted | slack not negative | +10.3 ps at SS, +150.7 at TT, +180.5 at FF (func); shift +526.9 at SS | sign-off slack, run 027 |
-| hold at SS, TT and FF | slack not negative | +28.3, +16.7, +7.8 ps | sign-off slack, run 027 |
-| `test_mode` and `scan_en` | timed in a sign-off mode | timed in shift mode at 10 ns with 3 ns of budget; the mode's worst setup is +526.9 ps at SS (on `rst_n`) | sign-off slack, run 027 |
-| slew and capacitance | Liberty's | no pin over at any corner in either mode | sign-off electrical, run 027 |
-| clock pin slew | 60 ps at TT | 55.1 ps | sign-off clocks, run 027 |
-| port skew | sign-off's bound | 22.7 ps, passes | sign-off clocks, run 027 |
-| clock insertion, clk / clk_reg | 350 / 420 ps | 336.7 / 361.4 ps at SS (clk 279.7 at TT, 252.2 at FF) | `make check-clock`, run 027 |
-| clock skew per domain, every sink | 80 ps | `clk` 73.8 ps at SS over its 8,766 registers and 16 SRAM clock pins (62.0 at TT, 57.6 at FF; 60.4 over the registers alone), `clk_reg` 21.7 ps | `make check-clock`, run 027 |
-| outline aspect (north-south / width) | 1.0 to 1.25 | 1.081 | `make check-floorplan`, run 027 |
-| starting utilization | 52% | **53.5%** (the die ceiling binds), 55.9% as placed | `make check-floorplan`, run 027 |
-| SLVT share | at most 25% of cells | 4.3% (2,977 of 69,991) | `make check-slvt`, run 027 |
-| scan chains | at most 500 flops each, shift through every chain | 24 chains of 8,955 flops, longest 382 | `make check-floorplan`, `make check-scan`, run 027 |
-| static IR drop per rail | 3% | 11.3 mV (1.61%) on the worse rail | sign-off ir, run 027 |
-| power, sustained workload at TT | (130 mW estimated) | 61.8 mW (the macros' part rests on their views and the limits' figures, an estimate) | sign-off power, run 027 |
-| no shape above M7 | none | none in the GDS or the hand-off LEF abstract; a GDS and a LEF spoiled with M8 and V7 shapes fail | `make check-gds`, `check-gds-bad`, run 027 |
-| routing, DRC, LVS | no marker; no class beyond a stock block's | 0 router markers; 0 DRC markers judged (311,314 in the rules that stock blocks break too); LVS passes | sign-off routing, drc, lvs, run 027 |
-| four-state reset | no control output unknown after reset | pass | `make check-reset-x`, run 027 |
+| mutants caught, all / control | 85% / 70% | 93% / 95% (28 of 30, 19 of 20) | sign-off mutants, run 029 |
+| line and branch coverage | 90% | 99.5% lines, 99.4% branches (two listed exclusions) | sign-off coverage, run 029 |
+| final netlist against the RTL | every register equal | 7 of 7: 178 of 178 outputs, 1,623 macro inputs and all but 142 compare points proved, those 142 over 64 random runs of 20,000 cycles; the final netlist equals the synthesized one (equiv). Run 028 failed this check once on the same RTL and netlist, cause unknown | sign-off rtl and equiv, run 029 |
+| cells as placed | about 50,000 (ceiling 100,000) | **69,991** in the final layout, 8,955 flops and 6,838 hold buffers among them (60,471 synthesized) | the flow's final summary, run 029 |
+| macros placed | 16, at least 27,200 um2 | 16, 27,252 um2 | sign-off placement and macros, run 029 |
+| setup at SS, TT and FF, both modes, extracted | slack not negative | +10.3 ps at SS, +150.7 at TT, +180.5 at FF (func); shift +526.9 at SS | sign-off slack, run 029 |
+| hold at SS, TT and FF | slack not negative | +28.3, +16.7, +7.8 ps | sign-off slack, run 029 |
+| `test_mode` and `scan_en` | timed in a sign-off mode | timed in shift mode at 10 ns with 3 ns of budget; the mode's worst setup is +526.9 ps at SS (on `rst_n`) | sign-off slack, run 029 |
+| slew and capacitance | Liberty's | no pin over at any corner in either mode | sign-off electrical, run 029 |
+| clock pin slew | 60 ps at TT | 55.1 ps | sign-off clocks, run 029 |
+| port skew | sign-off's bound | 22.7 ps, passes | sign-off clocks, run 029 |
+| clock insertion, clk / clk_reg | 350 / 420 ps | 336.7 / 361.4 ps at SS (clk 279.7 at TT, 252.2 at FF) | `make check-clock`, run 029 |
+| clock skew per domain, every sink | 80 ps | `clk` 73.8 ps at SS over its 8,766 registers and 16 SRAM clock pins (62.0 at TT, 57.6 at FF; 60.4 over the registers alone), `clk_reg` 21.7 ps | `make check-clock`, run 029 |
+| outline aspect (north-south / width) | 1.0 to 1.25 | 1.081 | `make check-floorplan`, run 029 |
+| starting utilization | 52% | **53.5%** (the die ceiling binds), 55.9% as placed | `make check-floorplan`, run 029 |
+| SLVT share | at most 25% of cells | 4.3% (2,977 of 69,991) | `make check-slvt`, run 029 |
+| scan chains | at most 500 flops each, shift through every chain | 24 chains of 8,955 flops, longest 382 | `make check-floorplan`, `make check-scan`, run 029 |
+| static IR drop per rail | 3% | 11.3 mV (1.61%) on the worse rail | sign-off ir, run 029 |
+| power, sustained workload at TT | (130 mW estimated) | 61.8 mW (the macros' part rests on their views and the limits' figures, an estimate) | sign-off power, run 029 |
+| no shape above M7 | none | none in the GDS or the hand-off LEF abstract; a GDS and a LEF spoiled with M8 and V7 shapes fail | `make check-gds`, `check-gds-bad`, run 029 |
+| routing, DRC, LVS | no marker; no class beyond a stock block's | 0 router markers; 0 DRC markers judged (311,314 in the rules that stock blocks break too); LVS passes | sign-off routing, drc, lvs, run 029 |
+| four-state reset | no control output unknown after reset | pass | `make check-reset-x`, run 029 |
 
 ## Using the repository
 
@@ -107,7 +101,7 @@ and scan targets (`make check-floorplan`).
 | `make synth`, `make place` | synthesis with clock gates, scan flops and placement on the designed floorplan |
 | `make finish` | the flow to the routed, filled and streamed layout (flow variant base) |
 | `make eco` | the ECO stage on that routed layout (flow variant eco), which gives the final layout |
-| `make signoff` | rebuilds the level from a clean checkout to GDS, runs the ECO stage, writes the hand-off views and the feed points, then runs the sign-off command and, beside it on `CHECK_CPUS`, the project's own checks; 4 h 41 min in run 027 with `FLOW_CPUS=0-11 FLOW_THREADS=12 SIGNOFF_CORES=12 CHECK_CPUS=12-13` (the defaults are 8 cores) |
+| `make signoff` | rebuilds the level from a clean checkout to GDS, runs the ECO stage, writes the hand-off views and the feed points, then runs the sign-off command and, beside it on `CHECK_CPUS`, the project's own checks; 4 h 42 min in run 029 with `FLOW_CPUS=0-11 FLOW_THREADS=12 SIGNOFF_CORES=12 CHECK_CPUS=12-13` (the defaults are 8 cores) |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, both modes' SDC, pin order, scan chains and macro power figures of the final layout under build/handoff |
 | `make check-clock`, `check-scan`, `check-slvt`, `check-gds`, `check-reset-x`, `check-floorplan` | the project's own checks, each with a `-bad` target that must see it fail on a spoiled input. `make signoff` runs them all |
 | `make check-copy-every` | the bench's `copy_every` run on six seeds, built with Verilator outside the sign-off command; it fails while any agreeing band-stripe of random rows loses its copy-rect, as it does now (a listed miss, outside `make test` and `make signoff`) |
