@@ -2123,8 +2123,10 @@ runs below.
    * - ``test=resets,seed=1``, ``test=resets,seed=2``
      - a core reset alone mid-frame, a register reset alone mid-frame, both resets at their
        minimum lengths at a random skew of up to 8 cycles mid-frame, each with a beat or a
-       register write in the first cycle after, and a register reset in each core cycle of a
-       write (12 cycles) and of a read (10 cycles); a core reset at six spacings while a full
+       register write in the first cycle after; a core reset alone that rises in the edge that
+       takes a mid-frame beat, after which the rest of that frame is never sent and ``s_pix``
+       stays idle until init ends, so ``ERR_SYNC`` must stay 0; a register reset in each core
+       cycle of a write (12 cycles) and of a read (10 cycles); a core reset at six spacings while a full
        command FIFO drains, after which each counter must have stepped for exactly the commands
        that moved
      - pass

@@ -883,6 +883,7 @@ module tenc_tb;
   string   run_problem;               // a figure out of its limit, reported once the others are printed
   longint  first_pixel_cycle;
   longint  last_pixel_cycle;
+  bit      reset_cut_beat;            // a beat was taken in the edge in which the last core reset rose
   longint  pixel_beats;
   int      scroll_offered [string];
   int      scroll_found [string];
@@ -1052,9 +1053,10 @@ module tenc_tb;
     judging = 1;
     core_acted = 1;
     core_resets++;
+    reset_cut_beat = (last_pixel_cycle == cycle - 1);
     if (pix_phase == PIX_FRAME) begin
       pix_frame.aborted = 1;
-      if (pix_frame.started) begin
+      if (pix_frame.started && leftover_beats > 0) begin
         pix_phase = PIX_LEFTOVER;
         pix_leftover_left = leftover_beats;
       end
@@ -2021,6 +2023,7 @@ module tenc_tb;
     foreach (latency_count[n]) latency_count[n] = 0;
     first_pixel_cycle = -1;
     last_pixel_cycle = -1;
+    reset_cut_beat = 0;
     pixel_beats = 0;
     wide_first_cycle = -1;
     wide_last_cycle = -1;
@@ -2212,6 +2215,29 @@ module tenc_tb;
     expect_reg(REG_ERR, 32'h1, 32'h1, "ERR_SYNC after beats of the cut frame");
     write_reg(REG_ERR, 32'h7);
     expect_reg(REG_ERR, 32'h0, 32'h7, "ERR cleared");
+
+    // core reset alone, mid-frame, rising in the edge that takes a beat; the rest of the cut frame is
+    // never sent and the bus stays idle until s_pix_tready rises after init, so the next frames start
+    // clean and no sync error may be flagged
+    leftover_beats = 0;
+    a = maker.evolve(a);
+    send(a);
+    id = trigger_frame.size();
+    add_trigger(a, 200 + $urandom_range(1800), 0);
+    wait_trigger(id);
+    pix_hold = 1;
+    pulse_core_reset(CORE_RESET_CYCLES);
+    if (!reset_cut_beat) fail("bench set-up: no beat was taken in the edge in which the core reset rose");
+    while (s_pix_tready !== 1'b1) @(negedge clk);
+    a = maker.touch_up(a, 3);
+    b = maker.touch_up(b, 1);
+    pix_hold = 0;
+    send(a);
+    send(b);
+    wait_quiet();
+    expect_reg(REG_ERR, 32'h0, 32'h1, "ERR_SYNC after a core reset whose cut frame was not sent on");
+    write_reg(REG_ERR, 32'h7);
+    leftover_beats = 24;
 
     // register reset alone, mid-frame; the frame finishes, the next is dropped
     a = maker.evolve(a);
