@@ -25,7 +25,13 @@ over every sink (`runs/027_clean_signoff.rst`).
 - Build: run 029 (`runs/029_clean_signoff.rst`), `make signoff` from a clean clone of 1be2dce
   with an empty home folder on 12 pinned cores, 4 h 42 min to the sign-off verdict. Its placed,
   tree, routed and final databases and its final netlist are byte-identical to those of runs
-  027 and 028. The commits after 1be2dce change only records and documents.
+  027 and 028. After 1be2dce, 4a136a3 adds one case to the bench's `test=resets` (a core
+  reset that cuts a frame whose rest is never sent must leave `ERR_SYNC` at 0; specification,
+  bench table), which catches the fault of a missing reset of `err_valid` in `tenc_pixel_in`;
+  the other commits change only records and documents. At 4a136a3 the sign-off command's
+  `--only lock,design,bench,coverage,mutants` on the RTL passes: bench 12 of 12 runs, coverage
+  99.5% lines and 99.4% branches, mutants 93% and 95% (28 of 30, 19 of 20), the same figures
+  as run 029. The gate-level runs (`gatesim`) have not yet been run with that case.
 - Sign-off command: **SIGNOFF PASS** (`runs/029_signoff.txt`), 30 checks passed (frozen,
   antenna, levels and faults do not apply): `gatesim` 24 of 24, `rtl` 7 of 7, setup +10.3 ps
   at SS, hold +7.8 ps at FF, crossings in both modes, clocks, electrical, routing, DRC, LVS, IR,
