@@ -59,3 +59,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,core_area_um2,cells
 029_clean_signoff,2026-12-30,1be2dce,grt,0.0,,,0,,65306,
 029_clean_signoff,2026-12-31,1be2dce,finish,-43.1,-207.4,-42.0,0,0,65306,69144
 029_clean_signoff,2026-12-31,1be2dce,final,10.3,0.0,7.8,0,0,65306,69991
+030_clean_signoff,2026-12-31,4a136a3,grt,-0.9,-0.9,,0,,65306,
+030_clean_signoff,2026-12-31,4a136a3,finish,-43.1,-207.4,-42.0,0,0,65306,69144
+030_clean_signoff,2026-12-31,4a136a3,final,10.3,0.0,7.8,0,0,65306,69991

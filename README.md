@@ -12,7 +12,7 @@ cut to M1-M7, at 1.06 GHz (943 ps) at the slow corner, with 16 fakeram macros.
 Final layout of runs 027 and 029, byte-identical (run 027's final report's routing image as `make layout-picture` converts
 it): macros in green, logic in the south and west.
 
-## Current build: run 029
+## Current build: run 030
 
 The RTL is the third freeze with three mends at the ports (9027084; specification, RTL
 freeze): the output valids fall with the readies at a core reset, a preload stops only at a
@@ -22,31 +22,30 @@ run 026 the constraints time `test_mode` and `scan_en` in shift mode, and the fl
 16 SRAM clock pins of `clk` up to the registers after the tree, so that the skew is judged
 over every sink (`runs/027_clean_signoff.rst`).
 
-- Build: run 029 (`runs/029_clean_signoff.rst`), `make signoff` from a clean clone of 1be2dce
-  with an empty home folder on 12 pinned cores, 4 h 42 min to the sign-off verdict. Its placed,
-  tree, routed and final databases and its final netlist are byte-identical to those of runs
-  027 and 028. After 1be2dce, 4a136a3 adds one case to the bench's `test=resets` (a core
-  reset that cuts a frame whose rest is never sent must leave `ERR_SYNC` at 0; specification,
-  bench table), which catches the fault of a missing reset of `err_valid` in `tenc_pixel_in`;
-  the other commits change only records and documents. At 4a136a3 the sign-off command's
-  `--only lock,design,bench,coverage,mutants` on the RTL passes: bench 12 of 12 runs, coverage
-  99.5% lines and 99.4% branches, mutants 93% and 95% (28 of 30, 19 of 20), the same figures
-  as run 029. The gate-level runs (`gatesim`) have not yet been run with that case.
-- Sign-off command: **SIGNOFF PASS** (`runs/029_signoff.txt`), 30 checks passed (frozen,
+- Build: run 030 (`runs/030_clean_signoff.rst`), `make signoff` from a clean clone of 4a136a3
+  with an empty home folder on 12 pinned cores, 4 h 26 min to the sign-off verdict. Against run
+  029 (1be2dce), 4a136a3 adds one case to the bench's `test=resets`: a core reset that rises in
+  the edge that takes a mid-frame beat, with the rest of that frame never sent, must leave
+  `ERR_SYNC` at 0 (specification, bench table). It catches the fault of a missing reset of
+  `err_valid` in `tenc_pixel_in`, which passed every earlier test. The RTL and the flow are run
+  029's, the final summaries give its figures, and the 46 recorded figures of
+  `runs/signoff.csv` are equal in run 030's report; table rows that cite run 029 hold for run
+  030 too. The commits after 4a136a3 change only records and documents.
+- Sign-off command: **SIGNOFF PASS** (`runs/030_signoff.txt`), 30 checks passed (frozen,
   antenna, levels and faults do not apply): `gatesim` 24 of 24, `rtl` 7 of 7, setup +10.3 ps
   at SS, hold +7.8 ps at FF, crossings in both modes, clocks, electrical, routing, DRC, LVS, IR,
   power, equiv, bench, coverage, mutants (93% and 95%) and record 48 of 48.
-- The project's checks all pass, and each fails its spoiled input (`runs/029_checks.txt`).
+- The project's checks all pass, and each fails its spoiled input (`runs/030_checks.txt`).
 - Run 028 (`runs/028_clean_signoff.rst`), the same layout with the testbench before 1be2dce,
   read SIGNOFF FAIL on `gatesim` and `rtl`. The `gatesim` failure was the bench's: a frame's
   record of its commands was not cleared, and the gate-level runs' random initial values showed
   it (1be2dce). The `rtl` check failed there once (2,003 registers and `m_hash_tuser[0]`) and
-  has passed three times since on the same RTL and netlist; the cause of that one verdict is
+  has passed four times since on the same RTL and netlist (run 030 among them); the cause of that one verdict is
   not known.
 - Open, each in `signoff/pending` with its figure and reason: copy-rect losses by design
   (12 of 11,262 agreeing band-stripes of random rows, `make check-copy-every`), the starting utilization (53.5% against 52%, since the locked die ceiling binds),
   the cell count (69,991 against about 50,000) and three surviving mutants (the bars are met).
-- The bench's twelve runs took 52 s in run 029, beside the other checks, against the 40 s that the sign-off command asks for.
+- The bench's twelve runs took 48 s in run 030 (52 s in run 029), beside the other checks, against the 40 s that the sign-off command asks for.
 
 Earlier builds and their records are in runs/ (run 026, `runs/026_west_feed_split.rst`; run
 023, the clean build that first met setup and hold with the third freeze; release 1.0, run 019,
@@ -62,13 +61,13 @@ runs.
 
 | target (the specification's) | limit | measured | run |
 | --- | --- | --- | --- |
-| bench on the RTL and the final netlist | every run passes | 12 of 12 runs on the RTL; 24 of 24 gate-level items (both netlists, four start states) | sign-off bench and gatesim, run 029 |
+| bench on the RTL and the final netlist | every run passes | 12 of 12 runs on the RTL; 24 of 24 gate-level items (both netlists, four start states) | sign-off bench and gatesim, run 030 |
 | sustained throughput | 4 pixels a cycle | 4.000 (workload and 3840 x 2160 runs) | sign-off bench, run 029 |
 | frame-start stalls | as the specification gives them | 94 cycles for 64 x 2160 after a 64-wide frame (116 on a text page), 0 for 3840 x 64 after small frames | sign-off bench, run 029 |
 | band-stripe's first command after its last beat | at most 10 cycles | 9 | bench `test=latency`, sign-off bench, run 029 |
 | agreeing band-stripes sent as copy-rects | every one, no wrong copy-rect | **not met**: 12 of 11,262 agreeing band-stripes of random rows (1.07 x 10^-3) got tile commands instead of a copy-rect, each a row that found its index bucket full, as the reference model also drops it. The sign-off bench's cases find every one they offer: 494 of 494 distinct, 603 of 603 text, 61 of 61 crowded, 98 of 98 pages, 53 of 53 edges, 380 of 380 around resets, 22 of 22 at 3840 wide, 13 of 13 ruled lines, and the same copy-rects with `s_prev` at 0.85 of the pixel rate or held to the hold point | `make check-copy-every` (seeds 1 to 6) at 9aa6b3d; sign-off bench, run 027 |
-| mutants caught, all / control | 85% / 70% | 93% / 95% (28 of 30, 19 of 20) | sign-off mutants, run 029 |
-| line and branch coverage | 90% | 99.5% lines, 99.4% branches (two listed exclusions) | sign-off coverage, run 029 |
+| mutants caught, all / control | 85% / 70% | 93% / 95% (28 of 30, 19 of 20) | sign-off mutants, run 030 |
+| line and branch coverage | 90% | 99.5% lines, 99.4% branches (two listed exclusions) | sign-off coverage, run 030 |
 | final netlist against the RTL | every register equal | 7 of 7: 178 of 178 outputs, 1,623 macro inputs and all but 142 compare points proved, those 142 over 64 random runs of 20,000 cycles; the final netlist equals the synthesized one (equiv). Run 028 failed this check once on the same RTL and netlist, cause unknown | sign-off rtl and equiv, run 029 |
 | cells as placed | about 50,000 (ceiling 100,000) | **69,991** in the final layout, 8,955 flops and 6,838 hold buffers among them (60,471 synthesized) | the flow's final summary, run 029 |
 | macros placed | 16, at least 27,200 um2 | 16, 27,252 um2 | sign-off placement and macros, run 029 |
